@@ -359,7 +359,7 @@ A line is busy while the merge buffer holds an undelivered message (forward or u
 * it is READ_UNIQUE or INVALIDATE, from any source, or
 * its source is a core among the pending targets (READ_SHARED, WRITE, EVICT).
 
-A snoop is also answered RETRY when it needs merge-buffer entries (a forward, an update that cannot merge, or a victim invalidation) and no entry is free.
+A snoop is also answered RETRY when it needs merge-buffer entries and fewer than ``k`` + 2 entries are free at its decision. Here ``k`` counts one for its forward or update (an update that will merge counts too) and one for a victim invalidation. The two spare entries cover the other bank's decision, which can be written between the sample and this snoop's own write.
 
 When a bank answers RETRY, it records the name (source and id) of that snoop, unless it already holds one. Until a snoop with the recorded name reaches the decision again and is not retried, the bank answers RETRY to every other snoop. The bus must re-send every retried snoop of a bank in the order of their responses, so the first one to return is the recorded one. This keeps the order of all snoops to a bank across retries, and it stops a stream of newer writes from starving a retried request on a busy line. Lock commands are not affected by the record.
 
@@ -498,7 +498,7 @@ Registers are 32 bits wide at word addresses. Reads of unused addresses return 0
      - 0x0000_FFFF
      - bits 3:0 core 0 budget, 7:4 core 1, 11:8 core 2, 15:12 core 3
 
-While ERR_INJECT is armed, the next row write of either bank for a snoop or lock command flips the first bit of way ``way`` in the written row, and the second bit too when ``double`` is set. The bits count from 0 to 39 within the way. The armed bit then clears. The tag clear after reset is never affected.
+While ERR_INJECT is armed, the next row write of either bank for a snoop or lock command flips the first bit of way ``way`` in the written row, and the second bit too when ``double`` is set. The bits count from 0 to 39 within the way, and a bit number of 40 or more flips nothing. The armed bit then clears. The tag clear after reset is never affected.
 
 Register handshake
 ------------------

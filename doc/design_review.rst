@@ -1,0 +1,127 @@
+=================
+SLA design review
+=================
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. They worked concrete cases through the pipeline, the ordering rules, the budgets and the floorplan, and reported only faults that they could show with a failing case. Every finding was accepted and the plan was changed. The SLA specification and the SLA interface hold the fixed plan.
+
+Testbench runs are named ``+test=NAME`` of the top-level testbench. The message model and the pipeline model are the two Murphi models that ``make model`` runs.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A write is granted a merge into an entry at the same edge at which the scheduler reads that entry for one of its targets, so one core gets the line without the new bytes and the other core gets it with them.
+     - blocker
+     - The scheduler closes an entry when it first selects it, and a closed entry takes no merge. A merge granted before the close delays the read until its bytes have landed (at most two clocks).
+     - ``+test=review_cases``, pipeline model
+   * - DR2
+     - With a core out of budget, a write to a locked line merges into an old entry behind a later message to another line, so the core sees a flag before the data that it guards.
+     - blocker
+     - A write merges only into an entry of the same targets that is not closed and is the last message queued for every one of its targets.
+     - ``+test=review_cases``, message model
+   * - DR3
+     - A lock command delays a bank 0 snoop until it decides in the same clock as a bank 1 snoop, which gives two responses on a port without ready and two writes into one core register.
+     - blocker
+     - Fixed issue phases, bank 0 on even edges and bank 1 on odd edges. One decision, one entry write and one response per clock. An off-phase snoop waits one clock.
+     - ``+test=lock_race``, ``+test=idle_latency`` (off-phase arrivals)
+   * - DR4
+     - The retry decision needed the merge buffer's answer from across the die inside one clock, and the macro's write enable has a positive setup, so the estimated slack was +0.1 to -0.8 ns.
+     - blocker
+     - The merge buffer is queried at a2 and its answer registered at a3, so the decision at a4 uses local registers only. ``A_WEN`` follows the opcode alone, and a retry writes the old row back.
+     - placed timing at slow_1p08V_125C, first placement run record
+   * - DR5
+     - A core unlocks a line while an update for another sharer is still queued. That sharer's READ_UNIQUE then takes ownership and writes, and the older update arrives afterwards.
+     - blocker
+     - A line with an undelivered message is busy, and snoops that would move ownership or that come from a pending target are retried until delivery.
+     - ``+test=unlock_drain``, message model
+   * - DR6
+     - With one line read per clock and a queue per core, an update to a line shared by four cores reaches its fourth target at a10.
+     - major
+     - One read serves every target whose queue head is that entry, and a new entry with idle target ports is loaded from staging into all of them at a5.
+     - ``+test=idle_latency`` (four sharers)
+   * - DR7
+     - A write is retried for want of an entry, a later write to the same bytes finds an entry freed a clock later, and the re-sent first write then overwrites the newer bytes.
+     - major
+     - Retried snoops keep their order. The per-set rule of the first fix was later replaced by the per-bank retry record (second review, case 1).
+     - ``+test=retry_order``, pipeline model
+   * - DR8
+     - After one side of the register port resets alone, the toggle handshake is out of step and repeats the last write or invents an access.
+     - major
+     - A four-phase level handshake idle at 0, each reset also clears the other side's handshake flops, and ``reg_ack`` stays low while the core domain is in reset or clearing tags.
+     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``, ``+test=registers``
+   * - DR9
+     - With all eight ways of a set locked, a read miss to that set has no victim and is retried forever while the core that holds the locks waits for that read.
+     - major
+     - A lock is refused if it would lock the last unlocked way of its set. With fenced ways counted, a miss that still finds no way is answered NO_VICTIM.
+     - ``+test=review_cases``
+   * - DR10
+     - A double error in a write-line word leaves with a fresh, clean code, and a double error in a tag way read as invalid drops its lock and presence.
+     - major
+     - The word is poisoned through staging and the entry and sent with an uncorrectable code. The tag way is fenced, reported and counted.
+     - ``+test=ecc``
+   * - DR11
+     - Fanout 8 adds about 24,000 cells that synthesis does not count (ties on reset pins, ``scan_en`` and select trees), and a single-drive clock gate over eight spread flops breaks the 150 ps clock slew limit.
+     - major
+     - Size is counted as sign-off's logic cells with the placed count beside it, ties are shared up to the fanout limit, and gated flops are placed together with a clock buffer after the gate where needed.
+     - first synthesis and placement run record; sign-off clocks and electrical
+
+Second review
+=============
+
+A second review of the changed plan found the cases below. The table gives each case and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 10 25 17
+
+   * - case
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - 1
+     - The per-set retry rule either covers only operations accepted before the retry response, so a younger write accepted later overtakes the re-sent one, or it covers every later operation of the set, so a steady stream keeps being retried and never ends.
+     - blocker
+     - fixed
+     - Per-bank retry record (SLA interface, Busy lines and retries).
+     - ``+test=retry_order``, pipeline model
+   * - 2
+     - A read miss replaces a valid way whose line other cores hold, and no invalidation is sent, so those cores keep a line that the tags no longer track.
+     - blocker
+     - fixed
+     - Invalidations are queued for the victim's holders, and the response is MISS_REPLACE with the victim's line address.
+     - ``+test=review_cases``
+   * - 3
+     - The row write after a double error in a tag way re-encodes the decoded payload, which turns the uncorrectable way into a valid way with a wrong tag.
+     - major
+     - fixed
+     - Fenced ways are written back with their stored codeword until ``rst_n``. A read miss from a core with no replaceable way is answered NO_VICTIM.
+     - ``+test=ecc``
+   * - 4
+     - A core evicts a line that an update still targets and reads it again, and the older update then overwrites the newer data in its copy.
+     - blocker
+     - fixed
+     - READ_SHARED and EVICT from a pending target of a busy line are retried until delivery.
+     - ``+test=review_cases``, message model
+   * - 5
+     - Steady writes by one core to a busy line keep it busy, so the retried write of another core that the line targets never gets through.
+     - major
+     - fixed
+     - The retry record makes the bank retry every newer snoop until the recorded snoop succeeds.
+     - ``+test=retry_order``
+   * - 6
+     - Scan chain 7 passes from ``reg_clk`` flops to ``clk`` flops with only the 50 ps hold uncertainty as margin, which a skew between the chip's two clock pins in ``shift`` exceeds.
+     - major
+     - open
+     - Planned: a lockup stage at the junction, one approved scan flop on inverted ``reg_clk``, inserted by the scan stitch. It gives about half the 40 ns shift period of hold margin.
+     - shift-mode hold at sign-off and the scan shift simulation through every chain, once the stage is in

@@ -1,0 +1,662 @@
+=================
+SLA specification
+=================
+
+The SLA is the L2 snoop and lock agent of the quad-core avionics processor. It sits between the coherent bus on the west and the four cores on the east and keeps the tags of the shared 256 KB L2. Every bus snoop is answered once, and it is forwarded only to the cores that hold the line. A bus write to a line that a core holds locked and shared becomes a byte-merged line update for the other sharers, so locked lines stay resident and coherent in every core.
+
+We build the SLA in IHP SG13G2 as one flat block of about 110,000 standard cells and ten RM_IHPSG13_1P_512x64_c2_bm_bist tag SRAMs. It closes at 128 MHz at slow_1p08V_125C and uses cells from the approved list only. The chip supplies two clocks, two resets and power on TopMetal2, and places the block with the bus to its west and the cores to its east.
+
+Ports, encodings, state transitions, retries, registers and reset behaviour are defined in the SLA interface and are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module
+     - ``sla``
+   * - core clock
+     - ``clk``, 7.8125 ns (128 MHz)
+   * - register-port clock
+     - ``reg_clk``, 20 ns (50 MHz), asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core domain) and ``reg_rst_n`` (register domain), active low, asserted asynchronously
+   * - modes
+     - ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks 40 ns from one tester source)
+   * - sizing parameter
+     - ``MERGE_ENTRIES``, planned 32, legal 10 to 40
+
+Units
+=====
+
+Each unit is one module in its own file. The cell counts are planning estimates, and the first synthesis replaces them with its own count per unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - cells
+   * - ingress
+     - ``sla_ingress``
+     - skid register at the west pins, write-line ECC check and correction, bank steering, a two-entry queue per bank, staging of the write line until the bank decides
+     - 5,000
+   * - lock ports
+     - ``sla_lock_port`` x4
+     - two-entry command queue at the east pins, ``done`` and status return, unlock drain
+     - 2,400
+   * - tag pipelines
+     - ``sla_tag_pipe`` x2
+     - arbitration, SRAM read, ECC correction, bypass, tag compare, state and presence update, victim choice, SRAM write, response
+     - 16,000
+   * - tag memories
+     - ``sla_tag_ram`` x2, ``sla_sram`` x10
+     - five macros per bank behind a wrapper, BIST pins tied off, ``A_DLY`` tied high
+     -
+   * - merge buffer
+     - ``sla_merge_buf``, ``sla_merge_entry`` x ``MERGE_ENTRIES``
+     - line address, 256-bit data, byte mask, poison, targets and kind per entry, byte-lane clock gates, line match, allocation, one 256-bit read port
+     - 1,700 each
+   * - scheduler
+     - ``sla_sched``
+     - TDMA slot walk, budget counters and delivery order per core, one line read per clock
+     - 4,000
+   * - core ports
+     - ``sla_core_port`` x4
+     - line register, beat sequencing, output register, beat ECC
+     - 6,000
+   * - registers
+     - ``sla_regs``, ``sla_reg_if``
+     - slot table, budgets, control and counters in the core domain, handshake and crossing in the register domain
+     - 2,500
+   * - common
+     - ``sla_secded_enc64``, ``sla_secded_dec64``, ``sla_secded_enc33``, ``sla_secded_dec33``, ``sla_sync``, ``sla_reset_sync``, ``sla_clock_gate``
+     - ECC encoders and decoders, two-flop synchronizer, reset synchronizer, clock gate on sg13g2_slgcp_1
+     -
+
+Outside the merge buffer the block comes to about 56,000 cells, and 32 entries add 54,400. The size is counted as sign-off counts it, the synthesized netlist without buffers and ties. After the first synthesis ``MERGE_ENTRIES`` is set within 10 to 40 to come nearest 110,000. If the block is still off, we correct the planned size here and add or remove no logic to reach it. The placed count (ties, fanout buffers, scan and the clock tree included) is recorded beside it and is about a fifth higher.
+
+Boundaries
+----------
+
+Every unit runs on ``clk`` with the synchronized core reset, except ``sla_reg_if`` and its half of the synchronizers, which run on ``reg_clk``. ``MERGE_ENTRIES`` is a parameter of ``sla`` passed down to the tag pipelines, the merge buffer, the scheduler and the lock ports. A snoop travels between units as a 52-bit record (opcode 4, source 3, id 8, size 3, line address 34), and its write line stays in ingress staging until the merge buffer copies it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - content
+     - timing
+   * - top
+     - tag pipe ``b``
+     - ``issue_slot``, from a phase flop that is 0 after reset and toggles every clock
+     - pipe ``b`` may issue at an edge when the phase before it equals ``b``
+   * - ingress
+     - tag pipe
+     - head of the bank's queue (valid, snoop record), and a pop from the pipe
+     - pop at the issue edge a1
+   * - lock port ``n``
+     - both tag pipes
+     - command (valid, unlock, line), taken by the pipe of the line's bank, one command in flight per port
+     - pop at a1, status and wait set back at a4
+   * - tag pipe
+     - merge buffer
+     - query (line address)
+     - registered at a2
+   * - merge buffer
+     - tag pipe
+     - answer (pending targets of the line, matching entries, free entries), ``entry_release`` pulses
+     - registered at a3, and it includes every entry write made at or before a3
+   * - tag pipe
+     - merge buffer
+     - decision (message kind, targets, line, victim targets, victim line)
+     - registered at a4, written at a5
+   * - ingress
+     - merge buffer
+     - staged line of the bank's oldest undecided snoop (256 data bits, 32 mask bits, 4 poison bits)
+     - valid with the decision, freed at a5
+   * - tag pipe
+     - top
+     - response (id, status, way, victim)
+     - registered at a4, again at the pins at a5
+   * - merge buffer
+     - scheduler, core ports
+     - one 256-bit line read per clock, queue heads per core
+     - internal to the delivery units
+   * - registers
+     - scheduler
+     - ``SLOT_LENGTH`` (8 bits), ``LAST_SLOT`` (4 bits), 16 slots of four 4-bit budgets
+     - static between writes
+   * - tag pipes, ingress
+     - registers
+     - error, retry and injection events, fence and retry-record status
+     - one pulse per event
+
+At most one bank's decision is valid in any clock. The messages of one decision enter every target core's queue in a fixed order, the line's message first and then the victim invalidation.
+
+Tag pipeline
+============
+
+Each bank starts one operation every two clocks in a fixed phase. Bank 0 issues on even edges and bank 1 on odd edges, counted from the release of the core reset. At most one bank is in each stage in any clock, so there is at most one decision, one merge-buffer write and one response per clock. A bank reads its macros at its issue edges and writes them three edges later, on the opposite parity, so the single-port macros never see a read and a write at one edge.
+
+Edges are counted from the edge a0 at which the west handshake completes, for a snoop that meets its bank's phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - a0
+     - accept
+     - The snoop is loaded into the ingress register at the west pins.
+   * - a1
+     - issue
+     - The bank arbiter picks the snoop or a lock command and the five macros sample the row address. Ingress corrects the write line into the bank's staging.
+   * - a2
+     - read
+     - The 320-bit row is captured in flops at the macro pins with no logic between. The merge buffer is queried with the line address.
+   * - a3
+     - compare
+     - The eight ways are corrected, the previous operation's row is bypassed in on a set match and the tags are compared. The merge buffer's answer is registered beside the compare results.
+   * - a4
+     - update
+     - The new state, presence filter, message and entry decision or retry are formed from local registers. The new row (the old row on a retry) is encoded and written, and the response is registered.
+   * - a5
+     - deliver
+     - A forward is loaded into its target cores' output registers. The staged line is written into its entry and, where the target ports are idle, into their output and line registers at the same edge. The response is on the west pins.
+   * - a6
+     -
+     - The core takes a forward's beat or an update's first beat.
+
+Operation k+1 of a bank reads its row at a1 while operation k writes at the following edge, so the compare stage takes operation k's row from the update register when the sets match. That loop (compare, update, next compare) is exactly the two-clock cadence and cannot be pipelined further.
+
+``A_WEN`` follows the opcode alone and ``A_MEN`` the issue, because the macro's setup is positive on those pins (+0.2 to +1.0 ns at slow) while it is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM`` (down to -0.9 ns). A retry writes the old row back, so a late retry decision never reaches a write enable.
+
+A line belongs to one bank, so only that bank's previous operation can add messages for the line between the query and the decision, and the registered answer already includes that operation's entry write. Closes and releases by the scheduler after the answer are applied to it at a4. The other bank's decision can still take entries between the answer and our write, which the free-entry reserve covers (see Sizes and margins).
+
+Latency without contention
+--------------------------
+
+The bound is counted from the accept edge to the edge at which a core takes the first beat of the resulting forward or update, with ``coreN_upd_ready`` high, budget left and nothing queued ahead. A snoop that misses its bank's phase waits one clock at issue. A new entry whose target ports are idle is loaded from staging into all of them at a5, so the number of sharers does not change the latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - sharers
+     - in phase
+     - off phase
+   * - SNOOP_SHARED (READ_SHARED hit on E or M)
+     - 1
+     - 6
+     - 7
+   * - SNOOP_INVALIDATE (READ_UNIQUE, INVALIDATE or unlocked WRITE hit, victim of a read miss)
+     - 1 to 4
+     - 6
+     - 7
+   * - UPDATE (WRITE to a locked and shared line)
+     - 1
+     - 6
+     - 7
+   * - UPDATE
+     - 2
+     - 6
+     - 7
+   * - UPDATE
+     - 3
+     - 6
+     - 7
+   * - UPDATE (writer not a core)
+     - 4
+     - 6
+     - 7
+
+The worst case without contention is 7 clocks (a7), one clock inside the bound of 8. That margin depends on two choices. The core port must load beat 0 into its output register at a5 together with beats 1 to 3 into its line register, since a first beat that waited one more clock would leave no margin off phase. And the line must not wait for the scheduler's single line read per clock, because a queue per core served one read at a time would bring a fourth sharer to a10.
+
+Ordering and hazards
+====================
+
+Order is fixed at issue in the bank. A lock or unlock races with snoops only up to that point, and the order of lock commands from different cores is free.
+
+* Forwards and updates reach each core in decision order. A WRITE merges into an existing entry only if that entry is an update of the same line with exactly the same targets, is not closed, and is the last message queued for every one of its targets. Otherwise it takes a new entry. Merging anywhere else would let a later write overtake earlier messages to one core.
+* The scheduler closes an entry when it first selects it, and a closed entry takes no merge. A merge granted before the close delays the entry's read until its bytes have landed, which is at most two clocks, so a stream of writes cannot starve the entry.
+* A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
+* When a bank answers RETRY it records the snoop's name (source and id), unless it already holds one. Until the recorded snoop comes back and is not retried, the bank retries every other snoop. The bus re-sends the retried snoops of a bank in the order of their responses, so the recorded one returns first. This keeps the order of all snoops to a bank across retries and stops newer snoops from starving the retried one. It replaces the earlier rule that retried later operations of the same set, which either never ended or let a younger write overtake. Lock commands are not affected by the record.
+* A decision that needs entries goes ahead only with the reserve described under Sizes and margins. Otherwise the snoop is retried.
+* A read miss from a core that replaces a valid way reports MISS_REPLACE with the victim's line address, and queues a SNOOP_INVALIDATE for every core in the victim's presence. Without it those cores would keep a line that the tags no longer track.
+* An unlock clears the lock at issue. Its ``done`` waits until every message for the line queued before it has reached all its targets. The pipe hands the lock port the set of entries to wait for, and the port watches ``entry_release``.
+* A lock is refused when it would leave no way of the set unlocked and not fenced. A read miss from a core that still finds no way to replace (every way locked or fenced) is answered NO_VICTIM and changes nothing.
+* A retried snoop changes no tag, no entry and no budget.
+* After ``rst_n`` the block clears every tag row, both banks together, and no port accepts a transfer until the clear is done.
+
+Two Murphi models check these rules at the smallest size at which requests collide (two cores and a bus writer, one set of two ways, two entries). The message model covers the bus, the bank and the cores with locks, unlocks, updates, forwards, retries and a core that writes a line that an update still targets. The pipeline model runs one bank cycle by cycle with its bypass, the fixed phases, the merge-buffer query, merge, close and retry. ``make model`` runs both.
+
+Errors
+======
+
+* A single-bit error in a tag way is corrected, counted in TAG_CE and written back corrected with the next row write.
+* A double-bit error in a tag way fences that way. It matches no address and is never a victim, and every later row write carries its stored codeword unchanged, so the fence stays until ``rst_n`` clears the tags. Writing back a re-encoded payload would turn an uncorrectable way into a valid way with a wrong tag. The response sets ``bus_rsp_status[3]`` and TAG_UE counts every snoop and lock command that found a fenced way.
+* A single-bit error in a write-line word is corrected and counted in LINE_CE.
+* A double-bit error in a write-line word poisons that word through staging and the entry until a later write covers all eight of its bytes, and LINE_UE counts it. A poisoned beat leaves with its correct check byte exclusive-ORed with ``8'h03``, which every decoder of the code reads as a double error.
+* ERR_INJECT flips one or two bits of one way in the next row write, so the testbench reaches the tag cases without forcing internal signals.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+One ``clk`` tree runs from the north pin. The macros' clock pins are clocked about 0.5 ns ahead of the flops that capture their data, which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included, and clock pins see at most 150 ps of slew at the typical corner.
+
+Merge-entry data is written through clock gates (sg13g2_slgcp_1), one for each byte lane of an entry, enabled by the entry's write and that lane's mask bit. A lane holds eight data flops, which is exactly the fanout limit, so nothing else hangs on a lane's gate. The gate has a single drive, so its eight flops are placed together, and a clock buffer follows the gate where the lane's wire would break the slew limit.
+
+``reg_clk`` has a small tree of its own from the north pin and reaches only ``sla_reg_if`` and the register-domain synchronizer stages.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain. Each reset also reaches the other domain's handshake flops through a reset synchronizer of that domain, so it clears them at once and releases them two edges after the pin. Control flops have an asynchronous reset, and data flops go without one. A data flop still lands on a scan flop with a reset pin, which is tied inactive, and those tie cells are shared up to the fanout limit rather than placed one per pin.
+
+The minimum length of either reset is 100 ns. Both sides of the register handshake must be idle, with every synchronizer stage between them flushed, before either side is released. We count the worst case, a reset that has to be sampled in the slower domain, so the length does not depend on how each copy is built.
+
+* A reset that is asserted just after a ``reg_clk`` edge is sampled at the latest one period later (20 ns).
+* It then passes the two synchronizer stages (40 ns).
+* The handshake flops that it clears take the cleared value at the next edge (20 ns).
+* A cleared request or acknowledge level crosses back through the core domain's two-stage synchronizer (2 x 7.8125 = 15.6 ns).
+
+That is 4 x 20 + 15.6 = 95.6 ns, which we round to 100 ns. The testbench applies each reset at exactly 100 ns, alone and together. ``test_mode`` bypasses both reset synchronizers, so in ``shift`` the resets act directly and must be held inactive by the tester.
+
+What each reset clears, and the outcome of an access in flight, are given in the SLA interface, Reset and start-up.
+
+Crossings
+---------
+
+The register port crosses with a four-phase level handshake that is idle at 0 on both sides. Only the request and acknowledge levels pass through two-flop synchronizers (``sla_sync``), and each reset reaches the other domain through a reset synchronizer. All other crossing bits are held stable while a synchronized level says that they are valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - from
+     - to
+     - scheme
+   * - request level (1)
+     - ``reg_clk``
+     - ``clk``
+     - two-flop synchronizer
+   * - acknowledge level (1)
+     - ``clk``
+     - ``reg_clk``
+     - two-flop synchronizer
+   * - ``reg_rst_n`` copy (1)
+     - pin
+     - ``clk``
+     - reset synchronizer, clears the core side's handshake flops
+   * - ``rst_n`` copy (1)
+     - pin
+     - ``reg_clk``
+     - reset synchronizer, clears the register side's handshake flops, so ``reg_ack`` drops at once
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata`` (41)
+     - ``reg_clk``
+     - ``clk``
+     - held in ``sla_reg_if`` while the request level is high, read after the synchronized request
+   * - read data (32)
+     - ``clk``
+     - ``reg_clk``
+     - held in ``sla_regs`` while the acknowledge level is high, read after the synchronized acknowledge
+   * - ``rst_n``, ``reg_rst_n``
+     - pins
+     - own domain
+     - reset synchronizer
+
+The core side takes no request until the tag clear is done, so ``reg_ack`` stays low through the clear, and a request that the master still holds is carried out once afterwards.
+
+Every crossing path gets ``set_max_delay`` of one ``clk`` period (7.8125 ns) with ``set_false_path -hold``. The held data and its level are launched at the same edge, and the receiver reads the data no earlier than one full receiving period after the first synchronizer stage could have caught the level. A path bounded at 7.8125 ns has therefore settled before it is read in either direction. No other signal crosses, because the slot table, budgets, counters and injection controls all live in the core domain.
+
+Scan
+====
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by placement after the first global placement and balanced to within one flop. Every flop is a scan flop, since the approved list has no other, and chain length is the flop count over eight. At the 18,000 flops that we estimate from the formats, a chain holds about 2,250 flops, which takes 90 us to load at the 25 MHz shift clock.
+
+* Clock gates take ``scan_en`` on their test enable.
+* ``test_mode`` bypasses both reset synchronizers and holds every macro disabled (``A_MEN`` low).
+* No chain ends on the first stage of a synchronizer.
+* ``scan_en`` has its own buffer tree. At fanout 8 it reaches about 18,000 flops and 1,100 clock gates through five levels (8 to the power of 5 is 32,768) and about 2,700 buffers, all counted in the placed size.
+* The stitch ends each chain near the north pins, because ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
+
+Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together, so this junction is a timed path with hold repair. Hold at the junction is repaired only to the 50 ps hold uncertainty, so skew between the chip's ``clk`` and ``reg_clk`` pins beyond 50 ps breaks the shift. We plan a lockup stage at the junction, inserted by the scan stitch: one approved scan flop clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. Both paths then have about 20 ns of hold margin against skew between the two clocks. The stage adds one flop to chain 7, which the balance counts. Until the stage is in, the chip must keep the two clock pins within 50 ps of each other in ``shift``.
+
+Cell list
+=========
+
+The approved list is derived from the installed kit's Liberty when the project is set up, and every step draws only from it. A family is a cell name without its trailing drive number. The set-up drops:
+
+* the smallest drive of every family that has a larger drive,
+* every combinational cell with four or more inputs,
+* every latch and non-scan flop,
+* the bus keeper.
+
+Clock gates, fill, decap, tie and antenna cells stay. On the installed kit ``python3 scripts/cell_list.py`` keeps 46 of the 84 cells. It drops 18 smallest drives, 10 cells with four or more inputs, 5 latches, 4 non-scan flops and the bus keeper. Synthesis, the clock tree, repair and tie insertion use only the list, and an audit of the final netlist and GDS (``scripts/audit_cells.py``) must report zero off-list instances.
+
+The list shapes the design in a few ways.
+
+* The flops are sg13g2_sdfrbpq_2, sg13g2_sdfrbp_2 and sg13g2_sdfbbp_1, so synthesis maps registers straight to scan flops at about 72.6 um2 each.
+* The only clock gate with a test enable is sg13g2_slgcp_1, in one drive. sg13g2_lgcp_1 stays on the list but is not used, because its flops could not shift.
+* The smallest buffer is sg13g2_buf_2, and hold repair uses it and the sg13g2_dlygate4sd cells.
+* Wide functions (tag compare, line match, read muxes) are built from cells of two and three inputs, which adds depth and area.
+* There is no lockup latch, which is why the chain 7 junction needs a lockup flop.
+
+Floorplan
+=========
+
+The block is a rectangle 1.6 times as wide (west to east) as it is tall, at a starting utilization of 61%, with macros counted in. The outline is fixed at RTL freeze.
+
+::
+
+   north: clk, resets, register port and scan, over the east column
+   +--------+------------------------------------------------+--------+
+   |        | N1  bank 0, 3 macros R0, pins facing south     |        |
+   |        |     bank 0 tag pipeline (channel)              | core 0 |
+   |  bus   | N2  1 macro MX  |    opening    | 1 macro MX   | core 1 |
+   |  req   |     ingress, staging | merge buffer | scheduler | core   |
+   |  rsp   | S2  1 macro R0  |    opening    | 1 macro R0   | ports  |
+   |        |     bank 1 tag pipeline (channel)              | core 2 |
+   |        | S1  bank 1, 3 macros MX, pins facing north     | core 3 |
+   +--------+------------------------------------------------+--------+
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bank
+     - macros
+     - orientation
+     - pins face
+   * - N1, flush with the north core edge
+     - 0
+     - 3
+     - R0
+     - south, into the bank 0 channel
+   * - N2
+     - 0
+     - 2, one at each end
+     - MX
+     - north, into the bank 0 channel
+   * - S2
+     - 1
+     - 2, one at each end
+     - R0
+     - south, into the bank 1 channel
+   * - S1, flush with the south core edge
+     - 1
+     - 3
+     - MX
+     - north, into the bank 1 channel
+
+Core size
+---------
+
+The core must hold the standard cells (scan flops included) and the ten macros at 61%.
+
+* Macro area: 10 x 784.48 x 191.34 um2 = 1.501 mm2.
+* Cell area at synthesis, A_cells. The plan estimates 2.6 mm2 from about 18,000 flops at 72.6 um2 (1.31 mm2) and about 92,000 other cells at about 14 um2 (1.29 mm2).
+* Core area: A_core = (A_cells + 1.501 mm2) / 0.61.
+* Width = sqrt(1.6 x A_core), height = width / 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cell area (estimate)
+     - 2.60 mm2
+   * - macro area
+     - 1.50 mm2
+   * - core area
+     - 6.72 mm2
+   * - core width x height
+     - 3,280 x 2,050 um
+
+These figures are an estimate. The first synthesis run is not yet recorded, and its cell area (logic cells, scan flops in) replaces 2.6 mm2 before the outline is frozen. Each further 0.1 mm2 of cells adds 0.16 mm2 of core, about 40 um of width and 25 um of height. The clock tree, ties, the ``scan_en`` tree and repair then raise utilization by several points, which the starting 61% leaves room for.
+
+The macro rows fit this core as follows.
+
+* A three-macro row with 40 um gaps is 3 x 784.48 + 2 x 40 = 2,433 um wide. That leaves 847 um for the west and east columns together, which stay free of macros over the full height.
+* The two-macro rows put one macro under each end of the three-macro row. The opening between them is 2,433 - 2 x 784.48 = 864 um, one macro width and two gaps.
+* Four rows take 4 x 191.34 = 765 um of the height. The remaining 1,285 um hold the two channels and the center band, less the 40 um halos on each side of them.
+
+Placement
+---------
+
+* Macros keep a 40 um halo, and the outer rows sit flush with the core edge.
+* Each bank's tag pipeline lies in the channel between its two rows, so the read flops sit at the macro pins.
+* The 256-bit streams run west to east in the center band: ingress and staging on the west, merge entries in the middle, scheduler and the four core ports on the east. No data stream crosses a macro, and only the bank interfaces (about 50 bits each way) pass the openings.
+* Macros block Metal1 to Metal4, so over them only Metal5, which runs horizontally, is free. Vertical routes use the openings, the 40 um gaps in a row and the west and east columns.
+* Core ``n``'s update port and lock port lie in the n-th quarter of the east column from the north.
+* ``sla_reg_if`` and the register-side synchronizers sit in the north-east corner under their pins.
+
+Pins
+----
+
+Signals and pins use Metal1 to Metal5. Pins on the west and east edges are on the horizontal layers Metal3 and Metal5, and pins on the north edge on the vertical layers Metal2 and Metal4. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - span
+     - mean pitch
+   * - west
+     - bus request (354), snoop response (50)
+     - 404
+     - full height, 2,050 um, request pins centered on the center band
+     - 5.1 um
+   * - east
+     - per core, update port (120) then lock port (40), core 0 north
+     - 640
+     - one quarter (512 um) per core
+     - 3.2 um
+   * - north
+     - clocks and resets (4), register port (75), scan (18)
+     - 97
+     - over the east column, east of the bank 0 rows
+     - 3.9 um
+
+The pin order file that the floorplan script writes is part of the hand-off.
+
+Power grid
+==========
+
+The grid has these parts.
+
+* A ring inside the die edge, on Metal5 along the north and south sides and on TopMetal1 along the west and east sides. Signal pins pass under it on lower layers.
+* TopMetal1 straps running north to south over the whole core, macros included, 4 um wide, in pairs of VDD and VSS. Each net repeats every 100 um, the two nets 50 um apart.
+* Metal1 followpins on every row, joined to each TopMetal1 strap of their net by a via stack.
+* Metal5 straps, 10 um wide, along each macro row over the macros' Metal4 supply pins. The macro's VDD! pins lie only in its periphery band (the 38.8 um next to its signal pins) and VDDARRAY! in the array band, so each band gets its own strap, and both join the block's VDD. VSS! runs the full height.
+
+Block supply pins are the TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the chip.
+
+We judge static drop with feed points where the chip's TopMetal2 straps cross our TopMetal1 straps. We take the chip's straps of each net to run east to west every 200 um, so each of our straps is fed every 200 um along its length and the feed points of a net form a 100 um by 200 um lattice. The drop must stay within 3% on each rail, which is 36 mV at the typical corner (1.2 V) where sign-off judges it, and 32 mV at 1.08 V. This is the block's share. The chip's own drop to the feed points comes on top of it and is budgeted by the chip.
+
+For the derivation we take 250 mW at the typical corner under the full workload. The macros take about 95 mW of that, since each macro does one read (69 pJ) and one write (80 pJ) every two clocks in the typical view. The rest (about 70 mW of clock tree, flops and logic) is a rough count, and the planning figure keeps 50% over the sum. The block then draws 0.21 A over 6.72 mm2. We use twice the mean density, 0.062 A/mm2, to cover dense spots such as the merge buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - model
+     - drop
+   * - TopMetal1 strap between feed points
+     - stripe 100 um wide, fed at both ends 200 um apart, 0.021 ohm/sq, 4 um wide
+     - 0.16 mV
+   * - Metal1 followpin between straps
+     - rail feeds 7.56 um of rows, straps 100 um apart, 0.135 ohm/sq, 0.44 um wide
+     - 0.18 mV
+   * - via stack Metal1 to TopMetal1
+     - about 12 ohm (20 ohm a cut on Via1 to Via4, eight cuts a level), carrying 47 uA
+     - 0.56 mV
+   * - macro feed
+     - 7.9 mA a macro, Metal5 strap between TopMetal1 crossings, TopVia1 and Via4 arrays
+     - 0.25 mV
+   * - sum
+     -
+     - about 1.2 mV
+
+The estimate is 3% of the budget, so it holds for a power figure several times ours. Fed only at the north and south ends of every strap, the strap term alone grows to about 17 mV, still within the budget. The pitch is set by routing rather than drop. The via stacks under a 4 um strap take about eight vertical tracks on Metal2 and Metal4, so two straps every 100 um cost about 8% of those tracks, and a finer pitch would cost more without need. Sign-off's static drop on the workload's power replaces this estimate.
+
+Timing budgets
+==============
+
+Each interface has an external budget on its clock, and every pin of the interface takes it, inputs and outputs alike (ready, ``done`` and ``ack`` flags too). Every port is driven by sg13g2_buf_2 and loaded with 20 fF. What is left inside the block is the period less the budget and the 250 ps setup uncertainty, and it must cover the register's clock-to-output or setup and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - clock
+     - budget
+     - left inside
+     - register at the pins
+   * - bus request
+     - ``bus_req_*``
+     - ``clk``
+     - 3.1 ns
+     - 4.46 ns
+     - ingress skid register, ``bus_req_ready`` from a register
+   * - snoop response
+     - ``bus_rsp_*``
+     - ``clk``
+     - 3.5 ns
+     - 4.06 ns
+     - response register in the top
+   * - core update ports
+     - ``coreN_upd_*``
+     - ``clk``
+     - 4.3 ns
+     - 3.26 ns
+     - core port output register
+   * - lock ports
+     - ``coreN_lk_*``
+     - ``clk``
+     - 3.9 ns
+     - 3.66 ns
+     - lock port queue and return registers
+   * - register port
+     - ``reg_*``
+     - ``reg_clk``
+     - 8.0 ns
+     - 11.75 ns
+     - ``sla_reg_if``
+   * - scan in ``func``
+     - ``scan_*``, ``test_mode``
+     - ``clk``
+     - 3.9 ns
+     - 3.66 ns
+     - last flop of each chain for ``scan_out``, the other pins held by case analysis
+   * - every port in ``shift``
+     - all
+     - 40 ns
+     - 10 ns
+     - 29.75 ns
+     - first and last flop of each chain
+
+Hold uses a minimum delay of 0 ns on every port and 50 ps of hold uncertainty.
+
+The tightest input is ``coreN_upd_ready``. It enables about 120 output flops of its port through a three-level tree at fanout 8, inside 3.26 ns. The wide inputs (``bus_req_data``, ``bus_req_ecc``) go straight into the skid register at the west pins, so their 4.46 ns holds only wire and setup.
+
+Port timing counts from the mean clock arrival at the block's registers, not from the clock pin. The constraints set every input and output delay against the mean arrival of the port's clock, taken at each corner once the tree is built, so the block's insertion delay does not eat the budget. Sign-off also holds the clock arrival at the registers on port paths close to that mean, so the registers at the pins hang on the main tree and not behind a deep gated branch. The chip sees the insertion delay in the clock-to-pin and setup arcs of the block's Liberty model.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - way
+     - 40 bits
+     - 33 payload bits (tag 24, MESI 2, lock 1, owner 2, presence 4). A Hamming code needs r check bits with 2^r >= 33 + r + 1, so r = 6, and one overall parity bit makes 7.
+   * - line word code
+     - (72,64)
+     - r = 7 for 64 bits (2^7 >= 72), plus overall parity, one check byte per word
+   * - tag address
+     - 24 bits
+     - 39-bit address less 5 bits of line offset, 1 of bank and 9 of set
+   * - row
+     - 320 bits over five 64-bit macros
+     - eight ways of 40 bits, way w at bits 40w+39 to 40w, macro m at bits 64m+63 to 64m. A way spans at most two adjacent macros, since 40 < 64.
+   * - capacity
+     - 256 KB
+     - 2 banks x 512 sets x 8 ways x 32-byte lines, one set per macro row
+   * - ingress queue
+     - 2 per bank
+     - one snoop waiting for its phase and one accepted while the registered ``bus_req_ready`` is still high
+   * - staging
+     - 2 lines per bank
+     - a bank issues every 2 clocks and frees staging at a5, 4 clocks after issue, so at most two issued snoops per bank await their decision
+   * - lock queue
+     - 2 per port
+     - lets ``coreN_lk_ready`` come from a register
+   * - delivery order
+     - ``MERGE_ENTRIES`` per core
+     - an entry is queued at most once per core
+   * - merge entries
+     - 32 planned, 10 to 40 legal
+     - about 1,700 cells each (about 335 flops for line, data, mask, poison, targets, kind and state, 32 lane gates, and the entry's share of write select, line match and the read port)
+   * - free-entry reserve
+     - 2
+     - a decision that needs k entries (1 for a message that does not merge, 1 for a victim invalidation) goes ahead only if at least k + 2 were free in the answer registered at a3. The other bank can write one decision of up to 2 entries between that answer and our write at a5.
+   * - burst without retry
+     - ``MERGE_ENTRIES`` - 2
+     - 30 locked-line updates at 32 entries and 8 at 10 entries, with every target core stalled
+   * - line reads
+     - 1 per clock
+     - four cores at one 4-beat line per 4 clocks need one read per clock. A read serves every target whose queue head is that entry.
+   * - snoop rate
+     - 1 per clock
+     - two banks, each one operation per 2 clocks
+   * - tag clear
+     - 512 clocks (4.0 us)
+     - one row per clock per bank
+
+At 32 entries the merge buffer holds about 54,400 of the 110,400 planned cells. At 10 entries the block loses 22 x 1,700 = 37,400 cells, about a third, and the burst that it absorbs without a retry shrinks from 30 to 8 updates.
+
+SRAM read path
+--------------
+
+The macro's read takes 6.42 ns from ``A_CLK`` to ``A_DOUT`` at slow_1p08V_125C with the smallest load, and about 6.47 ns with one flop and a short wire on each pin. Against the 7.8125 ns period this leaves little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 7.8125
+   * - setup uncertainty
+     - -0.25
+   * - clock to ``A_DOUT``, 6.47 with 5% late derate
+     - -6.79
+   * - capture flop setup (sg13g2_sdfrbpq_2, slow)
+     - -0.35
+   * - macro clocked 0.5 ns early
+     - +0.50
+   * - left for wire and clock skew
+     - 0.92
+
+Without the early macro clock only 0.42 ns would remain, and a single ECC decoder (about 1.5 ns) ahead of the flops would make the path fail. So the row is captured in flops at the macro pins with no logic between, and correction happens in the next stage. The early macro clock costs the macro's inputs 0.5 ns, which the negative setup of ``A_ADDR``, ``A_DIN`` and ``A_BM`` absorbs. ``A_MEN`` and ``A_WEN`` come straight from registers and keep 7.8125 - 0.5 - 1.0 - 0.25 = 6.06 ns for clock-to-output and wire.
+
+The macro's fast view is characterized at fast_1p32V_m55C while the cells' is at fast_1p32V_m40C. We time the fast corner with that pair.
+
+Verification
+============
+
+A reference model and a self-checking top-level testbench are written from this specification and the SLA interface by someone other than the RTL's author. Its runs are ``+test=NAME`` with NAME one of workload, idle_latency, lock_race, unlock_drain, retry_order, budgets, ecc, registers, reset_core, reset_reg, reset_both and review_cases. The testbench prints ``FIGURE snoops_per_cycle`` and ``FIGURE update_lines_per_4_cycles`` (the lowest of the four cores) from the workload, and ``FIGURE idle_latency_cycles`` (the largest measured) from the idle-latency run. Every design review finding is covered by a run or a check, as listed in the SLA design review.
