@@ -1,0 +1,85 @@
+# CLOCKS
+create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# scan_en and test_mode are left free, so that placement and routing repair the shift and reset
+# bypass paths together with the functional ones.
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [get_ports *]
+
+# DERATES AND LIMITS
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_fanout 8 [current_design]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+
+# BUS REQUEST
+set bus_request_in [get_ports {bus_req_valid bus_req_cmd* bus_req_data* bus_req_ecc*}]
+set_input_delay {*}$core -min 0.0 $bus_request_in
+set_input_delay {*}$core -max 3.1 $bus_request_in
+set_output_delay {*}$core -min 0.0 [get_ports bus_req_ready]
+set_output_delay {*}$core -max 3.1 [get_ports bus_req_ready]
+
+# SNOOP RESPONSE
+set_output_delay {*}$core -min 0.0 [get_ports bus_rsp_*]
+set_output_delay {*}$core -max 3.5 [get_ports bus_rsp_*]
+
+# CORE UPDATE PORTS
+set update_out [get_ports {core*_upd_valid core*_upd_kind* core*_upd_addr* core*_upd_beat* core*_upd_data* core*_upd_mask* core*_upd_ecc*}]
+set_input_delay {*}$core -min 0.0 [get_ports core*_upd_ready]
+set_input_delay {*}$core -max 4.3 [get_ports core*_upd_ready]
+set_output_delay {*}$core -min 0.0 $update_out
+set_output_delay {*}$core -max 4.3 $update_out
+
+# LOCK PORTS
+set lock_in [get_ports {core*_lk_valid core*_lk_unlock core*_lk_addr*}]
+set lock_out [get_ports {core*_lk_ready core*_lk_done core*_lk_status*}]
+set_input_delay {*}$core -min 0.0 $lock_in
+set_input_delay {*}$core -max 3.9 $lock_in
+set_output_delay {*}$core -min 0.0 $lock_out
+set_output_delay {*}$core -max 3.9 $lock_out
+
+# REGISTER PORT
+set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register_side -min 0.0 $register_in
+set_input_delay {*}$register_side -max 8.0 $register_in
+set_output_delay {*}$register_side -min 0.0 $register_out
+set_output_delay {*}$register_side -max 8.0 $register_out
+
+# SCAN AND TEST
+set test_in [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0.0 $test_in
+set_input_delay {*}$core -max 3.9 $test_in
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$core -max 3.9 [get_ports scan_out*]
+
+# RESETS
+# rst_n has no budget of its own. Here it is timed on clk with the 3.9 ns of the other north-edge
+# control inputs, so that the reset tree behind the synchronizer bypass, which scan shift times,
+# gets recovery and removal repair.
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$core -max 3.9 [get_ports rst_n]
+set_input_delay {*}$register_side -min 0.0 [get_ports reg_rst_n]
+set_input_delay {*}$register_side -max 8.0 [get_ports reg_rst_n]
+
+# CLOCK CROSSINGS
+# clk and reg_clk are asynchronous in functional mode, so the delay between them is bounded to one
+# core clock period. Hold between them stays timed here, unlike in the functional constraints,
+# because scan shift clocks both from one source and the chains cross between the two trees.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
