@@ -1,6 +1,6 @@
 // L2 snoop and lock agent with two tag banks, a merge buffer and four core ports.
 module sla #(
-  parameter int MERGE_ENTRIES = 32
+  parameter int MERGE_ENTRIES = 40
 ) (
   // CLOCKS AND RESETS
   input  logic clk,

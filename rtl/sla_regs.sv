@@ -8,9 +8,7 @@ module sla_regs (
   input  logic req_level,
   input  logic access_we,
   input  logic [7:0] access_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] access_wdata,    // reserved fields of ERR_INJECT unused
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] access_wdata,
   output logic ack_level,
   output logic [31:0] access_rdata,
 
@@ -57,8 +55,35 @@ module sla_regs (
     .data_out(req_seen)
   );
 
-  assign access = req_seen && !ack_level && accept_enable;
-  assign write = access && access_we;
+  // The held request is first copied into local flops and decoded from there one clock later, so no
+  // path runs from the register-side flops through the decode into the counters.
+  logic captured;
+  logic capture;
+  logic local_we;
+  logic [7:0] local_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] local_wdata;            // reserved fields of ERR_INJECT unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign capture = req_seen && !ack_level && !captured && accept_enable;
+  assign access = captured;
+  assign write = access && local_we;
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      local_we <= access_we;
+      local_addr <= access_addr;
+      local_wdata <= access_wdata;
+    end
+  end
 
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
@@ -75,9 +100,9 @@ module sla_regs (
     if (!rst_n) begin
       slot_length <= 8'h0F;
       last_slot <= 4'h0;
-    end else if (write && access_addr == REG_SLOT_CONFIG) begin
-      slot_length <= access_wdata[7:0];
-      last_slot <= access_wdata[11:8];
+    end else if (write && local_addr == REG_SLOT_CONFIG) begin
+      slot_length <= local_wdata[7:0];
+      last_slot <= local_wdata[11:8];
     end
   end
 
@@ -85,8 +110,8 @@ module sla_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_budget <= {16{16'hFFFF}};
-    end else if (write && access_addr[7:4] == REG_SLOT_BASE[7:4]) begin
-      slot_budget[access_addr[3:0]] <= access_wdata[15:0];
+    end else if (write && local_addr[7:4] == REG_SLOT_BASE[7:4]) begin
+      slot_budget[local_addr[3:0]] <= local_wdata[15:0];
     end
   end
 
@@ -98,12 +123,12 @@ module sla_regs (
       inject_bit_b <= '0;
       inject_way <= '0;
       inject_double <= 1'b0;
-    end else if (write && access_addr == REG_ERR_INJECT) begin
-      inject_arm <= access_wdata[24];
-      inject_bit_a <= access_wdata[5:0];
-      inject_bit_b <= access_wdata[13:8];
-      inject_way <= access_wdata[18:16];
-      inject_double <= access_wdata[20];
+    end else if (write && local_addr == REG_ERR_INJECT) begin
+      inject_arm <= local_wdata[24];
+      inject_bit_a <= local_wdata[5:0];
+      inject_bit_b <= local_wdata[13:8];
+      inject_way <= local_wdata[18:16];
+      inject_double <= local_wdata[20];
     end else if (inject_taken != 2'b00) begin
       inject_arm <= 1'b0;
     end
@@ -121,11 +146,26 @@ module sla_regs (
   assign increment[3] = line_ue_count;
   assign increment[4] = 3'(retry_event[0]) + 3'(retry_event[1]);
 
+  // Events and clears are registered before they are added, so the decode, the event sums and the
+  // saturating adder sit in separate clocks. Counts lag their events by one clock.
+  logic [COUNTERS-1:0][2:0] increment_held;
+  logic [COUNTERS-1:0] clear_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment_held <= '0;
+      clear_held <= '0;
+    end else begin
+      increment_held <= increment;
+      clear_held <= clear;
+    end
+  end
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [16:0] sum;
 
-    assign clear[index] = write && access_addr == REG_TAG_CE + 8'(index);
-    assign sum = (clear[index] ? 17'd0 : {1'b0, counter[index]}) + 17'(increment[index]);
+    assign clear[index] = write && local_addr == REG_TAG_CE + 8'(index);
+    assign sum = (clear_held[index] ? 17'd0 : {1'b0, counter[index]}) + 17'(increment_held[index]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -143,7 +183,7 @@ module sla_regs (
 
   always_comb begin
     read_value = '0;
-    case (access_addr)
+    case (local_addr)
       REG_ID: read_value = ID_VALUE;
       REG_SLOT_CONFIG: read_value = {20'd0, last_slot, slot_length};
       REG_STATUS: read_value = {29'd0, retry_held, accept_enable};
@@ -154,8 +194,8 @@ module sla_regs (
       REG_LINE_UE: read_value = {16'd0, counter[3]};
       REG_RETRIES: read_value = {16'd0, counter[4]};
       default: begin
-        if (access_addr[7:4] == REG_SLOT_BASE[7:4]) begin
-          read_value = {16'd0, slot_budget[access_addr[3:0]]};
+        if (local_addr[7:4] == REG_SLOT_BASE[7:4]) begin
+          read_value = {16'd0, slot_budget[local_addr[3:0]]};
         end
       end
     endcase
