@@ -8,8 +8,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# scan_en and test_mode are left free, so that placement and routing repair the shift and reset
-# bypass paths together with the functional ones.
+# scan_en is left free, so that placement and routing repair hold on the chains together with the
+# functional paths. Its setup is left to the shift constraints, where it has 30 ns of a 40 ns period
+# instead of the 3.9 ns that functional mode would give a pin it holds constant.
+set_false_path -setup -from [get_ports scan_en]
+
+# test_mode only selects the reset synchronizer bypass and disables the SRAMs. Holding it at 0 keeps
+# the raw resets out of the flops' reset pins, where functional mode never lets them reach.
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
