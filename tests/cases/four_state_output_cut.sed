@@ -1,0 +1,1 @@
+s/(reg_ack)/(reg_ack_cut)/
