@@ -491,6 +491,7 @@ module sla #(
     ) u_core_port (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .load_read(read_load[core]),
       .load_direct(direct[core]),
       .allowed(port_allowed[core]),

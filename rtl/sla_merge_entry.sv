@@ -1,0 +1,118 @@
+// One merge-buffer entry holding a queued core message and its byte-merged line.
+module sla_merge_entry (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // WRITE FROM THE DECISION
+  input  logic alloc,                  // new message takes this entry
+  input  logic merge,                  // update merges into this entry
+  input  logic [1:0] new_kind,
+  input  logic [33:0] new_line,
+  input  logic [3:0] new_targets,
+  input  logic new_closed,             // some target port loaded the line directly
+  input  logic [255:0] new_data,
+  input  logic [31:0] new_mask,
+  input  logic [3:0] new_poison,
+  input  logic [3:0] new_full,         // write carries all eight bytes of the word
+
+  // DELIVERY
+  input  logic read_select,
+  input  logic [3:0] done,             // target cores that took the last beat
+  input  logic [3:0] tail,             // entry is the last one queued for the core
+
+  // MATCH
+  input  logic [33:0] query_line,
+  output logic valid,
+  output logic query_hit,
+  output logic merge_ok,
+  output logic [3:0] keep,             // remaining targets after this edge, without allocation
+
+  // READ PORT
+  output logic [1:0] read_kind,
+  output logic [33:0] read_line,
+  output logic [255:0] read_data,
+  output logic [31:0] read_mask,
+  output logic [3:0] read_poison
+);
+
+  import sla_pkg::*;
+
+  logic [3:0] remaining;
+  logic closed;
+  logic [1:0] kind;
+  logic [33:0] line;
+  logic [3:0] targets;
+  logic [31:0] mask;
+  logic [3:0] poison;
+  logic write;
+  logic [31:0] lane_enable;
+  logic [31:0] lane_clk;
+  logic tail_ok;
+
+  // STATE
+  assign write = alloc || merge;
+  assign valid = |remaining;
+  assign keep = remaining & ~done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      closed <= 1'b0;
+    end else if (alloc) begin
+      remaining <= new_targets;
+      closed <= new_closed;
+    end else begin
+      remaining <= keep;
+      closed <= closed || read_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      kind <= new_kind;
+      line <= new_line;
+      targets <= new_targets;
+    end
+  end
+
+  // BYTE MASK AND POISON
+  always_ff @(posedge clk) begin
+    mask <= lane_enable | (mask & ~{32{alloc}});
+    if (write) begin
+      poison <= (poison & ~{4{alloc}} & ~new_full) | new_poison;
+    end
+  end
+
+  // DATA LANES
+  assign lane_enable = {32{write}} & new_mask;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    logic [7:0] data;
+
+    sla_clock_gate u_gate (
+      .clk(clk),
+      .enable(lane_enable[lane]),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      data <= new_data[8*lane +: 8];
+    end
+
+    assign read_data[8*lane +: 8] = data & {8{read_select}};
+  end
+
+  // MATCH
+  assign query_hit = line == query_line;
+  assign tail_ok = &(tail | ~targets);
+  assign merge_ok = valid && !closed && !read_select && kind == MSG_UPDATE && line == new_line && targets == new_targets && tail_ok;
+
+  // READ PORT
+  assign read_kind = kind & {2{read_select}};
+  assign read_line = line & {34{read_select}};
+  assign read_mask = mask & {32{read_select}};
+  assign read_poison = poison & {4{read_select}};
+
+endmodule
