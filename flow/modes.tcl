@@ -1,0 +1,20 @@
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the tree's mean arrival, so the constraints are read again once it stands, after
+# the tree and before global routing. The functional constraints become mode func, which drops those read
+# before.
+set ::clock_tree_built 1
+set_mode func
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $::env(CLOCK_PIN_SLEW) -clock_path [all_clocks]
+
+# SCAN SHIFT MODE
+# In shift both clocks come from one tester source, so the passage from the register-port flops to the
+# core flops in the last chain is timed there. Repairs after the tree see both modes.
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement

@@ -1,0 +1,239 @@
+# SCAN STITCHING
+# Synthesis leaves every register a scan flop with its scan data (SCD) and enable (SCE) tied. Here the
+# flops are ordered by place into balanced chains from scan_in[i] to scan_out[i], and every scan enable
+# and clock-gate test enable goes to scan_en, whose buffer tree the placement repair builds.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set chains $::env(SCAN_CHAINS)
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The port at the root of the clock network behind a clock pin, through buffers and clock gates
+proc scan_clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A tie cell drives a constant: it has an output and no signal input
+proc scan_is_tie {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 0 && $outputs == 1}
+}
+
+# A flop that samples another clock's register or a constant is the first stage of a synchronizer
+proc scan_samples_across {flop domain} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[scan_is_tie $inst]} {
+      return 1
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      return [expr {[scan_clock_port $clock] ne $domain}]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [llength [$inst getITerms]] > 4} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc scan_reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# SCAN CELLS
+set flops {}
+set gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set enable [$inst findITerm SCE]
+  set clock [$inst findITerm CLK]
+  if {$enable eq "NULL"} {
+    if {$clock ne "NULL"} {
+      error "register [$inst getName] ([$master getName]) has no scan enable"
+    }
+    continue
+  }
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  } else {
+    lappend gates $inst
+  }
+}
+set scan_en [[$block findBTerm scan_en] getNet]
+foreach inst [concat $flops $gates] {
+  scan_reconnect [$inst findITerm SCE] $scan_en
+}
+
+# CLOCK DOMAINS
+# The register-port flops head chain 7 and pass to core flops once, at a junction that shift mode times.
+set core_flops {}
+set port_flops {}
+foreach flop $flops {
+  set domain [scan_clock_port [$flop findITerm CLK]]
+  set flop_domain([$flop getName]) $domain
+  switch -- $domain {
+    clk { lappend core_flops $flop }
+    reg_clk { lappend port_flops $flop }
+    default { error "flop [$flop getName] is clocked from '$domain', not clk or reg_clk" }
+  }
+}
+
+# ORDER BY PLACE
+# Rows of bands from the north edge, where the scan pins are, snaking east to west and back.
+set band 40.0
+proc scan_sort {flops band dbu} {
+  set keyed {}
+  set top [[[ord::get_db_block] getCoreArea] yMax]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {int(($top - $y) / $dbu / $band)}]
+    set along [expr {$row % 2 ? $x : -$x}]
+    lappend keyed [list $row $along $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+set core_flops [scan_sort $core_flops $band $dbu]
+set port_flops [scan_sort $port_flops $band $dbu]
+
+# BALANCED CHAINS
+set total [llength $flops]
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set next 0
+for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members {}
+  if {$chain == $chains - 1} {
+    if {[llength $port_flops] > $length} {
+      error "[llength $port_flops] register-port flops do not fit in one chain of $length"
+    }
+    set members $port_flops
+  }
+  set count [expr {$length - [llength $members]}]
+  lappend members {*}[lrange $core_flops $next [expr {$next + $count - 1}]]
+  incr next $count
+
+  # No chain may end on the first stage of a synchronizer
+  for {set tail [expr {[llength $members] - 1}]} {$tail > 0} {incr tail -1} {
+    set flop [lindex $members $tail]
+    if {![scan_samples_across $flop $flop_domain([$flop getName])]} break
+  }
+  if {$tail == 0} {
+    error "chain $chain holds only synchronizer stages"
+  }
+  set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
+  set chain_flops($chain) $members
+}
+if {$next != [llength $core_flops]} {
+  error "stitched [expr {$next + [llength $port_flops]}] of $total flops"
+}
+
+# STITCH
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
+  foreach flop $chain_flops($chain) {
+    scan_reconnect [$flop findITerm SCD] $previous
+    set q [$flop findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[$flop getName]"]
+      $q connect $previous
+    }
+  }
+
+  # The scan output port takes the last flop's net; whatever tied it low is dropped below.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
+    foreach iterm [$old_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $old_net
+  }
+  puts $record "chain $chain [llength $chain_flops($chain)] [lmap flop $chain_flops($chain) {$flop getName}]"
+}
+close $record
+
+# Tie cells and buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set outputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $outputs] != 1} continue
+    set net [[lindex $outputs 0] getNet]
+    set idle [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
+    if {$idle && ([scan_is_tie $inst] || [string match sg13g2_buf_* [$master getName]])} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+}
+
+puts "Scan: $total flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}],\
+  [llength $port_flops] register-port flops at the head of chain [expr {$chains - 1}],\
+  [llength $gates] clock gates on scan_en"

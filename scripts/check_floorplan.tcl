@@ -1,0 +1,554 @@
+# Holds a placed layout and the flow's settings to the floorplan and scan targets. Run in openroad with
+#   CHECK_LEFS       technology, cell and SRAM LEF files
+#   CHECK_DEF        the design after placement (or later)
+#   CHECK_START_DEF  the design at the floorplan, for the starting utilization
+#   CHECK_CONFIG     flow/config.mk
+# and CELL_AREA_UM2 if the core was sized for a planned cell area. One line per target; exit 1 on a miss.
+
+set misses 0
+proc verdict {ok text} {
+  global misses
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "MISS  $text"
+    incr misses
+  }
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {CORE_FILL_PCT CORE_ASPECT SRAM_HALO SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![dict exists $settings $name]} {
+    puts "MISS  flow setting $name is missing"
+    exit 1
+  }
+}
+set fill_pct [dict get $settings CORE_FILL_PCT]
+set aspect [dict get $settings CORE_ASPECT]
+set halo [dict get $settings SRAM_HALO]
+set chains [dict get $settings SCAN_CHAINS]
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set min_layer [lsearch $layers [dict get $settings MIN_ROUTING_LAYER]]
+set max_layer [lsearch $layers [dict get $settings MAX_ROUTING_LAYER]]
+verdict [expr {$min_layer >= 0 && $min_layer <= $max_layer && $max_layer == 4}] \
+  "signal layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], inside Metal1 to Metal5"
+verdict [expr {$chains == 8}] "the flow stitches $chains scan chains, 8 planned"
+verdict [expr {$halo >= 40}] "SRAM halo $halo um, 40 planned"
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+lassign [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
+  [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+proc box_um {box} {
+  global dbu
+  list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
+# STARTING UTILIZATION
+# The floorplan's cells are the netlist's, so their area with the macros' sets the starting figure.
+set cell_area 0.0
+set macro_area 0.0
+set start [open $::env(CHECK_START_DEF)]
+set in_components 0
+while {[gets $start line] >= 0} {
+  if {[regexp {^COMPONENTS} $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+    set master [$db findMaster $name]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $size}]
+    }
+  }
+}
+close $start
+set basis "netlist cells"
+if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
+  set cell_area $::env(CELL_AREA_UM2)
+  set basis "planned cell area"
+}
+set start_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+verdict [expr {abs($start_pct - $fill_pct) <= 1.0}] \
+  [format "starting utilization %.1f%% (%s and macros over the core), target %s%%" $start_pct $basis $fill_pct]
+set core_aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+verdict [expr {abs($core_aspect / $aspect - 1) <= 0.02}] \
+  [format "core %.0f x %.0f um, %.3f:1, target %s:1" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_aspect $aspect]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts [format "info  utilization now %.1f%% (%.0f um2 of cells, %.0f um2 of macros)" \
+  [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $placed_area $macro_area]
+
+# MACROS
+# Outer rows lie on the core edge with their pins facing inward; the inner row of each bank faces the outer one.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+verdict [expr {[llength $macros] == 10}] "[llength $macros] SRAMs, 10 planned"
+set middle [expr {($core_y0 + $core_y1) / 2}]
+set wrong {}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set orient [$inst getOrient]
+  set north [expr {($y0 + $y1) / 2 > $middle}]
+  set outer [expr {$north ? abs($y1 - $core_y1) < 0.01 : abs($y0 - $core_y0) < 0.01}]
+  set expected [expr {$north == $outer ? "R0" : "MX"}]
+  if {$orient ne $expected || $x0 < $core_x0 || $x1 > $core_x1 || $y0 < $core_y0 || $y1 > $core_y1} {
+    lappend wrong "[$inst getName] $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend wrong "[$inst getName] not fixed"
+  }
+}
+verdict [expr {$wrong eq {}}] "SRAM rows inside the core, pins facing the logic[join [lmap item $wrong {string cat ", " $item}] {}]"
+set outer_rows 0
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {abs($y1 - $core_y1) < 0.01 || abs($y0 - $core_y0) < 0.01} {
+    incr outer_rows
+  }
+}
+verdict [expr {$outer_rows == 6}] "$outer_rows SRAMs flush with the north and south core edges, 6 planned"
+
+set close {}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} continue
+    lassign [box_um [$first getBBox]] ax0 ay0 ax1 ay1
+    lassign [box_um [$second getBBox]] bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {max($gap_x, $gap_y) < $halo - 0.01} {
+      lappend close "[$first getName] and [$second getName]"
+    }
+  }
+}
+verdict [expr {$close eq {}}] "SRAMs at least $halo um apart[join [lmap item $close {string cat ", " $item}] {}]"
+
+# KEEP-OUTS
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  foreach macro $macros {
+    lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+    if {$x1 > $mx0 - $halo + 0.01 && $x0 < $mx1 + $halo - 0.01 && $y1 > $my0 - $halo + 0.01 && $y0 < $my1 + $halo - 0.01} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "      [$inst getName] inside the halo of [$macro getName]"
+      }
+    }
+  }
+}
+verdict [expr {$intruders == 0}] "$intruders cells inside the $halo um SRAM halos"
+
+# PINS
+# Sides by interface; core n in the n-th quarter of the east edge from the north; the north pins east of
+# the bank-0 rows.
+set north_strip 0
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+  if {abs($y1 - $core_y1) < 0.01} {
+    set north_strip [expr {max($north_strip, $x1)}]
+  }
+}
+lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
+set quarter [expr {($core_y1 - $core_y0) / 4}]
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr count
+  set name [$bterm getName]
+  set pin_box [$bterm getBBox]
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  lassign [box_um $pin_box] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {abs($x0 - $die_x0) < 0.01} {
+    set side west
+  } elseif {abs($x1 - $die_x1) < 0.01} {
+    set side east
+  } elseif {abs($y1 - $die_y1) < 0.01} {
+    set side north
+  } else {
+    set side south
+  }
+  if {[string match bus_req_* $name] || [string match bus_rsp_* $name]} {
+    set ok [expr {$side eq "west"}]
+  } elseif {[regexp {^core([0-3])_(upd|lk)_} $name -> core_index]} {
+    set top [expr {$core_y1 - $core_index * $quarter}]
+    set ok [expr {$side eq "east" && $y <= $top + 0.01 && $y >= $top - $quarter - 0.01}]
+  } elseif {[regexp {^(clk|rst_n|reg_.*|scan_.*|test_mode)$} $name]} {
+    set ok [expr {$side eq "north" && $x >= $north_strip}]
+  } else {
+    set ok 0
+  }
+  if {!$ok} {
+    lappend misplaced "$name on the $side edge at ([format %.1f $x], [format %.1f $y])"
+  }
+}
+foreach item [lrange $misplaced 0 9] {
+  puts "      $item"
+}
+verdict [expr {$misplaced eq {}}] "[expr {$count - [llength $misplaced]}] of $count pins on their interface's edge and quarter"
+
+# SCAN CHAINS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A buffer or inverter passes a scan or clock signal on: one signal input A, one output
+proc repeater_output {inst} {
+  set input [$inst findITerm A]
+  set outputs [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+  set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {$input eq "NULL" || [llength $inputs] != 1 || [llength $outputs] != 1} {
+    return NULL
+  }
+  lindex $outputs 0
+}
+
+# The port at the root of a clock or enable network, through repeaters and clock gates
+proc source_port {net} {
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set input [$inst findITerm CLK]
+    } elseif {[repeater_output $inst] ne "NULL"} {
+      set input [$inst findITerm A]
+    } else {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Scan data pins and scan output ports that a net reaches through repeaters
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[set output [repeater_output $inst]] ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Every register and clock gate (a cell with a clock pin) takes scan_en
+set flops {}
+set enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+  lappend enables $inst
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+set off_enable 0
+foreach inst $enables {
+  set pin [$inst findITerm SCE]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [source_port [$pin getNet]] ne "scan_en"} {
+    incr off_enable
+    if {$off_enable <= 5} {
+      puts "      [$inst getName] scan enable not on scan_en"
+    }
+  }
+}
+verdict [expr {$off_enable == 0}] "[expr {[llength $enables] - $off_enable}] of [llength $enables] registers and clock gates enabled from scan_en"
+
+foreach flop $flops {
+  set domain([$flop getName]) [source_port [[$flop findITerm CLK] getNet]]
+}
+set stitched 0
+set lengths {}
+set junctions {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set last ""
+  set ending ""
+  while {$net ne "NULL" && $length <= [llength $flops]} {
+    set loads [scan_loads $net]
+    set next [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $next] == 1 && $ports eq {}} {
+      set flop [lindex $next 0 1]
+      if {[info exists seen([$flop getName])]} {
+        set ending "a loop at [$flop getName]"
+        break
+      }
+      set seen([$flop getName]) $chain
+      if {$last ne "" && $domain([$last getName]) ne $domain([$flop getName])} {
+        lappend junctions "chain $chain $domain([$last getName]) to $domain([$flop getName])"
+      }
+      set last $flop
+      incr length
+      set net [[$flop findITerm Q] getNet]
+    } elseif {$next eq {} && [llength $ports] == 1} {
+      set ending [lindex $ports 0 1]
+      break
+    } else {
+      set ending "[llength $next] scan inputs and [llength $ports] ports after $length flops"
+      break
+    }
+  }
+  incr stitched $length
+  lappend lengths $length
+  set ok [expr {$ending eq "scan_out\[$chain\]"}]
+  verdict $ok "chain $chain: scan_in\[$chain\] through $length flops to $ending"
+  if {$ok && $last ne ""} {
+    set d_net [[$last findITerm D] getNet]
+    set driver [expr {$d_net eq "NULL" ? "NULL" : [driver_of $d_net]}]
+    set across 0
+    if {$driver ne "NULL"} {
+      set source [$driver getInst]
+      set inputs [lmap iterm [$source getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      if {$inputs eq {}} {
+        set across 1
+      } elseif {[$source findITerm CLK] ne "NULL" && [info exists domain([$source getName])]} {
+        set across [expr {$domain([$source getName]) ne $domain([$last getName])}]
+      }
+    }
+    verdict [expr {!$across}] "chain $chain ends on [$last getName], not a synchronizer's first stage"
+  }
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+verdict [expr {$longest - $shortest <= 1}] "chains balanced: $shortest to $longest flops"
+verdict [expr {$stitched == [llength $flops]}] "$stitched of [llength $flops] scan flops on the chains"
+verdict [expr {[llength $junctions] <= 1 && [lsearch -not $junctions "* reg_clk to clk"] < 0}] \
+  "clock junctions on the chains: [expr {$junctions eq {} ? "none" : [join $junctions {, }]}]"
+
+# LAYERS
+# Nothing at all on TopMetal2, and no signal wire above the top signal layer, read from the DEF's text
+set high_layers [lrange $layers [expr {$max_layer + 1}] end]
+set high_vias {}
+set top_metal2 0
+set high_signal {}
+set section ""
+set via ""
+set def [open $::env(CHECK_DEF)]
+while {[gets $def line] >= 0} {
+  if {[regexp {^(VIAS|PINS|SPECIALNETS|NETS|COMPONENTS)\s} $line -> name]} {
+    set section $name
+    continue
+  }
+  if {[regexp {^END } $line]} {
+    set section ""
+    continue
+  }
+  switch -- $section {
+    VIAS {
+      if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set via $name
+      }
+      foreach layer $high_layers {
+        if {[regexp "\\m$layer\\M" $line]} {
+          lappend high_vias $via
+        }
+      }
+      if {[regexp {\mTopMetal2\M} $line]} {
+        incr top_metal2
+      }
+    }
+    PINS - SPECIALNETS {
+      if {[regexp {\mTopMetal2\M|\mTopVia2} $line]} {
+        incr top_metal2
+      }
+    }
+    NETS {
+      if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set net $name
+      }
+      foreach word [regexp -all -inline {\S+} $line] {
+        if {$word in $high_layers || $word in $high_vias || [string match TopVia* $word]} {
+          lappend high_signal $net
+        }
+      }
+      if {[regexp {\mTopMetal2\M|\mTopVia2} $line]} {
+        incr top_metal2
+      }
+    }
+  }
+}
+close $def
+set high_signal [lsort -unique $high_signal]
+verdict [expr {$top_metal2 == 0}] "$top_metal2 shapes on TopMetal2"
+verdict [expr {$high_signal eq {}}] "[llength $high_signal] signal nets above [lindex $layers $max_layer]"
+
+# TOPMETAL1 SPACING
+# The kit's rules: lines at least 1.64 um wide and apart (TM1.a, TM1.b), no wider than 30 um without slits
+# (Slt.c.TM1). Lines wider than 5 um that run side by side for over 50 um are also held 5 um apart, as the
+# chip holds its TopMetal2.
+set lines {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend lines [concat [list [$net getName]] [box_um $box]]
+      }
+    }
+  }
+}
+set narrowest 1e9
+set widest 0
+set closest 1e9
+set faults 0
+foreach line $lines {
+  lassign $line net x0 y0 x1 y1
+  set width [expr {min($x1 - $x0, $y1 - $y0)}]
+  set narrowest [expr {min($narrowest, $width)}]
+  set widest [expr {max($widest, $width)}]
+}
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  lassign [lindex $lines $i] net_a ax0 ay0 ax1 ay1
+  for {set j [expr {$i + 1}]} {$j < [llength $lines]} {incr j} {
+    lassign [lindex $lines $j] net_b bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {$gap_x <= 0 && $gap_y <= 0} continue
+    if {$gap_x > 0 && $gap_y > 0} {
+      set gap [expr {hypot($gap_x, $gap_y)}]
+      set run 0
+    } else {
+      set gap [expr {max($gap_x, $gap_y)}]
+      set run [expr {-min($gap_x, $gap_y)}]
+    }
+    set closest [expr {min($closest, $gap)}]
+    set wide [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0)) > 5.0}]
+    if {$gap < 1.64 - 1e-6 || ($wide && $run > 50 && $gap < 5.0 - 1e-6)} {
+      incr faults
+    }
+  }
+}
+puts [format "info  TopMetal1: %d lines, %.2f to %.2f um wide, closest %.2f um apart" \
+  [llength $lines] $narrowest $widest $closest]
+verdict [expr {$lines ne {} && $faults == 0 && $narrowest >= 1.64 - 1e-6 && $widest <= 30}] \
+  "TopMetal1 widths and spacings within the kit's rules ($faults pairs too close)"
+
+# SRAM SUPPLY PINS
+# Every supply pin shape of every SRAM (Metal4) must carry a via up to the grid's Metal5 straps.
+set reached 0
+set shapes 0
+set missed {}
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+  set mirrored [expr {[$macro getOrient] eq "MX"}]
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set vias {}
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal4"} {
+              lappend vias [box_um $box]
+            }
+          }
+        }
+      }
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "Metal4"} continue
+        incr shapes
+        lassign [box_um $geometry] px0 py0 px1 py1
+        set height [expr {$my1 - $my0}]
+        if {$mirrored} {
+          lassign [list [expr {$height - $py1}] [expr {$height - $py0}]] py0 py1
+        }
+        set px0 [expr {$px0 + $mx0}]
+        set px1 [expr {$px1 + $mx0}]
+        set py0 [expr {$py0 + $my0}]
+        set py1 [expr {$py1 + $my0}]
+        set hit 0
+        foreach via $vias {
+          lassign $via vx0 vy0 vx1 vy1
+          if {$vx0 < $px1 && $vx1 > $px0 && $vy0 < $py1 && $vy1 > $py0} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          incr reached
+        } else {
+          lappend missed "[$macro getName] [$mterm getName]"
+        }
+      }
+    }
+  }
+}
+foreach item [lrange [lsort -unique $missed] 0 9] {
+  puts "      no via on $item"
+}
+verdict [expr {$shapes > 0 && $reached == $shapes}] "$reached of $shapes SRAM supply pin shapes joined to the grid"
+
+puts [expr {$misses ? "FLOORPLAN CHECK: $misses missed" : "FLOORPLAN CHECK: all met"}]
+exit [expr {$misses ? 1 : 0}]
