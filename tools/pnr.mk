@@ -1,0 +1,108 @@
+# PLACE AND ROUTE WITH LAYPNR
+# laypnr runs the OpenROAD-flow-scripts stages with the settings and hooks in flow/. It reads and writes
+# .odb files that openroad can't read, so every layout leaves this file as DEF.
+LAYPNR      ?= $(shell command -v laypnr)
+PNR_THREADS ?= 8
+PNR_RUN     ?= main
+PNR_WORK     = $(CURDIR)/build/flow/$(PNR_RUN)
+PNR_RESULTS  = $(PNR_WORK)/results/ihp-sg13g2/sla/base
+PNR_NETLIST ?= $(CURDIR)/build/synth/sla.v
+PNR_SDC     ?= $(CURDIR)/constraints/sla_flow.sdc
+PNR_SHIFT_SDC ?= $(CURDIR)/constraints/sla_shift.sdc
+CELL_LIST   ?= $(CURDIR)/build/cells/dont_use.txt
+
+# The tree builder spends skew on timing unless it is bounded, and builds the SRAM clock pins' lead
+# (set_clock_latency in flow/cts.tcl) only with -latency_as_skew. It spaces the trunk's buffers itself: a
+# fixed -distance_between_buffers of 150 um gave a 4 ns tree.
+PNR_CLOCK_SKEW ?= 0.15
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
+  -max_skew $(PNR_CLOCK_SKEW) -latency_as_skew
+
+# The flow copies the netlist in place of synthesis; -o keeps make from redoing that copy on every call.
+PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)' \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+# STAGE INPUTS BY CONTENT
+# Each stage's database is removed when the content of its inputs changed since it was built, so the flow,
+# which goes by file dates, redoes that stage and all after it.
+PNR_STAGES = \
+  1_synth:$(PNR_NETLIST),$(PNR_SDC),$(CELL_LIST),flow/config.mk,tools/pnr.mk \
+  2_1_floorplan:flow/floorplan.tcl,flow/tracks.tcl,flow/route.tcl \
+  2_2_floorplan_macro:flow/macros.tcl \
+  2_3_floorplan_tapcell:flow/rows.tcl \
+  2_4_floorplan_pdn:flow/pdn.tcl \
+  3_1_place_gp_skip_io:flow/scan.tcl \
+  3_2_place_iop:flow/pins.tcl \
+  4_1_cts:flow/cts.tcl,flow/post_cts.tcl,flow/modes.tcl,$(PNR_SHIFT_SDC) \
+  5_1_grt:flow/modes.tcl \
+  5_2_route:flow/fill.tcl
+
+.PHONY: pnr-inputs
+pnr-inputs:
+	@mkdir -p $(PNR_RESULTS)
+	@for stage in $(PNR_STAGES); do \
+	  name=$${stage%%:*}; files=$$(echo $${stage#*:} | tr , ' '); \
+	  cat $$files > /dev/null || exit 1; \
+	  hash=$$(cat $$files | sha256sum | cut -c1-64); \
+	  if [ "$$hash" != "$$(cat $(PNR_RESULTS)/$$name.inputs 2>/dev/null)" ]; then \
+	    echo "pnr: inputs of $$name changed"; rm -f $(PNR_RESULTS)/$$name.odb; \
+	    echo $$hash > $(PNR_RESULTS)/$$name.inputs; fi; \
+	done
+	@test -e $(PNR_RESULTS)/1_synth.odb || { cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; }
+
+# STAGES
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final
+pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route: pnr-%: pnr-inputs
+	$(PNR_FLOW) $*
+pnr-final: pnr-inputs
+	$(PNR_FLOW) finish
+	cp $(PNR_RESULTS)/6_final.v $(CURDIR)/build/flow/sla.v
+	cp $(PNR_RESULTS)/6_final.def $(CURDIR)/build/flow/sla.def
+	cp $(PNR_RESULTS)/6_final.gds $(CURDIR)/build/flow/sla.gds
+
+# DEF FOR SIGN-OFF, CHECKS AND PICTURES
+# The floorplan DEF gives the floorplan check its starting utilization, the placed one feeds
+# 'signoff run --early' and that check, and the routed one the picture until the final DEF exists.
+define pnr_write_def
+	echo 'read_db $<; write_def $@' > $(PNR_WORK)/write_def.tcl
+	$(LAYPNR) -exit $(PNR_WORK)/write_def.tcl
+endef
+build/flow/floorplan.def: $(PNR_RESULTS)/2_floorplan.odb
+	$(pnr_write_def)
+build/flow/placed.def: $(PNR_RESULTS)/3_place.odb
+	$(pnr_write_def)
+build/flow/routed.def: $(PNR_RESULTS)/5_route.odb
+	$(pnr_write_def)
+
+# FLOW CHECK
+# Runs scripts/flow_check.tcl on the final database of PNR_RUN in each sign-off mode.
+FLOW_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CURDIR)/build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FLOW_CHECK_ODB ?= $(PNR_RESULTS)/6_final.odb
+FLOW_CHECK_DRC ?= $(PNR_WORK)/reports/ihp-sg13g2/sla/base/5_route_drc.rpt
+FLOW_CHECK_REPORT ?= $(PNR_WORK)/reports/ihp-sg13g2/sla/base/6_finish.rpt
+
+.PHONY: flow-check flow-check-fault
+flow-check:
+	@mkdir -p $(PNR_WORK)/check
+	for mode in func shift; do \
+	  CHECK_LIBS="$(FLOW_CHECK_LIBS)" CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=constraints/sla_$$mode.sdc \
+	  CHECK_OUT=$(PNR_WORK)/check CHECK_DRC=$(FLOW_CHECK_DRC) CHECK_REPORT=$(FLOW_CHECK_REPORT) \
+	  $(LAYPNR) -exit scripts/flow_check.tcl > $(PNR_WORK)/check/$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(FLOW CHECK|flow check|unrouted)' $(PNR_WORK)/check/$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+
+# The same check must fail on a bad DRC report and a constraint that names no object.
+flow-check-fault:
+	@mkdir -p $(PNR_WORK)/check_fault
+	cp tests/cases/flow_check_drc.rpt $(PNR_WORK)/check_fault/drc.rpt
+	{ cat constraints/sla_func.sdc; cat tests/cases/flow_check_unmatched.sdc; } > $(PNR_WORK)/check_fault/bad.sdc
+	! CHECK_LIBS="$(FLOW_CHECK_LIBS)" CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=$(PNR_WORK)/check_fault/bad.sdc \
+	  CHECK_OUT=$(PNR_WORK)/check_fault CHECK_DRC=$(PNR_WORK)/check_fault/drc.rpt CHECK_REPORT=$(FLOW_CHECK_REPORT) \
+	  $(LAYPNR) -exit scripts/flow_check.tcl > $(PNR_WORK)/check_fault/check.log 2>&1
+	grep -q 'router DRC markers' $(PNR_WORK)/check_fault/check.log
+	grep -q 'constraint matches nothing' $(PNR_WORK)/check_fault/check.log
+	@echo "flow-check-fault: the check failed on both bad inputs, as it must"
