@@ -1,13 +1,16 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 .DEFAULT_GOAL := all
-.PHONY: all cells test ci flow signoff FORCE
+.PHONY: all cells test flow ci signoff signoff-function signoff-early own-checks FORCE
 
 all: synth flow
 
 include tools/tools.mk
+include flow/layout.mk
 include scripts/checks.mk
 -include model/model.mk
+
+SIGNOFF = signoff run signoff/sla.toml
 
 # APPROVED CELL LIST
 build/cells/approved.txt build/cells/dont_use.txt &: scripts/cell_list.py FORCE
@@ -32,3 +35,40 @@ check-audit: build/cells/approved.txt
 
 # TESTBENCH
 test: sim
+
+# LAYOUT
+# The full flow to GDS, then the final netlist proved against the RTL.
+flow: synth pnr-final
+	$(MAKE) eqcheck EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off command, the flow at full size through detailed routing with its
+# checks, the early sign-off on the placed design, and equivalence of the routed netlist.
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: build/flow/placed.def
+	$(SIGNOFF) --early build/flow/placed.def --out build/signoff/early
+
+ci: cells
+	$(MAKE) signoff-function
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) pnr-final
+	$(MAKE) flow-check
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan check-floorplan-fails
+	$(MAKE) check-audit check-audit-fault
+	$(MAKE) eqcheck EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+
+# SIGN-OFF
+# Rebuilds everything from the checkout, writes the hand-off views, runs the project's own checks and
+# then the whole sign-off.
+own-checks: check-audit check-audit-fault flow-check flow-check-fault check-floorplan check-floorplan-fails \
+  checks checks-fault
+
+signoff: cells
+	$(MAKE) flow
+	$(MAKE) views build/flow/layout.png
+	$(MAKE) own-checks
+	$(SIGNOFF) --out build/signoff/sla
