@@ -106,3 +106,26 @@ flow-check-fault:
 	grep -q 'router DRC markers' $(PNR_WORK)/check_fault/check.log
 	grep -q 'constraint matches nothing' $(PNR_WORK)/check_fault/check.log
 	@echo "flow-check-fault: the check failed on both bad inputs, as it must"
+
+# HAND-OFF VIEWS
+# One session per corner (flow/views.tcl); LEF, netlist and DEF come from the slow session.
+VIEW_DIR = $(CURDIR)/build/views
+VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_SRAM = $(CURDIR)/build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEW_CORNERS = slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: views
+views: $(PNR_RESULTS)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' constraints/sla_func.sdc > $(VIEW_DIR)/view.sdc
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; sram=$${pair#*:}; lef=0; [ $$corner = slow_1p08V_125C ] && lef=1; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$< VIEW_SDC=$(VIEW_DIR)/view.sdc VIEW_LEF=$$lef \
+	  VIEW_RCX=$(VIEW_PLATFORM)/IHP_rcx_patterns.rules \
+	  VIEW_LIBS="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_$$corner.lib $(VIEW_SRAM)_$$sram.lib" \
+	  $(LAYPNR) -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_RESULTS)/6_final.gds $(VIEW_DIR)/sla.gds
+	cp constraints/sla_func.sdc constraints/sla_shift.sdc $(VIEW_DIR)/
+	python3 scripts/pin_order.py --def $(VIEW_DIR)/sla.def --out $(VIEW_DIR)/sla_pins.txt
+	ls -l $(VIEW_DIR)
