@@ -51,6 +51,9 @@
     "top": "sla_tb",
     "files": [
       "tb/sla_ref_model.sv",
+      "tb/sla_checker.sv",
+      "tb/sla_tb_env.sv",
+      "tb/sla_tb_cases.sv",
       "tb/sla_tb.sv"
     ],
     "inc": [],
