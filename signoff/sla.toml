@@ -32,12 +32,23 @@ what = "unread_input"
 names = ["bus_req_cmd[57]", "bus_req_cmd[58]", "bus_req_cmd[59]", "bus_req_cmd[60]", "bus_req_cmd[61]", "bus_req_cmd[62]", "bus_req_cmd[63]"]
 reason = "reserved command bits, ignored by the specification"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[19]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write-data bits that no register field uses"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "resets are asserted asynchronously and released through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.sync_stage2"]
+modes = ["func"]
+reason = "the clk-side copy of reg_rst_n is taken from the register-side synchronizer, asserts asynchronously and is released by its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
