@@ -576,7 +576,7 @@ module sla_tag_pipe
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (clear_done) begin
+    if (rst_n && clear_done) begin
       assert (!(issue && a3_valid));
       assert (!(a1_valid && a2_valid));
       assert (!a3_valid || ((a3_hit & (a3_hit - 8'd1)) == 8'd0));
