@@ -67,8 +67,12 @@ ci: cells
 own-checks: check-audit check-audit-fault flow-check flow-check-fault check-floorplan check-floorplan-fails \
   checks checks-fault
 
+# Feed points of the static-drop analysis, regenerated from the final DEF (committed with the generator).
+signoff/sla.sources.toml: build/flow/sla.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def build/flow/sla.def --out $@
+
 signoff: cells
 	$(MAKE) flow
-	$(MAKE) views build/flow/layout.png
+	$(MAKE) signoff/sla.sources.toml views build/flow/layout.png
 	$(MAKE) own-checks
 	$(SIGNOFF) --out build/signoff/sla

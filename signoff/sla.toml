@@ -1,4 +1,4 @@
-include = "signoff/sla.limits.toml"
+include = ["signoff/sla.limits.toml", "signoff/sla.sources.toml"]
 design = "design.json"
 patience = 4
 
