@@ -361,7 +361,7 @@ A line is busy while the merge buffer holds an undelivered message (forward or u
 
 A snoop is also answered RETRY when it needs merge-buffer entries and fewer than ``k`` + 2 entries are free at its decision. Here ``k`` counts one for its forward or update (an update that will merge counts too) and one for a victim invalidation. The two spare entries cover the other bank's decision, which can be written between the sample and this snoop's own write.
 
-When a bank answers RETRY, it records the name (source and id) of that snoop, unless it already holds one. Until a snoop with the recorded name reaches the decision again and is not retried, the bank answers RETRY to every other snoop. The bus must re-send every retried snoop of a bank in the order of their responses, so the first one to return is the recorded one. This keeps the order of all snoops to a bank across retries, and it stops a stream of newer writes from starving a retried request on a busy line. Lock commands are not affected by the record.
+When a bank answers RETRY, it records the name (source and id) of that snoop, unless it already holds one. Until a snoop with the recorded name reaches the decision again and is not retried, the bank answers RETRY to every other snoop. The bus must re-send every retried snoop of a bank in the order of their responses, so the first one to return is the recorded one, and it must send no new snoop to that bank while a retried one still waits to be re-sent. The message model showed that a new write sent ahead of an older retried one to the same line is otherwise decided first and leaves the older data. This keeps the order of all snoops to a bank across retries, and it stops a stream of newer writes from starving a retried request on a busy line. Lock commands are not affected by the record.
 
 Merging
 =======

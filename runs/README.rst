@@ -1,0 +1,69 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-32
+     - RTL, 32 entries
+     - synthesis
+     - -0.65 (estimate)
+     -
+     -
+     -
+     -
+     - 79,564 logic cells
+     - `001 <001_first_synthesis.rst>`_
+   * - synth-40
+     - RTL, 40 entries
+     - synthesis
+     - -0.64 (estimate)
+     -
+     -
+     -
+     -
+     - 88,840 logic cells
+     - `001 <001_first_synthesis.rst>`_
+   * - lead1
+     - r1, 40 entries
+     - placement
+     - -1.14, -0.54 with test_mode held
+     - -86.9, -3.38
+     - 104 endpoints
+     -
+     -
+     - 4.31 mm2 with macros
+     - `002 <002_first_placement.rst>`_
+   * - lead1
+     - r1
+     - GDS, sign-off of timing and layout
+     - +0.391
+     - 0
+     - +0.060
+     - 222
+     - 0 router markers
+     - 2.91 mm2
+     - `003 <003_first_route.rst>`_
+   * - main
+     - r2
+     - GDS, sign-off of timing, layout, decks and logic
+     - +0.240
+     - 0
+     - +0.079
+     - 321
+     - 0 router markers, DRC and LVS pass
+     - 2.97 mm2
+     - `004 <004_main.rst>`_

@@ -12,20 +12,20 @@ Figures come from the runs named in the last column (build folders of the commit
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at slow_1p08V_125C | 7.8125 ns | setup slack @SETUP@ ns, hold slack @HOLD@ ns (all modes and corners) | @SIGNOFF_RUN@ |
-| register-port clock | 20 ns, asynchronous | met in the same run | @SIGNOFF_RUN@ |
+| core clock at slow_1p08V_125C | 7.8125 ns | setup slack +0.240 ns, hold slack +0.079 ns (all modes and corners) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
+| register-port clock | 20 ns, asynchronous | met in the same run | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
 | scan shift | 25 MHz, eight chains | 8 chains of 2,906 or 2,907 flops, shift simulation passes | make check-floorplan, make check-scan |
-| port budgets | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | sdc and constrained pass | @SIGNOFF_RUN@ |
+| port budgets | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | sdc and constrained pass | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
 | snoops per clock | 1.0 | 1.000 | make sim, +test=workload |
 | update lines per 4 clocks per core | 1.0 | 1.000 | make sim, +test=workload |
 | idle latency, accept to first beat | at most 8 clocks | 7 | make sim, +test=idle_latency |
-| static IR drop per rail | 3% | @IR@ | @SIGNOFF_RUN@ |
+| static IR drop per rail | 3% | not yet measured (power did not run in that sign-off) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
 | off-list cells | 0 | 0 in netlist and GDS | make check-audit |
 | size | about 110,000 cells | 88,840 logic cells at MERGE_ENTRIES = 40, 105,679 with ties and buffers | make synth |
 | utilization at start | 61% | 61.0% (core 3327.36 x 2079.00 um) | build/flow/main floorplan |
-| DRC, LVS | clean | @DECKS@ | @SIGNOFF_RUN@ |
+| DRC, LVS | clean | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
 
-@VERDICT@
+**The block is not signed off.** No whole sign-off run has given SIGNOFF PASS yet. The last layout sign-off (build/signoff/main1) passed timing in both modes at all three corners, clocks (clock-pin slew 71.9 ps at typical, skew 0.364 ns), electrical, sdc, constrained, exceptions, placement, grid, macros, routing, antenna, DRC, LVS, size, equiv and rtl. Structure and crossings failed on entries that are now listed in signoff/sla.toml; power and ir did not run. The function checks pass on the current bench: bench, coverage and mutants (28 of 30, 18 of 20 control, build/signoff/mut_h2). The RTL is ready to freeze with the outline of build/flow/main: die 3371.52 x 2124.36 um, core 3327.36 x 2079.00 um (6.918 mm2), sized at 61% from 4.22 mm2 of cells and macros at the floorplan of that run.
 
 ## Using the repository
 
@@ -53,4 +53,9 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 
 ## Open items
 
-@OPEN@
+- Whole sign-off with power, ir and gatesim: not yet run (signoff/pending).
+- Equivalence with the team's tool gives no answer on the current netlist (signoff/pending, key eqcheck); sign-off's own equiv and rtl checks pass on build/flow/main. CI runs it and reports the result without failing while the row stands.
+- The locked limits give the planned size as 220,000 cells; the requirements give about 110,000. The size check passes either way, and the difference is reported here rather than changed.
+- Merge-entry survivors 12 (entry 39 cannot be allocated under the two-entry reserve), 18, 90 and 99 are unreachable or unobservable from the ports, as explained in runs/005_mutants.rst.
+- Second-review case 6 (lockup stage at the chain 7 junction) is not built; shift hold at the junction is met at block level only.
+- The specification's grid section gives 100 um TopMetal1 strap pitch; the built grid uses 75.6 um straps of 2.2 um. The drop estimate there is superseded once ir runs.
