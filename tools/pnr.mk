@@ -19,12 +19,10 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
   -max_skew $(PNR_CLOCK_SKEW) -latency_as_skew
 
-# The approved list's complement is also passed on the command line, so that it reaches every stage
-# (build/flow/main got 545 off-list cells from repair without it).
 # The flow copies the netlist in place of synthesis; -o keeps make from redoing that copy on every call.
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) DONT_USE_CELLS="$$(cat $(CELL_LIST))" SHIFT_SDC=$(PNR_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)' \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # STAGE INPUTS BY CONTENT
