@@ -20,7 +20,7 @@ Figures come from the runs named in the last column (build folders of the commit
 | update lines per 4 clocks per core | 1.0 | 1.000 | make sim, +test=workload |
 | idle latency, accept to first beat | at most 8 clocks | 7 | make sim, +test=idle_latency |
 | static IR drop per rail | 3% | not yet measured (power did not run in that sign-off) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
-| off-list cells | 0 | 0 in the synthesized netlist; 545 in the layout of build/flow/main, added by repair (pending, fix under test) | make check-audit |
+| off-list cells | 0 | 0 in the synthesized netlist; 545 in the layout of build/flow/main, added by repair (pending, cause not yet found) | make check-audit |
 | size | about 110,000 cells | 88,840 logic cells at MERGE_ENTRIES = 40, 105,679 with ties and buffers | make synth |
 | utilization at start | 61% | 61.0% (core 3327.36 x 2079.00 um) | build/flow/main floorplan |
 | DRC, LVS | clean | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
@@ -54,7 +54,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 ## Open items
 
 - Whole sign-off with power, ir and gatesim: not yet run (signoff/pending).
-- The layout of build/flow/main holds 545 off-list cells (sg13g2_inv_1, sg13g2_and3_1) from timing repair; the dont-use list is now passed to every stage, not yet confirmed by a rerun (signoff/pending, key audit).
+- The layout of build/flow/main holds 545 off-list cells (sg13g2_inv_1, sg13g2_and3_1) from timing repair. Passing the dont-use list on make's command line made it far worse (87,269 off-list instances, build/flow/fix) and was reverted; the cause is open (signoff/pending, key audit).
 - Equivalence with the team's tool gives no answer on the current netlist (signoff/pending, key eqcheck); sign-off's own equiv and rtl checks pass on build/flow/main. CI runs it and reports the result without failing while the row stands.
 - The locked limits give the planned size as 220,000 cells; the requirements give about 110,000. The size check passes either way, and the difference is reported here rather than changed.
 - Merge-entry survivors 12 (entry 39 cannot be allocated under the two-entry reserve), 18, 90 and 99 are unreachable or unobservable from the ports, as explained in runs/005_mutants.rst.
