@@ -475,13 +475,13 @@ Power grid
 The grid has these parts.
 
 * A ring inside the die edge, on Metal5 along the north and south sides and on TopMetal1 along the west and east sides. Signal pins pass under it on lower layers.
-* TopMetal1 straps running north to south over the whole core, macros included, 4 um wide, in pairs of VDD and VSS. Each net repeats every 100 um, the two nets 50 um apart.
+* TopMetal1 straps running north to south over the whole core, macros included, 2.2 um wide, in pairs of VDD and VSS. Each net repeats every 75.6 um (20 rows), the two nets 37.8 um apart.
 * Metal1 followpins on every row, joined to each TopMetal1 strap of their net by a via stack.
 * Metal5 straps, 10 um wide, along each macro row over the macros' Metal4 supply pins. The macro's VDD! pins lie only in its periphery band (the 38.8 um next to its signal pins) and VDDARRAY! in the array band, so each band gets its own strap, and both join the block's VDD. VSS! runs the full height.
 
 Block supply pins are the TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the chip.
 
-We judge static drop with feed points where the chip's TopMetal2 straps cross our TopMetal1 straps. We take the chip's straps of each net to run east to west every 200 um, so each of our straps is fed every 200 um along its length and the feed points of a net form a 100 um by 200 um lattice. The drop must stay within 3% on each rail, which is 36 mV at the typical corner (1.2 V) where sign-off judges it, and 32 mV at 1.08 V. This is the block's share. The chip's own drop to the feed points comes on top of it and is budgeted by the chip.
+We judge static drop with feed points where the chip's TopMetal2 straps cross our TopMetal1 straps. We take the chip's straps of each net to run east to west every 200 um, so each of our straps is fed every 200 um along its length and the feed points of a net form a 75.6 um by 200 um lattice. The drop must stay within 3% on each rail, which is 36 mV at the typical corner (1.2 V) where sign-off judges it, and 32 mV at 1.08 V. This is the block's share. The chip's own drop to the feed points comes on top of it and is budgeted by the chip.
 
 For the derivation we take 250 mW at the typical corner under the full workload. The macros take about 95 mW of that, since each macro does one read (69 pJ) and one write (80 pJ) every two clocks in the typical view. The rest (about 70 mW of clock tree, flops and logic) is a rough count, and the planning figure keeps 50% over the sum. The block then draws 0.21 A over 6.72 mm2. We use twice the mean density, 0.062 A/mm2, to cover dense spots such as the merge buffer.
 
@@ -492,22 +492,22 @@ For the derivation we take 250 mW at the typical corner under the full workload.
      - model
      - drop
    * - TopMetal1 strap between feed points
-     - stripe 100 um wide, fed at both ends 200 um apart, 0.021 ohm/sq, 4 um wide
-     - 0.16 mV
+     - stripe 75.6 um wide, fed at both ends 200 um apart, 0.021 ohm/sq, 2.2 um wide
+     - 0.22 mV
    * - Metal1 followpin between straps
-     - rail feeds 7.56 um of rows, straps 100 um apart, 0.135 ohm/sq, 0.44 um wide
-     - 0.18 mV
+     - rail feeds 7.56 um of rows, straps 75.6 um apart, 0.135 ohm/sq, 0.44 um wide
+     - 0.10 mV
    * - via stack Metal1 to TopMetal1
-     - about 12 ohm (20 ohm a cut on Via1 to Via4, eight cuts a level), carrying 47 uA
-     - 0.56 mV
+     - about 12 ohm (20 ohm a cut on Via1 to Via4, eight cuts a level), carrying 35 uA
+     - 0.43 mV
    * - macro feed
      - 7.9 mA a macro, Metal5 strap between TopMetal1 crossings, TopVia1 and Via4 arrays
      - 0.25 mV
    * - sum
      -
-     - about 1.2 mV
+     - about 1.0 mV
 
-The estimate is 3% of the budget, so it holds for a power figure several times ours. Fed only at the north and south ends of every strap, the strap term alone grows to about 17 mV, still within the budget. The pitch is set by routing rather than drop. The via stacks under a 4 um strap take about eight vertical tracks on Metal2 and Metal4, so two straps every 100 um cost about 8% of those tracks, and a finer pitch would cost more without need. Sign-off's static drop on the workload's power replaces this estimate.
+The estimate is 3% of the budget, so it holds for a power figure several times ours. Fed only at the north and south ends of every strap, the strap term alone grows to about 24 mV, still within the budget. The pitch is set by routing rather than drop. The via stacks under a 2.2 um strap take about five vertical tracks on Metal2 and Metal4, so two straps every 75.6 um cost about 6% of those tracks, and a finer pitch would cost more without need. Sign-off's static drop on the workload's power replaces this estimate.
 
 Timing budgets
 ==============

@@ -1,3 +1,9 @@
+# APPROVED CELLS
+# The floorplan stage repairs timing after this hook without reading the dont-use list, which the later
+# stages set for themselves; without this line that repair built 6,340 sg13g2_inv_1 and 40 sg13g2_and3_1
+# into the netlist (build/flow/main, before this change).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # CELL AND MACRO AREA
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
