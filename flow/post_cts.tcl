@@ -27,5 +27,21 @@ foreach inst [$block getInsts] {
 
 # TIMING REPAIR
 repair_timing_helper
+
+# PORT BUFFERS
+# Repair can fold an input's port buffer into the logic behind it (core0_upd_ready in one run), which
+# leaves the port loaded by gates. Such an input gets a buffer again ahead of all its loads.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk} || $net eq "NULL"} continue
+  set bare [lmap iterm [$net getITerms] {
+    if {[regexp {^sg13g2_(buf|inv|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {$bare ne {}} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer
+    puts "Port buffer put back on [$bterm getName]"
+  }
+}
 detailed_placement
 check_placement -verbose
