@@ -122,6 +122,6 @@ A second review of the changed plan found the cases below. The table gives each 
    * - 6
      - Scan chain 7 passes from ``reg_clk`` flops to ``clk`` flops with only the 50 ps hold uncertainty as margin, which a skew between the chip's two clock pins in ``shift`` exceeds.
      - major
-     - open
-     - Planned: a lockup stage at the junction, one approved scan flop on inverted ``reg_clk``, inserted by the scan stitch. It gives about half the 40 ns shift period of hold margin.
-     - shift-mode hold at sign-off and the scan shift simulation through every chain, once the stage is in
+     - fixed
+     - The scan stitch puts a lockup stage at the junction, one approved scan flop (``scan_lockup``) on inverted ``reg_clk``. It gives about half the 40 ns shift period of hold margin.
+     - shift-mode hold at sign-off, and ``make check-scan``, whose shift simulation runs chain 7 through the lockup stage with the shift length that the trace gives

@@ -28,7 +28,7 @@ Clocks and resets
 
 The two clocks are asynchronous in ``func``, and the block synchronizes everything that crosses between them.
 
-Until the lockup stage at the chain 7 junction is in the block, ``clk`` and ``reg_clk`` must reach the block's pins within 50 ps of each other in ``shift``.
+In ``shift`` the block tolerates up to about 20 ns of skew between ``clk`` and ``reg_clk`` at its pins, because chain 7 crosses from ``reg_clk`` to ``clk`` through a lockup flop on the falling edge of ``reg_clk``. Chain 7 shifts in as many cycles as it has shift stages (see the chain report of the scan check), one fewer than its flop count.
 
 Reset sequence
 --------------

@@ -327,7 +327,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by pl
 * ``scan_en`` has its own buffer tree. At fanout 8 it reaches about 18,000 flops and 1,100 clock gates through five levels (8 to the power of 5 is 32,768) and about 2,700 buffers, all counted in the placed size.
 * The stitch ends each chain near the north pins, because ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
 
-Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together, so this junction is a timed path with hold repair. Hold at the junction is repaired only to the 50 ps hold uncertainty, so skew between the chip's ``clk`` and ``reg_clk`` pins beyond 50 ps breaks the shift. We plan a lockup stage at the junction, inserted by the scan stitch: one approved scan flop clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. Both paths then have about 20 ns of hold margin against skew between the two clocks. The stage adds one flop to chain 7, which the balance counts. Until the stage is in, the chip must keep the two clock pins within 50 ps of each other in ``shift``.
+Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures, so both paths have about 20 ns of hold margin against skew between the chip's two clock pins. The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
 
 Cell list
 =========

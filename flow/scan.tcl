@@ -176,6 +176,36 @@ if {$next != [llength $core_flops]} {
   error "stitched [expr {$next + [llength $port_flops]}] of $total flops"
 }
 
+# LOCKUP STAGE
+# Chain 7 passes from reg_clk flops to clk flops, which shift mode times with only the hold
+# uncertainty as margin against the skew between the two clock pins. A flop on the falling edge of
+# reg_clk at the junction holds the data for half a shift period, and adds no shift cycle.
+proc scan_lockup {block data near scan_en} {
+  set db [ord::get_db]
+  lassign [$near getLocation] x y
+  set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_2] scan_lockup]
+  set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_2] scan_lockup_clock]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
+  foreach inst [list $flop $inverter $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  set clock [odb::dbNet_create $block scan_lockup_clock]
+  [$inverter findITerm A] connect [[$block findBTerm reg_clk] getNet]
+  [$inverter findITerm Y] connect $clock
+  [$flop findITerm CLK] connect $clock
+  set high [odb::dbNet_create $block scan_lockup_high]
+  [$tie findITerm L_HI] connect $high
+  [$flop findITerm RESET_B] connect $high
+  [$flop findITerm D] connect $data
+  [$flop findITerm SCD] connect $data
+  [$flop findITerm SCE] connect $scan_en
+  set out [odb::dbNet_create $block scan_lockup_q]
+  [$flop findITerm Q] connect $out
+  return $out
+}
+
 # STITCH
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -185,6 +215,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $previous
   }
+  set position 0
   foreach flop $chain_flops($chain) {
     scan_reconnect [$flop findITerm SCD] $previous
     set q [$flop findITerm Q]
@@ -192,6 +223,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_[$flop getName]"]
       $q connect $previous
+    }
+    incr position
+    if {$chain == $chains - 1 && $position == [llength $port_flops] && $position < [llength $chain_flops($chain)]} {
+      set previous [scan_lockup $block $previous $flop $scan_en]
+      puts $record "lockup $chain scan_lockup after [$flop getName]"
     }
   }
 

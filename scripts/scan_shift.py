@@ -144,12 +144,35 @@ def trace_chains(instances, assigns, inputs, cells):
 
     flops = {name for name, (cell, _) in instances.items()
              if "SCD" in cells[cell] and ("Q" in cells[cell] or "Q_N" in cells[cell])}
+
+    # A flop clocked through an odd number of inverters is a lockup stage: it takes the data on the
+    # falling edge and adds no shift cycle.
+    def clock_inverted(name):
+        net = single(instances[name][1], "CLK", "-", name)
+        inverted = False
+        for _ in range(256):
+            while net in aliases:
+                net = aliases[net]
+            if net in inputs or net not in drivers:
+                return inverted
+            driver, pin = drivers[net]
+            cell, pins = instances[driver]
+            function = cells[cell][pin][1]
+            if "GCLK" in cells[cell]:
+                net = single(pins, "CLK", "-", driver)
+            elif function in ("A", "!A"):
+                inverted ^= function == "!A"
+                net = single(pins, "A", "-", driver)
+            else:
+                raise CheckError(f"clock of {name}: net {net} is driven by {cell} {driver} pin {pin}")
+        raise CheckError(f"clock of {name}: no clock port within 256 stages")
     chains = []
     on_chain = set()
     for chain in range(CHAINS):
         port_in = f"scan_in[{chain}]"
         net = f"scan_out[{chain}]"
         members = []
+        lockups = []
         inversions = 0
         seen = set()
         while net != port_in:
@@ -168,7 +191,7 @@ def trace_chains(instances, assigns, inputs, cells):
             if name in flops and pin in ("Q", "Q_N"):
                 if name in on_chain:
                     raise CheckError(f"chain {chain}: flop {name} is on two chains")
-                members.append(name)
+                (lockups if clock_inverted(name) else members).append(name)
                 on_chain.add(name)
                 inversions += pin == "Q_N"
                 net = single(pins, "SCD", chain, name)
@@ -179,7 +202,7 @@ def trace_chains(instances, assigns, inputs, cells):
                 raise CheckError(f"chain {chain}: net {net} is driven by {cell} {name} pin {pin}, "
                                  "which is neither a scan flop nor a buffer or inverter")
         members.reverse()
-        chains.append({"chain": chain, "length": len(members), "invert": inversions % 2,
+        chains.append({"chain": chain, "length": len(members), "lockups": len(lockups), "invert": inversions % 2,
                        "first": members[0] if members else "-", "last": members[-1] if members else "-"})
     off_chain = sorted(flops - on_chain)
 
@@ -361,12 +384,12 @@ def trace(args, out):
     chains, flop_count, off_chain, open_pins = trace_chains(instances, assigns, inputs, cells)
     with open(out / "chains.txt", "w") as report:
         for entry in chains:
-            line = (f"chain {entry['chain']} length {entry['length']} invert {entry['invert']} "
+            line = (f"chain {entry['chain']} length {entry['length']} lockups {entry['lockups']} invert {entry['invert']} "
                     f"first {entry['first']} last {entry['last']}")
             report.write(line + "\n")
             print(line)
     print(f"scan_shift: {len(instances)} instances, {flop_count} scan flops, "
-          f"{sum(entry['length'] for entry in chains)} on chains, traced in {time.monotonic() - start:.1f} s")
+          f"{sum(entry['length'] for entry in chains)} shift stages and {sum(entry['lockups'] for entry in chains)} lockup stages on chains, traced in {time.monotonic() - start:.1f} s")
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops are on no chain, first {off_chain[0]}")
     if open_pins:
