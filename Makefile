@@ -46,7 +46,7 @@ flow: synth pnr-final
 # Function checks of the sign-off command, the flow at full size through detailed routing with its
 # checks, the early sign-off on the placed design, and equivalence of the routed netlist.
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: build/flow/placed.def
 	$(SIGNOFF) --early build/flow/placed.def --out build/signoff/early
@@ -60,7 +60,7 @@ ci: cells
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan check-floorplan-fails
 	$(MAKE) check-audit-fault
-	$(MAKE) check-audit || { grep -q '^audit ' signoff/pending && echo "ci: off-list cells in the layout; pending"; }
+	$(MAKE) check-audit
 	$(MAKE) eqcheck EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1 || \
 	  { grep -q '^eqcheck ' signoff/pending && echo "ci: equivalence of the routed netlist gave no pass; pending"; }
 
