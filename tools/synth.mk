@@ -66,7 +66,7 @@ $(SYNTH_DIR)/audit.txt: $(SYNTH_DIR)/$(SYNTH_TOP).v scripts/audit_cells.py build
 EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQ_NAME ?= synth
 EQ_SCAN_STITCHED ?= 0
-EQ_WALL_S ?= 3600
+EQ_WALL_S ?= 900
 EQ_DIR = $(SYNTH_DIR)/eqcheck/$(EQ_NAME)
 
 .PHONY: eqcheck
