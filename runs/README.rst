@@ -67,3 +67,23 @@ Every run that decided something, in order. Slack is the worst over modes and co
      - 0 router markers, DRC and LVS pass
      - 2.97 mm2
      - `004 <004_main.rst>`_
+   * - main, dont-use fix
+     - r2
+     - GDS, flow report only
+     - +0.31 (flow)
+     - 0
+     - met (flow)
+     -
+     - 0 router markers
+     - not recorded
+     - `006 <006_cells_lockup.rst>`_
+   * - main, lockup and port buffers
+     - r2
+     - GDS, whole sign-off
+     - +0.240
+     - 0
+     - +0.053
+     - 89
+     - 0 router markers, DRC 0, LVS pass
+     - 2.94 mm2
+     - `006 <006_cells_lockup.rst>`_, `007 <007_signoff.rst>`_

@@ -8,24 +8,31 @@ The picture shows the routed block (build/flow/main): bank 0's five SRAMs in the
 
 ## Targets and results
 
-Figures come from the runs named in the last column (build folders of the commit that carries this README; runs/ keeps the records).
+Figures come from the runs named in the last column (build folders of the commit that carries this README; runs/ keeps the records). build/signoff/sla is one whole sign-off run (`signoff run signoff/sla.toml`, signoff 1.6d) on the layout of build/flow/main.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at slow_1p08V_125C | 7.8125 ns | setup slack +0.240 ns, hold slack +0.079 ns (all modes and corners) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
-| register-port clock | 20 ns, asynchronous | met in the same run | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
-| scan shift | 25 MHz, eight chains | 8 chains of 2,906 or 2,907 flops, shift simulation passes | make check-floorplan, make check-scan |
-| port budgets | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | sdc and constrained pass | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
-| snoops per clock | 1.0 | 1.000 | make sim, +test=workload |
-| update lines per 4 clocks per core | 1.0 | 1.000 | make sim, +test=workload |
-| idle latency, accept to first beat | at most 8 clocks | 7 | make sim, +test=idle_latency |
-| static IR drop per rail | 3% | not yet measured (power did not run in that sign-off) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
-| off-list cells | 0 | 0 in the synthesized netlist; 545 in the layout of build/flow/main, added by repair (pending, cause not yet found) | make check-audit |
-| size | about 110,000 cells | 88,840 logic cells at MERGE_ENTRIES = 40, 105,679 with ties and buffers | make synth |
-| utilization at start | 61% | 61.0% (core 3327.36 x 2079.00 um) | build/flow/main floorplan |
-| DRC, LVS | clean | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | build/signoff/main1 (signoff run --only timing,layout,decks,logic on build/flow/main) |
+| core clock at slow_1p08V_125C | 7.8125 ns | setup slack +0.240 ns; hold slack +0.053 ns (worst, fast corner); func and shift at slow, typical and fast | build/signoff/sla |
+| register-port clock | 20 ns, asynchronous | met in the same run | build/signoff/sla |
+| scan shift | 25 MHz, eight chains | 8 chains of 2,906 or 2,907 shift stages, one lockup flop at the chain 7 junction; shift simulation passes | make check-scan, make check-floorplan |
+| port budgets and port skew | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | sdc, constrained and clocks pass, port skew 0.080 ns | build/signoff/sla |
+| clock-pin slew, skew | 150 ps | 77.1 ps, skew 0.220 ns | build/signoff/sla |
+| snoops per clock | 1.0 | 1.000 | build/signoff/sla (bench), make sim |
+| update lines per 4 clocks per core | 1.0 | 1.000 | build/signoff/sla (bench), make sim |
+| idle latency, accept to first beat | at most 8 clocks | 7 | build/signoff/sla (bench), make sim |
+| static IR drop per rail | 3% | 0.15% (1.83 mV) worst rail, at 248.7 mW of workload power | build/signoff/sla |
+| off-list cells | 0 | 0 in the synthesized netlist, the final netlist and the GDS | make synth, make check-audit |
+| equivalence | proved | synthesized and routed netlists equal to the RTL | make eqcheck (build/synth/eqcheck/synth and final) |
+| size | about 110,000 cells | 88,830 logic cells at MERGE_ENTRIES = 40, 105,669 with ties and buffers | build/signoff/sla (size) |
+| utilization at start | 61% | 61.0% (core 3327.36 x 2079.00 um), 64.1% after the tree and repair | build/flow/main floorplan, build/signoff/sla |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 93.3% and 90.0% | build/signoff/sla |
+| DRC, LVS | clean | DRC 0 markers with the extra rules, LVS clean (SRAMs as the kit's black boxes) | build/signoff/sla |
 
-**The block is not signed off.** No whole sign-off run has given SIGNOFF PASS yet. The last layout sign-off (build/signoff/main1) passed timing in both modes at all three corners, clocks (clock-pin slew 71.9 ps at typical, skew 0.364 ns), electrical, sdc, constrained, exceptions, placement, grid, macros, routing, antenna, DRC, LVS, size, equiv and rtl. Structure and crossings failed on entries that are now listed in signoff/sla.toml; power and ir did not run. The function checks pass on the current bench: bench, coverage and mutants (28 of 30, 18 of 20 control, build/signoff/mut_h2). The RTL is ready to freeze with the outline of build/flow/main: die 3371.52 x 2124.36 um, core 3327.36 x 2079.00 um (6.918 mm2), sized at 61% from 4.22 mm2 of cells and macros at the floorplan of that run.
+**The block is not signed off yet.** The whole sign-off run build/signoff/sla passed 29 checks in both modes at every corner, with nothing pending, and failed only `record`, because runs/signoff.csv did not exist yet. A second whole run with `--record` (build/signoff/sla_rec) writes that file; its verdict is given under Open items. The project's own checks (`make own-checks`) pass on the same layout: cell audit, flow check, floorplan and scan-chain check, scan shift simulation, four-state reset simulation and the TopMetal2 check, each also seen to fail on its bad input.
+
+The block is one flat level, so flat timing across a hierarchy does not apply. The SDC sets no clock-path slew limit, so there is no own clock-slew script. The 150 ps clock-pin target is a setting of the tree step, and the sign-off's clocks check measures it.
+
+The RTL is ready to freeze with the outline of build/flow/main: die 3371.52 x 2124.36 um (7.162 mm2), core 3327.36 x 2079.00 um (6.918 mm2), sized at 61% from 4.22 mm2 of cells and macros at the floorplan of that run.
 
 ## Using the repository
 
@@ -33,7 +40,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks of the sign-off command, synthesis and equivalence, the flow at full size to GDS, the flow check, the early sign-off, the floorplan check, the cell audit and equivalence of the routed netlist |
+| `make ci` | the test command: function checks of the sign-off command (bench, coverage, mutants), synthesis and equivalence, the flow at full size to GDS, the flow check, the early sign-off, the floorplan check, the cell audit and equivalence of the routed netlist |
 | `make sim` | the twelve testbench runs |
 | `make synth`, `make flow` | synthesis, and the flow to GDS with equivalence of the final netlist |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty and SPEF per corner, netlist, DEF, SDC by mode, pin order |
@@ -53,10 +60,8 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 
 ## Open items
 
-- Whole sign-off with power, ir and gatesim: not yet run (signoff/pending).
-- The layout of build/flow/main holds 545 off-list cells (sg13g2_inv_1, sg13g2_and3_1) from timing repair. Passing the dont-use list on make's command line made it far worse (87,269 off-list instances, build/flow/fix) and was reverted; the cause is open (signoff/pending, key audit).
-- Equivalence with the team's tool gives no answer on the current netlist (signoff/pending, key eqcheck); sign-off's own equiv and rtl checks pass on build/flow/main. CI runs it and reports the result without failing while the row stands.
+- Whole sign-off: build/signoff/sla failed only `record` (no runs/signoff.csv); the `--record` run build/signoff/sla_rec is recorded in runs/007_signoff.rst.
+- The DRC run notes that density was not checked, and the SRAMs are black boxes in DRC and LVS (the kit's views).
+- The sign-off's rtl check is not a full proof: 2,909 of 73,175 compare points, at SRAM data pins, rest on 20,000 random cycles. The equivalence proof in tools/ covers them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
 - The locked limits give the planned size as 220,000 cells; the requirements give about 110,000. The size check passes either way, and the difference is reported here rather than changed.
-- Merge-entry survivors 12 (entry 39 cannot be allocated under the two-entry reserve), 18, 90 and 99 are unreachable or unobservable from the ports, as explained in runs/005_mutants.rst.
-- Second-review case 6 (lockup stage at the chain 7 junction) is not built; shift hold at the junction is met at block level only.
-- The specification's grid section gives 100 um TopMetal1 strap pitch; the built grid uses 75.6 um straps of 2.2 um. The drop estimate there is superseded once ir runs.
+- Mutant survivors 12 (entry 39 cannot be allocated under the two-entry reserve), 18, 90 and 99 are unreachable or unobservable from the ports, as explained in runs/005_mutants.rst.
