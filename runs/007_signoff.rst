@@ -81,3 +81,42 @@ Verdict lines of the run:
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL sla (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
+A second whole run on the same layout with ``--record`` (``--out build/signoff/sla_rec``, about two hours) gave the same figures and wrote runs/signoff.csv, which is committed as the sign-off command wrote it. Its verdict lines:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  antenna      1 of 1 items passed, 138 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  macros       7 of 7 items passed, 183 s
+   PASS  crossings    6 of 6 items passed, 238 s
+   PASS  equiv        6 of 6 items passed, 329 s
+   PASS  parasitics   3 of 3 items passed, 337 s
+   PASS  electrical   19 of 19 items passed, 338 s
+   PASS  bench        16 of 16 items passed, 339 s
+   PASS  corners      12 of 12 items passed, 344 s
+   PASS  slack        42 of 42 items passed, 348 s
+   PASS  coverage     3 of 3 items passed, 393 s
+   PASS  gatesim      24 of 24 items passed, 618 s
+   PASS  mutants      2 of 2 items passed, 717 s
+   PASS  power        4 of 4 items passed, 767 s
+   PASS  routing      6 of 6 items passed, 1029 s
+   PASS  rtl          7 of 7 items passed, 1061 s
+   PASS  exceptions   3 of 3 items passed, 1070 s
+   PASS  constrained  19 of 19 items passed, 1071 s
+   PASS  clocks       16 of 16 items passed, 1071 s
+   PASS  sdc          23 of 23 items passed, 1076 s
+   PASS  ir           2 of 2 items passed, 1281 s
+   PASS  lvs          10 of 10 items passed, 1403 s
+   PASS  drc          3 of 3 items passed, 6793 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sla: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last whole sign-off, written by ``signoff run signoff/sla.toml --record``. Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ Every run that decided something, in order. Slack is the worst over modes and co
      - `006 <006_cells_lockup.rst>`_
    * - main, lockup and port buffers
      - r2
-     - GDS, whole sign-off
+     - GDS, whole sign-off, SIGNOFF PASS
      - +0.240
      - 0
      - +0.053

@@ -28,7 +28,7 @@ Figures come from the runs named in the last column (build folders of the commit
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 93.3% and 90.0% | build/signoff/sla |
 | DRC, LVS | clean | DRC 0 markers with the extra rules, LVS clean (SRAMs as the kit's black boxes) | build/signoff/sla |
 
-**The block is not signed off yet.** The whole sign-off run build/signoff/sla passed 29 checks in both modes at every corner, with nothing pending, and failed only `record`, because runs/signoff.csv did not exist yet. A second whole run with `--record` (build/signoff/sla_rec) writes that file; its verdict is given under Open items. The project's own checks (`make own-checks`) pass on the same layout: cell audit, flow check, floorplan and scan-chain check, scan shift simulation, four-state reset simulation and the TopMetal2 check, each also seen to fail on its bad input.
+**The block is signed off: SIGNOFF PASS** in build/signoff/sla_rec (`signoff run signoff/sla.toml --record`, signoff 1.6d), a whole run on the layout of build/flow/main in both modes at every corner, with nothing pending. It wrote runs/signoff.csv, against which later runs' main figures are held within 2%. The figures above come from the run before it, build/signoff/sla, on the same layout, which gave the same figures and failed only `record` because that file did not exist yet. The project's own checks (`make own-checks`) pass on the same layout: cell audit, flow check, floorplan and scan-chain check, scan shift simulation, four-state reset simulation and the TopMetal2 check, each also seen to fail on its bad input.
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The SDC sets no clock-path slew limit, so there is no own clock-slew script. The 150 ps clock-pin target is a setting of the tree step, and the sign-off's clocks check measures it.
 
@@ -60,7 +60,6 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 
 ## Open items
 
-- Whole sign-off: build/signoff/sla failed only `record` (no runs/signoff.csv); the `--record` run build/signoff/sla_rec is recorded in runs/007_signoff.rst.
 - The DRC run notes that density was not checked, and the SRAMs are black boxes in DRC and LVS (the kit's views).
 - The sign-off's rtl check is not a full proof: 2,909 of 73,175 compare points, at SRAM data pins, rest on 20,000 random cycles. The equivalence proof in tools/ covers them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
 - The locked limits give the planned size as 220,000 cells; the requirements give about 110,000. The size check passes either way, and the difference is reported here rather than changed.
