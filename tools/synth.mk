@@ -67,10 +67,10 @@ EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQ_NAME ?= synth
 EQ_SCAN_STITCHED ?= 0
 EQ_WALL_S ?= 900
-EQ_DIR = $(SYNTH_DIR)/eqcheck/$(EQ_NAME)
+EQ_DIR = $(SYNTH_DIR)/equivalence/$(EQ_NAME)
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).mapped.v tools/eqcheck/sla.yaml.in
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).mapped.v tools/eqcheck/sla.yaml.in
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(SYNTH_TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix -I ,$(RTL_INCLUDES)) \
