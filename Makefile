@@ -39,7 +39,7 @@ test: sim
 # LAYOUT
 # The full flow to GDS, then the final netlist proved against the RTL.
 flow: synth pnr-final
-	$(MAKE) eqcheck EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the flow at full size through detailed routing with its
@@ -53,14 +53,14 @@ signoff-early: build/flow/placed.def
 ci: cells
 	$(MAKE) signoff-function
 	$(MAKE) synth
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) pnr-final
 	$(MAKE) flow-check
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan check-floorplan-fails
 	$(MAKE) check-audit-fault
 	$(MAKE) check-audit
-	$(MAKE) eqcheck EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
 
 # SIGN-OFF
 # Rebuilds everything from the checkout, writes the hand-off views, runs the project's own checks and

@@ -22,7 +22,7 @@ Figures come from the runs named in the last column (build folders of the commit
 | idle latency, accept to first beat | at most 8 clocks | 7 | build/signoff/sla (bench), make sim |
 | static IR drop per rail | 3% | 0.15% (1.83 mV) worst rail, at 248.7 mW of workload power | build/signoff/sla |
 | off-list cells | 0 | 0 in the synthesized netlist, the final netlist and the GDS | make synth, make check-audit |
-| equivalence | proved | synthesized and routed netlists equal to the RTL | make eqcheck (build/synth/eqcheck/synth and final) |
+| equivalence | proved | synthesized and routed netlists equal to the RTL | make equivalence (build/synth/equivalence/synth and final) |
 | size | about 110,000 cells | 88,830 logic cells at MERGE_ENTRIES = 40, 105,669 with ties and buffers | build/signoff/sla (size) |
 | utilization at start | 61% | 61.0% (core 3327.36 x 2079.00 um), 64.1% after the tree and repair | build/flow/main floorplan, build/signoff/sla |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 93.3% and 90.0% | build/signoff/sla |
