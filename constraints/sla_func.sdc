@@ -23,6 +23,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
+# CLOCK PATHS
+# The tree is built to the 150 ps clock-pin slew of the specification at the slow corner, the worst one.
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -52,12 +52,11 @@ export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/route.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
 
-# Cells and macros fill CORE_FILL_PCT of a core CORE_ASPECT times as wide as tall. CELL_AREA_UM2, when
-# set, stands in for the netlist's cell area. CORE_MARGIN holds the power ring.
-export CORE_FILL_PCT    = 61
-export CORE_ASPECT      = 1.6
-export CORE_MARGIN      = 22
-export CELL_AREA_UM2   ?=
+# The outline is frozen with the RTL. The die and core of the run that sized the block at 61% starting
+# utilization are fixed here, so that a netlist change moves utilization and not the outline. The margin
+# of 22.08 x 22.68 um holds the power ring and keeps rows and tracks in step.
+export DIE_AREA  = 0 0 3371.52 2124.36
+export CORE_AREA = 22.08 22.68 3349.44 2101.68
 export SRAM_HALO        = 40
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export TAG_CHANNEL      = 240
@@ -75,7 +74,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CLOCK_PIN_SLEW       = 0.150
 export SRAM_CLOCK_LEAD      = 0.5
 export HOLD_SLACK_MARGIN    = 0.1
 export TNS_END_PERCENT      = 100

@@ -1,7 +1,3 @@
-# CLOCK PIN SLEW
-# The tree is built to the typical-corner slew limit at the slow corner, which leaves room at typical.
-set_max_transition $::env(CLOCK_PIN_SLEW) -clock_path [all_clocks]
-
 # SRAM CLOCK LEAD
 # The SRAM clock pins are built ahead of the registers, so that the read (6.42 ns at slow) leaves setup
 # time at the capture flops. The macro's negative setup on address and data pays for it.

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 set_mode func
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-set_max_transition $::env(CLOCK_PIN_SLEW) -clock_path [all_clocks]
 
 # SCAN SHIFT MODE
 # In shift both clocks come from one tester source, so the passage from the register-port flops to the

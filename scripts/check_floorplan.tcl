@@ -3,7 +3,7 @@
 #   CHECK_DEF        the design after placement (or later)
 #   CHECK_START_DEF  the design at the floorplan, for the starting utilization
 #   CHECK_CONFIG     flow/config.mk
-# and CELL_AREA_UM2 if the core was sized for a planned cell area. One line per target; exit 1 on a miss.
+# One line per target; exit 1 on a miss.
 
 set misses 0
 proc verdict {ok text} {
@@ -25,14 +25,14 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach name {CORE_FILL_PCT CORE_ASPECT SRAM_HALO SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {DIE_AREA CORE_AREA SRAM_HALO SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     puts "MISS  flow setting $name is missing"
     exit 1
   }
 }
-set fill_pct [dict get $settings CORE_FILL_PCT]
-set aspect [dict get $settings CORE_ASPECT]
+set die_setting [dict get $settings DIE_AREA]
+set core_setting [dict get $settings CORE_AREA]
 set halo [dict get $settings SRAM_HALO]
 set chains [dict get $settings SCAN_CHAINS]
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -83,17 +83,25 @@ while {[gets $start line] >= 0} {
   }
 }
 close $start
-set basis "netlist cells"
-if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
-  set cell_area $::env(CELL_AREA_UM2)
-  set basis "planned cell area"
+# FROZEN OUTLINE
+# The die and core are fixed in the flow's settings, so utilization follows the netlist.
+set frozen_die {0 0 3371.52 2124.36}
+set frozen_core {22.08 22.68 3349.44 2101.68}
+proc same_box {a b} {
+  if {[llength $a] != 4 || [llength $b] != 4} { return 0 }
+  foreach x $a y $b {
+    if {abs($x - $y) > 0.005} { return 0 }
+  }
+  return 1
 }
-set start_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($start_pct - $fill_pct) <= 1.0}] \
-  [format "starting utilization %.1f%% (%s and macros over the core), target %s%%" $start_pct $basis $fill_pct]
-set core_aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-verdict [expr {abs($core_aspect / $aspect - 1) <= 0.02}] \
-  [format "core %.0f x %.0f um, %.3f:1, target %s:1" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_aspect $aspect]
+set die_box [box_um $die]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+verdict [expr {[same_box $die_setting $frozen_die] && [same_box $die_box $frozen_die]}] \
+  [format "die %s um in the layout, %s in the settings, frozen %s" $die_box $die_setting $frozen_die]
+verdict [expr {[same_box $core_setting $frozen_core] && [same_box $core_box $frozen_core]}] \
+  [format "core %s um in the layout, %s in the settings, frozen %s" $core_box $core_setting $frozen_core]
+puts [format "info  starting utilization %.1f%% at the frozen outline (netlist cells %.0f um2 and macros %.0f um2 over %.0f um2 of core)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
