@@ -108,7 +108,8 @@ flow-check-fault:
 	@echo "flow-check-fault: the check failed on both bad inputs, as it must"
 
 # HAND-OFF VIEWS
-# One session per corner (flow/views.tcl); LEF, netlist and DEF come from the slow session.
+# One session per corner (flow/views.tcl); LEF, netlist and DEF come from the slow session. The tool's
+# version line at the head of the LEF and Liberty files is replaced by a neutral one, since both are committed.
 VIEW_DIR = $(CURDIR)/build/views
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_SRAM = $(CURDIR)/build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -125,6 +126,10 @@ views: $(PNR_RESULTS)/6_final.odb
 	  VIEW_LIBS="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_$$corner.lib $(VIEW_SRAM)_$$sram.lib" \
 	  $(LAYPNR) -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
+	sed -i '1s|^# generated-by: .*|# Hand-off view written by make views from the final layout. Do not edit.|' $(VIEW_DIR)/sla.lef
+	for lib in $(VIEW_DIR)/sla_*.lib; do \
+	  sed -i '1s|^/\* generated-by: .* \*/|/* Hand-off view written by make views from the final layout. Do not edit. */|' $$lib; done
+	! grep -l 'generated-by' $(VIEW_DIR)/sla.lef $(VIEW_DIR)/sla_*.lib
 	cp $(PNR_RESULTS)/6_final.gds $(VIEW_DIR)/sla.gds
 	cp constraints/sla_func.sdc constraints/sla_shift.sdc $(VIEW_DIR)/
 	python3 scripts/pin_order.py --def $(VIEW_DIR)/sla.def --out $(VIEW_DIR)/sla_pins.txt
