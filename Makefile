@@ -8,6 +8,7 @@ all: synth flow
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/pictures.mk
 -include model/model.mk
 
 SIGNOFF = signoff run signoff/sla.toml
@@ -32,6 +33,12 @@ check-audit-fault: build/cells/approved.txt
 check-audit: build/cells/approved.txt
 	python3 scripts/audit_cells.py --approved build/cells/approved.txt --macro RM_IHPSG13_1P_512x64_c2_bm_bist \
 	  --top sla --netlist build/flow/sla.v --gds build/flow/sla.gds
+
+# The hand-off netlist and GDS
+.PHONY: check-audit-views
+check-audit-views: build/cells/approved.txt
+	python3 scripts/audit_cells.py --approved build/cells/approved.txt --macro RM_IHPSG13_1P_512x64_c2_bm_bist \
+	  --top sla --netlist build/views/sla.v --gds build/views/sla.gds
 
 # TESTBENCH
 test: sim
@@ -65,7 +72,7 @@ ci: cells
 # SIGN-OFF
 # Rebuilds everything from the checkout, writes the hand-off views, runs the project's own checks and
 # then the whole sign-off.
-own-checks: check-audit check-audit-fault flow-check flow-check-fault check-floorplan check-floorplan-fails \
+own-checks: check-audit check-audit-views check-audit-fault flow-check flow-check-fault check-floorplan check-floorplan-fails \
   checks checks-fault
 
 # Feed points of the static-drop analysis, regenerated from the final DEF (committed with the generator).
@@ -74,6 +81,6 @@ signoff/sla.sources.toml: build/flow/sla.def scripts/power_sources.py
 
 signoff: cells
 	$(MAKE) flow
-	$(MAKE) signoff/sla.sources.toml views build/flow/layout.png
+	$(MAKE) signoff/sla.sources.toml views pictures
 	$(MAKE) own-checks
 	$(SIGNOFF) --out build/signoff/sla

@@ -1,7 +1,5 @@
-# LAYOUT CHECK AND PICTURE
-# Both read DEF in openroad: the floorplan and scan targets on the placed design, and a picture of the
-# final layout.
-LAYOUT_IMAGE_WIDTH ?= 600
+# LAYOUT CHECK
+# Reads DEF in openroad and holds the placed design to the floorplan and scan targets.
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -10,10 +8,6 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 check-floorplan: build/flow/floorplan.def build/flow/placed.def
 	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=build/flow/placed.def CHECK_START_DEF=build/flow/floorplan.def \
 	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
-
-build/flow/layout.png: build/flow/sla.def
-	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/image.tcl
 
 # The same check on a placed design and settings spoiled by tests/cases/floorplan_bad_*.sed must fail.
 .PHONY: check-floorplan-fails
