@@ -4,7 +4,7 @@ SLA specification
 
 The SLA is the L2 snoop and lock agent of the quad-core avionics processor. It sits between the coherent bus on the west and the four cores on the east and keeps the tags of the shared 256 KB L2. Every bus snoop is answered once, and it is forwarded only to the cores that hold the line. A bus write to a line that a core holds locked and shared becomes a byte-merged line update for the other sharers, so locked lines stay resident and coherent in every core.
 
-We build the SLA in IHP SG13G2 as one flat block of about 110,000 standard cells and ten RM_IHPSG13_1P_512x64_c2_bm_bist tag SRAMs. It closes at 128 MHz at slow_1p08V_125C and uses cells from the approved list only. The chip supplies two clocks, two resets and power on TopMetal2, and places the block with the bus to its west and the cores to its east.
+We build the SLA in IHP SG13G2 as one flat block of standard cells and ten RM_IHPSG13_1P_512x64_c2_bm_bist tag SRAMs. The plan estimated about 110,000 cells. The frozen RTL synthesizes to 88,830 logic cells, 105,669 as the sign-off size check counts them (section Size). It closes at 128 MHz at slow_1p08V_125C and uses cells from the approved list only. The chip supplies two clocks, two resets and power on TopMetal2, and places the block with the bus to its west and the cores to its east.
 
 Ports, encodings, state transitions, retries, registers and reset behaviour are defined in the SLA interface and are not repeated here.
 
@@ -24,12 +24,12 @@ Ports, encodings, state transitions, retries, registers and reset behaviour are 
    * - modes
      - ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks 40 ns from one tester source)
    * - sizing parameter
-     - ``MERGE_ENTRIES``, planned 32, legal 10 to 40
+     - ``MERGE_ENTRIES``, 40 (legal 10 to 40, planned 32)
 
 Units
 =====
 
-Each unit is one module in its own file. The cell counts are planning estimates, and the first synthesis replaces them with its own count per unit.
+Each unit is one module in its own file. The cell counts in this table are the planning estimates at 32 merge entries. The measured counts are given in section Size.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,60 @@ Each unit is one module in its own file. The cell counts are planning estimates,
      - ECC encoders and decoders, two-flop synchronizer, reset synchronizer, clock gate on sg13g2_slgcp_1
      -
 
-Outside the merge buffer the block comes to about 56,000 cells, and 32 entries add 54,400. The size is counted as sign-off counts it, the synthesized netlist without buffers and ties. After the first synthesis ``MERGE_ENTRIES`` is set within 10 to 40 to come nearest 110,000. If the block is still off, we correct the planned size here and add or remove no logic to reach it. The placed count (ties, fanout buffers, scan and the clock tree included) is recorded beside it and is about a fifth higher.
+The plan put the block at about 56,000 cells outside the merge buffer, and 32 entries at 54,400, for about 110,000. The size is counted as sign-off counts it, the synthesized netlist without buffers and ties. ``MERGE_ENTRIES`` was then to be set within 10 to 40 to come nearest 110,000, and the planned size corrected here if the block was still off, without adding or removing logic to reach it.
+
+Size
+----
+
+The units came out smaller than planned, and a merge entry far smaller (965 logic cells against 1,700), so ``MERGE_ENTRIES`` is 40, the top of its range. The corrected planned size is the measured one below, from the synthesis of the frozen RTL (``make synth``, build/synth/cell_counts.txt) and the size check of the whole sign-off run 007.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - cells
+   * - logic cells, synthesized netlist, without buffers and ties (sign-off size check)
+     - 88,830
+   * - cells as the size check counts them, scan ties and buffers in
+     - 105,669
+   * - estimate of the plan, at 32 entries
+     - about 110,400
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - registers
+   * - merge buffer (40 entries at 965 each, and the shared read port)
+     - 39,914
+     - 13,530
+   * - tag pipelines (2)
+     - 14,739
+     - 2,747
+   * - ingress
+     - 7,407
+     - 2,906
+   * - core ports (4)
+     - 6,323
+     - 1,880
+   * - scheduler
+     - 4,697
+     - 1,137
+   * - registers and register interface
+     - 2,160
+     - 517
+   * - tag memory wrappers (2) and SRAM wrappers (10)
+     - 2,003
+     - 640
+   * - clock gates
+     - 1,512
+     -
+   * - lock ports (4)
+     - 1,274
+     - 476
+
+The per-unit figures come from build/synth/cell_counts.txt of the same synthesis and add up to 88,840 with the synchronizers, ten more than the size check counts. The limit that the size check applies, 220,000 cells, is a ceiling at twice the estimate, because synthesis settings alone move the count by half, and not a planned size.
 
 Boundaries
 ----------
@@ -319,15 +372,15 @@ Every crossing path gets ``set_max_delay`` of one ``clk`` period (7.8125 ns) wit
 Scan
 ====
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by placement after the first global placement and balanced to within one flop. Every flop is a scan flop, since the approved list has no other, and chain length is the flop count over eight. At the 18,000 flops that we estimate from the formats, a chain holds about 2,250 flops, which takes 90 us to load at the 25 MHz shift clock.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by placement after the first global placement and balanced to within one flop. Every flop is a scan flop, since the approved list has no other, and chain length is the flop count over eight. The plan estimated 18,000 flops from the formats, or about 2,250 a chain. The frozen RTL has 23,253 flops, so the chains hold 2,906 or 2,907 flops each, and a load takes 2,907 shift cycles, 116.3 us at the 25 MHz shift clock.
 
 * Clock gates take ``scan_en`` on their test enable.
 * ``test_mode`` bypasses both reset synchronizers and holds every macro disabled (``A_MEN`` low).
 * No chain ends on the first stage of a synchronizer.
-* ``scan_en`` has its own buffer tree. At fanout 8 it reaches about 18,000 flops and 1,100 clock gates through five levels (8 to the power of 5 is 32,768) and about 2,700 buffers, all counted in the placed size.
+* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates through five levels (8 to the power of 5 is 32,768) and about 3,500 buffers, all counted in the placed size.
 * The stitch ends each chain near the north pins, because ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
 
-Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures, so both paths have about 20 ns of hold margin against skew between the chip's two clock pins. The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
+Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. The path into the lockup flop stays inside ``reg_clk``, and only the path out of it depends on the skew between the chip's two clock pins. Sign-off run 007 gave that path 17.0 ns of setup and 20.5 ns of hold margin with the pins rising together, which is the skew that each direction tolerates (the SLA integration notes, section Scan). The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
 
 Cell list
 =========
@@ -399,10 +452,10 @@ The block is a rectangle 1.6 times as wide (west to east) as it is tall, at a st
 Core size
 ---------
 
-The core must hold the standard cells (scan flops included) and the ten macros at 61%.
+The core was sized once, from the first full-size layout run of the frozen RTL (build/flow/main), to hold the standard cells (scan flops included) and the ten macros at 61%. The outline is now fixed in the flow's settings, and utilization follows the netlist.
 
 * Macro area: 10 x 784.48 x 191.34 um2 = 1.501 mm2.
-* Cell area at synthesis, A_cells. The plan estimates 2.6 mm2 from about 18,000 flops at 72.6 um2 (1.31 mm2) and about 92,000 other cells at about 14 um2 (1.29 mm2).
+* Cell area at synthesis, A_cells. The plan estimated 2.6 mm2 from about 18,000 flops at 72.6 um2 (1.31 mm2) and about 92,000 other cells at about 14 um2 (1.29 mm2). The netlist of the frozen RTL measured 2.720 mm2 at the floorplan of build/flow/main.
 * Core area: A_core = (A_cells + 1.501 mm2) / 0.61.
 * Width = sqrt(1.6 x A_core), height = width / 1.6.
 
@@ -410,17 +463,25 @@ The core must hold the standard cells (scan flops included) and the ten macros a
    :header-rows: 1
 
    * - quantity
-     - value
-   * - cell area (estimate)
+     - estimate
+     - sized
+   * - cell area
      - 2.60 mm2
+     - 2.720 mm2
    * - macro area
      - 1.50 mm2
+     - 1.501 mm2
    * - core area
      - 6.72 mm2
+     - 6.918 mm2
    * - core width x height
      - 3,280 x 2,050 um
+     - 3,327.36 x 2,079.00 um
+   * - die width x height
+     -
+     - 3,371.52 x 2,124.36 um (7.162 mm2)
 
-These figures are an estimate. The first synthesis run is not yet recorded, and its cell area (logic cells, scan flops in) replaces 2.6 mm2 before the outline is frozen. Each further 0.1 mm2 of cells adds 0.16 mm2 of core, about 40 um of width and 25 um of height. The clock tree, ties, the ``scan_en`` tree and repair then raise utilization by several points, which the starting 61% leaves room for.
+The core width is rounded to whole 0.48 um sites and the height to whole 3.78 um rows. A margin of 22.08 um (46 sites) on the west and east and 22.68 um (6 rows) on the north and south holds the power ring, which gives the die. At the fixed outline the starting utilization is 60.8% after the floorplan stage's buffer removal (make check-floorplan). The clock tree, ties, the ``scan_en`` tree and repair raise it by a few points (64.1% at sign-off, run 007).
 
 The macro rows fit this core as follows.
 
@@ -441,7 +502,7 @@ Placement
 Pins
 ----
 
-Signals and pins use Metal1 to Metal5. Pins on the west and east edges are on the horizontal layers Metal3 and Metal5, and pins on the north edge on the vertical layers Metal2 and Metal4. The south edge has no pins.
+Signals use Metal2 to Metal5. Pins on the west and east edges are on the horizontal layer Metal3, and pins on the north edge on the vertical layer Metal2. The south edge has no pins. The table gives the region that each edge's interfaces may use. The pin placer packs every group except the bus request near the logic that it serves, at two routing tracks, so the groups as built are shorter than their regions (the SLA integration notes, section Outline and pins, give their extents).
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +528,7 @@ Signals and pins use Metal1 to Metal5. Pins on the west and east edges are on th
      - over the east column, east of the bank 0 rows
      - 3.9 um
 
-The pin order file that the floorplan script writes is part of the hand-off.
+The pin order file, written from the final layout by ``make views``, is part of the hand-off.
 
 Power grid
 ==========
@@ -477,7 +538,7 @@ The grid has these parts.
 * A ring inside the die edge, on Metal5 along the north and south sides and on TopMetal1 along the west and east sides. Signal pins pass under it on lower layers.
 * TopMetal1 straps running north to south over the whole core, macros included, 2.2 um wide, in pairs of VDD and VSS. Each net repeats every 75.6 um (20 rows), the two nets 37.8 um apart.
 * Metal1 followpins on every row, joined to each TopMetal1 strap of their net by a via stack.
-* Metal5 straps, 10 um wide, along each macro row over the macros' Metal4 supply pins. The macro's VDD! pins lie only in its periphery band (the 38.8 um next to its signal pins) and VDDARRAY! in the array band, so each band gets its own strap, and both join the block's VDD. VSS! runs the full height.
+* Metal5 straps, 2.0 um wide at a 20 um pitch, across each macro's Metal4 supply pins. The macro's VDD! pins lie only in its periphery band (the 38.8 um next to its signal pins) and VDDARRAY! in the array band, so each band gets its own strap, and both join the block's VDD. VSS! runs the full height.
 
 Block supply pins are the TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the chip.
 
@@ -609,14 +670,14 @@ Sizes and margins
      - ``MERGE_ENTRIES`` per core
      - an entry is queued at most once per core
    * - merge entries
-     - 32 planned, 10 to 40 legal
-     - about 1,700 cells each (about 335 flops for line, data, mask, poison, targets, kind and state, 32 lane gates, and the entry's share of write select, line match and the read port)
+     - 40 (32 planned, 10 to 40 legal)
+     - 965 logic cells each as built, about 1,700 planned (about 335 flops for line, data, mask, poison, targets, kind and state, 32 lane gates, and the entry's share of write select, line match and the read port)
    * - free-entry reserve
      - 2
      - a decision that needs k entries (1 for a message that does not merge, 1 for a victim invalidation) goes ahead only if at least k + 2 were free in the answer registered at a3. The other bank can write one decision of up to 2 entries between that answer and our write at a5.
    * - burst without retry
      - ``MERGE_ENTRIES`` - 2
-     - 30 locked-line updates at 32 entries and 8 at 10 entries, with every target core stalled
+     - 38 locked-line updates at 40 entries and 8 at 10 entries, with every target core stalled
    * - line reads
      - 1 per clock
      - four cores at one 4-beat line per 4 clocks need one read per clock. A read serves every target whose queue head is that entry.
@@ -627,7 +688,7 @@ Sizes and margins
      - 512 clocks (4.0 us)
      - one row per clock per bank
 
-At 32 entries the merge buffer holds about 54,400 of the 110,400 planned cells. At 10 entries the block loses 22 x 1,700 = 37,400 cells, about a third, and the burst that it absorbs without a retry shrinks from 30 to 8 updates.
+The plan put 54,400 of its 110,400 cells into the merge buffer at 32 entries. As built, 40 entries hold 39,914 of 88,840 logic cells (section Size). At 10 entries the block would lose 30 x 965 = 29,000 logic cells, about a third, and the burst that it absorbs without a retry would shrink from 38 to 8 updates.
 
 SRAM read path
 --------------
