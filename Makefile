@@ -9,6 +9,9 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
 include scripts/pictures.mk
+include scripts/clock_tree.mk
+include scripts/views.mk
+include scripts/worst_paths.mk
 -include model/model.mk
 
 SIGNOFF = signoff run signoff/sla.toml
@@ -70,17 +73,27 @@ ci: cells
 	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
 
 # SIGN-OFF
-# Rebuilds everything from the checkout, writes the hand-off views, runs the project's own checks and
-# then the whole sign-off.
-own-checks: check-audit check-audit-views check-audit-fault flow-check flow-check-fault check-floorplan check-floorplan-fails \
-  checks checks-fault
+# Rebuilds everything from the checkout, writes the hand-off views and pictures, and then runs the project's
+# own checks beside the whole sign-off. The own checks write their output to build/checks/own_checks.log.
+own-checks: check-audit check-audit-views check-audit-fault flow-check flow-check-fault check-floorplan \
+  check-floorplan-fails checks checks-fault check-clock-tree check-clock-tree-fault check-views check-views-fault
 
 # Feed points of the static-drop analysis, regenerated from the final DEF (committed with the generator).
 signoff/sla.sources.toml: build/flow/sla.def scripts/power_sources.py
 	python3 scripts/power_sources.py --def build/flow/sla.def --out $@
 
+.PHONY: own-checks-log signoff-whole
+own-checks-log:
+	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory own-checks worst-paths > build/checks/own_checks.log 2>&1; status=$$?; \
+	  grep -h -E 'PASS|FAIL|MISS|: pass|: fail|as it must|WORST PATHS|FLOOR|AUDIT' build/checks/own_checks.log; \
+	  echo "own checks: exit $$status, log build/checks/own_checks.log"; exit $$status
+
+signoff-whole:
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_RUN)
+
+SIGNOFF_RUN ?= sla
 signoff: cells
 	$(MAKE) flow
 	$(MAKE) signoff/sla.sources.toml views pictures
-	$(MAKE) own-checks
-	$(SIGNOFF) --out build/signoff/sla
+	$(MAKE) -j2 own-checks-log signoff-whole
