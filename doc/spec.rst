@@ -302,9 +302,9 @@ Clocks, resets and crossings
 Clocks
 ------
 
-One ``clk`` tree runs from the north pin. The macros' clock pins are clocked about 0.5 ns ahead of the flops that capture their data, which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included, and clock pins see at most 150 ps of slew at the typical corner.
+One ``clk`` tree runs from the north pin. The macros' clock pins are clocked about 0.5 ns ahead of the flops that capture their data, which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included. Every pin of both trees, from the clock pins through the clock gates to the register and macro clock pins, sees at most 150 ps of slew at every corner with the corner's RC (``make check-clock-tree``). A buffer sits beside each clock pin, so the chip's driver sees one small load.
 
-Merge-entry data is written through clock gates (sg13g2_slgcp_1), one for each byte lane of an entry, enabled by the entry's write and that lane's mask bit. A lane holds eight data flops, which is exactly the fanout limit, so nothing else hangs on a lane's gate. The gate has a single drive, so its eight flops are placed together, and a clock buffer follows the gate where the lane's wire would break the slew limit.
+Merge-entry data is written through clock gates (sg13g2_slgcp_1), one for each byte lane of an entry, enabled by the entry's write and that lane's mask bit. A lane holds eight data flops, which is exactly the fanout limit, so nothing else hangs on a lane's gate. The gate has a single drive, so its eight flops are placed together, the first tree stage behind it is kept small, and a clock buffer follows that stage where the lane's wire would break the slew limit.
 
 ``reg_clk`` has a small tree of its own from the north pin and reaches only ``sla_reg_if`` and the register-domain synchronizer stages.
 
@@ -573,7 +573,7 @@ The estimate is 3% of the budget, so it holds for a power figure several times o
 Timing budgets
 ==============
 
-Each interface has an external budget on its clock, and every pin of the interface takes it, inputs and outputs alike (ready, ``done`` and ``ack`` flags too). Every port is driven by sg13g2_buf_2 and loaded with 20 fF. What is left inside the block is the period less the budget and the 250 ps setup uncertainty, and it must cover the register's clock-to-output or setup and the wire to the pin.
+Each interface has an external budget on its clock, and every pin of the interface takes it, inputs and outputs alike (ready, ``done`` and ``ack`` flags too). Every port is driven by sg13g2_buf_2 and loaded with 20 fF. Each input's first buffer sits beside its pin, so the chip's driver sees a short wire and one cell, which the block's timing model can represent. What is left inside the block is the period less the budget and the 250 ps setup uncertainty, and it must cover the register's clock-to-output or setup and the wire to the pin.
 
 .. list-table::
    :header-rows: 1

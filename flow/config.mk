@@ -75,7 +75,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export SRAM_CLOCK_LEAD      = 0.5
+export CLOCK_SLEW_TARGET    = 0.100
 export HOLD_SLACK_MARGIN    = 0.1
+# Repair keeps a setup margin, because the flow's placement and routing estimates read about 0.35 ns more
+# slack at the slow corner than the extracted layout with the maximum RC of timing sign-off.
+export SETUP_SLACK_MARGIN   = 0.25
 export TNS_END_PERCENT      = 100
 
 # ROUTING

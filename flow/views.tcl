@@ -10,10 +10,17 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 
 # PARASITICS
-# The kit's extraction rules hold one nominal model, so every corner's SPEF carries nominal parasitics.
+# The kit's extraction rules hold one nominal model. The slow corner is timed with maximum and the fast
+# corner with minimum RC, taken as the nominal capacitance scaled by 1.12 and 0.88 as timing sign-off
+# does; the kit's own maximum and minimum rule decks lie about 15% either side of nominal.
+set cap_scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RCX)
 write_spef $out/sla_$corner.spef
+exec sed -i "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $cap_scale PF/" $out/sla_$corner.spef
+if {[exec sed -n {1,20{/^\*C_UNIT/p}} $out/sla_$corner.spef] ne "*C_UNIT $cap_scale PF"} {
+  error "capacitance unit of $out/sla_$corner.spef not set to $cap_scale PF"
+}
 read_spef $out/sla_$corner.spef
 
 # CONSTRAINTS
