@@ -85,7 +85,7 @@ signoff/sla.sources.toml: build/flow/sla.def scripts/power_sources.py
 .PHONY: own-checks-log signoff-whole
 own-checks-log:
 	@mkdir -p build/checks
-	@$(MAKE) --no-print-directory own-checks worst-paths > build/checks/own_checks.log 2>&1; status=$$?; \
+	@$(MAKE) -k --no-print-directory own-checks worst-paths > build/checks/own_checks.log 2>&1; status=$$?; \
 	  grep -h -E 'PASS|FAIL|MISS|: pass|: fail|as it must|WORST PATHS|FLOOR|AUDIT' build/checks/own_checks.log; \
 	  echo "own checks: exit $$status, log build/checks/own_checks.log"; exit $$status
 

@@ -2,10 +2,168 @@
 SLA integration
 ================
 
-The SLA is one flat hard block with ten tag SRAMs inside. The chip connects the coherent bus on its west edge, the four cores on its east edge in core order from the north, and clocks, resets, the register port and scan on its north edge. These notes list what the chip must supply and keep to. Ports, encodings and registers are defined in the SLA interface, and the floorplan, budgets and power grid in the SLA specification.
+The SLA is one flat hard block with ten tag SRAMs inside. The chip connects the coherent bus on its west edge, the four cores on its east edge in core order from the north, and clocks, resets, the register port and scan on its north edge. The south edge has no pins. The block runs from one supply pair, VDD and VSS, which it takes from the chip's TopMetal2 through its own TopMetal1 straps. These notes give what the chip must supply and keep to. Ports, encodings and registers are defined in the SLA interface, and the floorplan, budgets and power grid are derived in the SLA specification.
 
-Clocks and resets
-=================
+The figures below are of the final layout, the one with the clock slew repair and the input buffers at their pins (run 009). Where a figure still comes from the earlier layout of sign-off run 007, the text says so. The results of the final sign-off run, static drop and power among them, are in the README, section Targets and results.
+
+Outline and pins
+================
+
+The die is 3,371.52 um wide (west to east) and 2,124.36 um tall, with its origin at the south-west corner. The core is 3,327.36 x 2,079.00 um and runs from (22.08, 22.68) to (3,349.44, 2,101.68) um. The margin between them holds the power ring. Every coordinate in these notes counts from the die origin.
+
+Signal pins are on Metal2 on the north edge and on Metal3 on the west and east edges. None uses Metal4 or Metal5. The pin placer packs each group near the logic that it serves at two routing tracks (0.96 um on Metal2, 0.84 um on Metal3), so a group is much shorter than the edge region it was allowed. The extents below are taken from the pin order file of the final layout, which ``make check-lef-pins`` found to agree with its DEF and LEF pin for pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layer
+     - extent (um)
+   * - north
+     - clocks and resets (``reg_clk``, ``reg_rst_n``, ``rst_n``, ``clk``)
+     - 4
+     - Metal2
+     - x 2,942.88 to 2,945.76
+   * - north
+     - register port
+     - 75
+     - Metal2
+     - x 2,959.20 to 3,268.32
+   * - north
+     - scan and test
+     - 18
+     - Metal2
+     - x 3,274.08 to 3,290.40
+   * - east
+     - core 0 update port
+     - 120
+     - Metal3
+     - y 1,871.94 to 1,733.34
+   * - east
+     - core 0 lock port
+     - 40
+     - Metal3
+     - y 1,614.90 to 1,582.14
+   * - east
+     - core 1 update port
+     - 120
+     - Metal3
+     - y 1,581.30 to 1,481.34
+   * - east
+     - core 1 lock port
+     - 40
+     - Metal3
+     - y 1,094.94 to 1,062.18
+   * - east
+     - core 2 update port
+     - 120
+     - Metal3
+     - y 1,061.34 to 961.38
+   * - east
+     - core 2 lock port
+     - 40
+     - Metal3
+     - y 671.58 to 543.06
+   * - east
+     - core 3 update port
+     - 120
+     - Metal3
+     - y 542.22 to 442.26
+   * - east
+     - core 3 lock port
+     - 40
+     - Metal3
+     - y 152.46 to 119.70
+   * - west
+     - snoop response
+     - 50
+     - Metal3
+     - y 1,712.34 to 1,671.18
+   * - west
+     - bus request
+     - 354
+     - Metal3
+     - y 1,670.34 to 214.62
+
+A few groups have pins set apart from their packed run, which makes their extent longer than the run:
+
+* Register port: ``reg_wdata[31:25]``, ``reg_wdata[23:21]`` and ``reg_wdata[19]`` sit at x 3,258.72 to 3,268.32, 239 um east of the other 64 pins.
+* Core 0 update port: ``core0_upd_valid`` and ``core0_upd_ready`` sit at y 1,738.38 and 1,733.34, about 22 um south of the other 118.
+* Core 2 lock port: 34 pins are packed from y 543.06 to 570.78, ``core2_lk_unlock`` sits at 592.62, and ``core2_lk_valid``, ``core2_lk_ready``, ``core2_lk_done`` and ``core2_lk_status`` at 668.22 to 671.58.
+* Bus request: 328 pins are packed from y 214.62 to 506.10, 17 command bits, ``bus_req_valid`` and ``bus_req_ready`` are spread from 516.18 to 648.06, and ``bus_req_cmd[63:57]`` sit at the north end, 1,661.10 to 1,670.34.
+
+That is 97 pins on the north edge, 640 on the east and 404 on the west, 1,141 signal pins in all. North pins sit at y = 2,124.00, east pins at x = 3,371.16 and west pins at x = 0.36. Within a group the pin placer chose the order, which is not bit order (``reg_rdata[0]`` is followed by ``reg_rdata[10]``), so the chip must take the order from the pin order file.
+
+Pin order file
+--------------
+
+The pin order file ``sla_pins.txt`` is a hand-off view. ``make views`` writes it from the final DEF with ``scripts/pin_order.py``. It opens with one comment line and then holds one line per signal pin:
+
+::
+
+   north 4 clk Metal2 2945.760 2124.000
+
+The fields are the edge, the pin's index along that edge counted from 1, the pin name, the layer, and the x and y of the pin's placed position in um. West and east pins are counted from north to south, north pins from west to east. The lines run north, east, then west. The supply pins are not listed, since they are the TopMetal1 straps below.
+
+Power
+=====
+
+The block's VDD and VSS pins are its TopMetal1 straps and the TopMetal1 sides of its ring. The straps run north to south over the whole block, macros included, as the SLA specification, section Power grid, plans them. We checked them against the PINS of the final DEF, whose supply pins are the same as in sign-off run 007.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shapes
+     - layer
+     - width
+     - position (um)
+   * - 44 VSS straps
+     - TopMetal1
+     - 2.2 um
+     - centred at x = 35.68 + 75.6 k (k = 0 to 43), y 5.68 to 2,118.68
+   * - 44 VDD straps
+     - TopMetal1
+     - 2.2 um
+     - centred at x = 73.48 + 75.6 k (k = 0 to 43), y 5.68 to 2,118.68
+   * - ring, west and east sides
+     - TopMetal1
+     - 5.0 um
+     - VDD at x 5.08 to 10.08 and 3,361.44 to 3,366.44, VSS at x 13.08 to 18.08 and 3,353.44 to 3,358.44
+   * - ring, north and south sides
+     - Metal5
+     - 5.0 um
+     - inside the die edge, not pins
+
+Each net therefore repeats every 75.6 um, and the two nets are 37.8 um apart. Inside the block the SRAMs' periphery (``VDD!``) and array (``VDDARRAY!``) supplies both run from VDD, so the chip sees one supply pair.
+
+Feed from the chip
+------------------
+
+The chip feeds the straps from its own TopMetal2 straps, which run west to east over the block, with TopVia2 at every crossing with a block strap of the same net. The static drop was judged with feed points at those crossings and with the chip's straps of each net every 200 um from south to north. ``scripts/power_sources.py`` takes the block's straps from the final DEF and writes the feed points into the sign-off configuration as a generated file. Each of the 44 straps of a net gets 11 points, at y = 100, 300, 500 and so on up to 2,100 um, which makes 484 points per rail. The model puts the VDD and VSS points at the same heights, while the chip's real straps of the two nets lie side by side a few um apart. The chip's straps must give each block strap a feed at least every 200 um along its length, starting no more than 100 um from its south end and ending no more than 100 um from its north end.
+
+The block's limit is 3% on each rail, its share of the chip's budget (36 mV at the typical corner, 1.2 V, where sign-off judges it). The chip's own drop to the feed points comes on top of it. The drop and power of the final layout are in the README, section Targets and results. The figures below are of the earlier layout of sign-off run 007, with the same grid and feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop, layout of sign-off run 007
+   * - VDD
+     - 0.15% (1.83 mV)
+   * - VSS
+     - 0.10% (1.19 mV)
+
+That run took 248.7 mW at the typical corner from the testbench's workload run (macros 75.4 mW, clock 42.8 mW), with ideal supplies at the 484 feed points of each rail. By the estimate in the SLA specification, section Power grid, the block stays inside its share even when each strap is fed only at its north and south ends, but sign-off judged only the 200 um pattern.
+
+TopMetal2
+---------
+
+TopMetal2 belongs to the chip. The block draws nothing on it. ``make check-layers`` found no TopMetal2 shape in any datatype of the GDS of sign-off run 007, and the final layout keeps that grid and routes signals no higher than Metal5. The LEF has no TopMetal2 obstruction (``make check-lef-pins`` on the final views), so the chip may use the whole layer over the block. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip reaches the block's straps only through TopVia2 onto the TopMetal1 pins. Where the chip's TopMetal2 lines over the block are wider than 5 um and run side by side for more than 50 um, they must keep 5 um apart (the kit's TM2.bR), power straps included.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +184,160 @@ Clocks and resets
      - held low
      - held high
 
-The two clocks are asynchronous in ``func``, and the block synchronizes everything that crosses between them.
+The two clocks are asynchronous in ``func``, and the block synchronizes everything that crosses between them. In ``shift`` both rise at 0 and fall at 20 ns of the 40 ns period. The skew that the chip may leave between the two pins in ``shift`` is derived in section Scan.
 
-In ``shift`` the block tolerates up to about 20 ns of skew between ``clk`` and ``reg_clk`` at its pins, because chain 7 crosses from ``reg_clk`` to ``clk`` through a lockup flop on the falling edge of ``reg_clk``. Chain 7 shifts in as many cycles as it has shift stages (see the chain report of the scan check), one fewer than its flop count.
+Insertion delay and skew
+------------------------
+
+Each clock has one tree from its north pin. The clock-tree check (``make check-clock-tree``) measured both trees on the final layout at each corner and in both modes, which gave the same figures. It reads the netlist and SPEF of the hand-off views, so the slow corner is taken at maximum RC and the fast one at minimum. A latency is the clock's arrival at a sink after the edge at the pin, midway between the early and late arrival of the 5% derates, with the pin driven by sg13g2_buf_2 as the constraints assume. Skew is the latest sink less the earliest. The ``clk`` sinks are its 23,183 flops, and the ten SRAM clock pins are given apart. The ``reg_clk`` sinks are its 70 flops, without the lockup flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` flops, mean (earliest to latest)
+     - ``clk`` skew
+     - SRAM clock pins, mean
+     - SRAM lead
+     - ``reg_clk`` flops, mean
+     - ``reg_clk`` skew
+   * - slow_1p08V_125C
+     - 3.019 ns (2.757 to 3.312)
+     - 0.555 ns
+     - 2.610 ns
+     - 0.409 ns
+     - 0.705 ns
+     - 0.007 ns
+   * - typ_1p20V_25C
+     - 1.881 ns (1.720 to 2.064)
+     - 0.344 ns
+     - 1.623 ns
+     - 0.259 ns
+     - 0.447 ns
+     - 0.004 ns
+   * - fast_1p32V_m40C
+     - 1.250 ns (1.144 to 1.372)
+     - 0.228 ns
+     - 1.076 ns
+     - 0.174 ns
+     - 0.299 ns
+     - 0.003 ns
+
+The SRAM lead is the mean flop latency less the mean SRAM latency. The tree was built to clock the SRAMs about 0.5 ns ahead of their capture flops at the slow corner, which the read path needs (the SLA specification, section SRAM read path). The final tree, with the slew repair after it, is 0.53 ns deeper at the SRAM clock pins and 0.44 ns deeper at the flops than that of sign-off run 007 on average, so the mean lead is now 0.41 ns. The read paths still meet setup with at least 0.236 ns at the slow corner in sign-off's slack check on the final layout (``signoff run --only slack``, with sign-off's own extraction). The lead is made of cell delay, so it shrinks at the faster corners, where the read is faster too.
+
+The slew repair also spread the ``clk`` arrivals, because its buffers sit on some branches only. The skew at the slow corner grew from 0.22 ns on the layout of sign-off run 007 to 0.56 ns, and the timing repair that follows the tree took it into account. The same check found the worst clock-path slew at 139.6 ps at the slow corner (85.4 ps at typical and 51.7 ps at fast), over all 46,062 pins of both trees and inside the 150 ps limit.
+
+Clock pins
+----------
+
+Each clock pin drives one sg13g2_buf_8, placed in the top row beside the pin, and nothing else. The wire from the pin to the buffer is about 35 um long. The chip's driver therefore sees one buffer input and a short wire, 12.6 fF on ``clk`` and 11.9 fF on ``reg_clk`` in the slow Liberty view, of which 8.0 fF is the buffer's input. With the constraints' sg13g2_buf_2 driver and 20 fF load the ``clk`` pin itself has a slew of 116 ps at the slow corner. The latencies above include the buffer.
+
+Timing at the boundary
+======================
+
+Every pin of an interface takes its interface's budget, inputs and outputs alike. A budget is the delay outside the block, counted from the mean clock arrival at the block's registers (the latencies above), so the block's insertion delay does not eat it. The minimum delay is 0 ns on every port with a budget, and the block was closed with 250 ps of setup and 50 ps of hold uncertainty and 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - clock
+     - ``func``
+     - ``shift``
+   * - bus request
+     - ``bus_req_valid``, ``bus_req_cmd``, ``bus_req_data``, ``bus_req_ecc`` in, ``bus_req_ready`` out
+     - ``clk``
+     - 3.1 ns
+     - 10 ns
+   * - snoop response
+     - ``bus_rsp_*`` out
+     - ``clk``
+     - 3.5 ns
+     - 10 ns
+   * - core update port N
+     - ``coreN_upd_*`` out, ``coreN_upd_ready`` in
+     - ``clk``
+     - 4.3 ns
+     - 10 ns
+   * - lock port N
+     - ``coreN_lk_valid``, ``coreN_lk_unlock``, ``coreN_lk_addr`` in, ``coreN_lk_ready``, ``coreN_lk_done``, ``coreN_lk_status`` out
+     - ``clk``
+     - 3.9 ns
+     - 10 ns
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rst_n`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 8.0 ns
+     - 10 ns
+   * - scan and test
+     - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+     - ``clk``
+     - 3.9 ns (``scan_en`` and ``test_mode`` held at 0)
+     - 10 ns
+   * - core reset
+     - ``rst_n`` in
+     - ``clk``
+     - none
+     - 10 ns
+
+``rst_n`` has no budget in ``func``. It is asserted asynchronously and reaches only the reset synchronizers. The block bounds its path from the pin to them to one ``clk`` period and leaves its hold untimed. ``reg_rst_n`` is timed like the register port.
+
+The block's constraints assume that every input is driven by sg13g2_buf_2 and that every port carries a 20 fF load. Each input's first buffer or inverter sits beside its pin, so the chip's driver sees one cell and a short wire, which the model represents as a pin load. A chip with weaker drivers or heavier loads times the boundary with the Liberty model, whose tables cover them.
+
+Insertion delay in the Liberty model
+------------------------------------
+
+The Liberty views carry the insertion delay in two ways. Every setup, hold and clock-to-output arc counts from the clock pin, so it contains the tree. ``clk`` and ``reg_clk`` also have min and max clock-tree-path arcs (at the slow corner with a sharp input transition, 2.23 ns and 3.17 ns for ``clk``, the minimum being at the SRAM clock pins, and 0.56 to 0.58 ns for ``reg_clk``). The views were written from the ``func`` constraints without their ``set_driving_cell`` line, so the chip's own driver and wire set the transition at the pin and the buf_2 driver is not counted in the arcs. The chip's timing therefore adds no latency of its own to the block's clock pins. Each view was written with its corner's SPEF, maximum RC at the slow corner, nominal at the typical one and minimum at the fast one. The views model ``func`` only. ``scan_en`` and ``test_mode`` have no arcs, because they are held at 0 there, and no view covers ``shift``, whose timing at the chip rests on the budgets above and the skew window of section Scan.
+
+The budgets hold when the chip clocks its registers at the block's ports together with the block's registers, which means the block's clock pins get the clock earlier than those registers by the block's mean insertion delay. A chip clock-tree tool that balances to the model's clock-tree-path arcs does this. If the chip balances to the clock pins instead, the outputs lose the insertion delay against their budgets and the inputs lose it in hold margin (3.0 ns of ``clk`` at the slow corner, 1.25 ns at the fast one, and 0.7 ns and 0.3 ns of ``reg_clk``). The model still times that case correctly, but the budgets above no longer describe it.
+
+Accuracy of the model
+---------------------
+
+The view check (``make check-liberty-views``) times each corner's model in a one-instance top against the flat block with the views' netlist and SPEF, and compares the worst setup and hold slack at every port. On the final layout 2,233 of the 2,234 compared slacks at the slow corner agree within the check's 10 ps bound. The one outside it is ``scan_out[1]`` setup, where the model is 10.8 ps pessimistic, so the check fails at that corner. The typical and fast models agree within 4.3 ps and 2.5 ps. The error is on the safe side.
+
+Two input paths are not modelled faithfully. In ``func``, ``rst_n`` and ``scan_in[7]`` (which enters a ``reg_clk`` flop although its budget counts on ``clk``) are bounded in the block by ``set_max_delay -ignore_clock_latency``, as the asynchronous crossings are. A model carries the clock latency inside its setup arcs, where that exception can't take it out again, so the model is optimistic on these two setups. The view check on the final layout lists them apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``rst_n`` setup, block / model
+     - 6.80 / 7.97 ns
+     - 7.20 / 7.93 ns
+     - 7.41 / 7.89 ns
+   * - ``scan_in[7]`` setup, block / model
+     - 0.19 / 0.79 ns
+     - 1.60 / 1.97 ns
+     - 2.38 / 2.64 ns
+
+The model overstates these slacks by up to 1.17 ns (``rst_n``) and 0.59 ns (``scan_in[7]``) at the slow corner. The chip must therefore constrain these two pins itself from the block's ``func`` SDC. It carries over the ``set_max_delay 7.8125 -ignore_clock_latency`` bound from ``rst_n``, and for ``scan_in[7]`` the 3.9 ns input delay on ``clk`` together with the same bound on paths from ``clk`` to ``reg_clk``. Timed against the model alone, these two pins would pass with up to 1.17 ns that the block does not have.
+
+What the chip's constraints must provide
+----------------------------------------
+
+* ``clk`` at 7.8125 ns and ``reg_clk`` at 20 ns at the block's pins in ``func``, asynchronous to each other. The block constrains its own crossings, and the model has no arc between the two clocks.
+* ``scan_en`` and ``test_mode`` held at 0 in ``func``.
+* In ``shift``, both clocks at 40 ns from one source, rising at 0, ``scan_en`` and ``test_mode`` at 1, and the skew between the two pins within the window of section Scan.
+* On each interface, the chip's path to an input or from an output within the budget above, counted from the clock at the chip's register, and no shorter than 0 ns.
+* Drivers no weaker than sg13g2_buf_2 and loads of at most 20 fF, or else timing with the model as above.
+* The block's own bounds on ``rst_n`` and ``scan_in[7]`` in ``func``, which the model does not carry (section Accuracy of the model).
+
+The hand-off SDC files are the block's own sign-off constraints. They source the sign-off command's SDC helper, which takes the register nearest the mean clock arrival at each corner as the reference pin of every budget. A chip flow without that helper must write the reference pins in.
 
 Reset sequence
---------------
+==============
 
 1. Assert ``rst_n`` and ``reg_rst_n`` together for at least 100 ns, with both clocks running.
 2. Release them in either order. Each is released inside the block two edges of its own clock later.
 3. The block then clears every tag row, which takes 512 ``clk`` cycles (4.0 us). During the clear ``bus_req_ready`` and every ``coreN_lk_ready`` stay low, no core message is sent, and ``reg_ack`` stays low. A register request raised meanwhile is carried out once when the clear is done.
 4. In the first cycle after the clear the block can accept a snoop, a lock command or a register access. STATUS bit 0 reads 1 from then on.
 
-Either reset can also be applied alone, in traffic. ``rst_n`` alone clears the whole core domain and drops snoops, lock commands and messages in flight without a response, so the bus and the cores must drop their own outstanding state for the block at the same time. ``reg_rst_n`` alone clears only the register side, and an access in flight is carried out at most once.
+Either reset can also be applied alone, in traffic. ``rst_n`` alone clears the whole core domain and drops snoops, lock commands and messages in flight without a response, so the bus and the cores must drop their own outstanding state for the block at the same time. ``reg_rst_n`` alone clears only the register side, and an access in flight is carried out at most once. The SLA interface, section Reset and start-up, gives what each reset clears, and the SLA specification, section Resets, derives the 100 ns.
 
 Register programming
 ====================
@@ -65,51 +364,160 @@ Obligations of the bus and the cores
 * A core must always take ``coreN_lk_done``, which has no ready.
 * A core must treat a beat whose check byte decodes as a double error as poisoned data, not correct it.
 
-Physical integration
-====================
+Scan
+====
 
-Hand-off views
---------------
+In ``func`` the tester or the chip holds ``scan_en`` and ``test_mode`` low. In ``shift`` it holds both high. ``scan_en`` makes every flop load its scan input and opens every clock gate through its test enable. ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flops directly and must be held high, and it holds every SRAM disabled (``A_MEN`` low). The block is timed in these two modes only. No constraint covers a capture cycle (``scan_en`` low with ``test_mode`` high).
+
+Chains
+------
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The lengths below are those of the flow's chain report for the final layout, and the floorplan check (``make check-floorplan``) traced the same chains in its placed DEF, with 23,254 of 23,254 scan flops on them. The scan check (``make check-scan``) shifted data through every chain in simulation on the layout of run 006, which had the same chain lengths. ``make signoff`` repeats it on the final layout, and the README gives the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - shift cycles each
+     - clocks
+   * - 0 to 4
+     - 2,907
+     - 2,907
+     - ``clk``
+   * - 5 and 6
+     - 2,906
+     - 2,906
+     - ``clk``
+   * - 7
+     - 2,907 (70 on ``reg_clk``, the lockup flop and 2,836 on ``clk``)
+     - 2,906
+     - ``reg_clk``, then ``clk``
+
+The block holds 23,254 scan flops, 23,253 shift stages and one lockup stage. A full load takes 2,907 cycles, 116.3 us at 25 MHz. Chain 7 shifts in as many cycles as it has shift stages, one fewer than its flop count, because the lockup stage adds no cycle.
+
+Lockup stage
+------------
+
+Chain 7 passes once from the register-port flops to core flops. Its last ``reg_clk`` flop (``u_reg_if.reg_rdata[26]`` in the final layout) feeds the lockup flop ``scan_lockup``, an sg13g2_sdfrbp_2 with its reset tied inactive. It is clocked on inverted ``reg_clk`` through the inverter ``scan_lockup_clock`` (``scan_lockup_clock_33478`` in the final netlist), so it captures on the falling edge. It then feeds the first ``clk`` flop of the chain's core part (``g_bank[0].u_tag_pipe.u_tag_ram.read_row[55]``). The flops on either side of the junction are chosen by the stitch, so they can change from one layout to the next.
+
+In ``shift`` both clocks rise at 0 and fall at 20 ns. The ``reg_clk`` flop launches at 0, the lockup flop captures at 20 ns, and the ``clk`` flop captures at 40 ns. The first half of the junction stays inside ``reg_clk``, so skew between the two clock pins does not enter it. The second half goes from ``reg_clk`` to ``clk`` with 20 ns for setup, and its hold is checked against the ``clk`` edge at 0, 20 ns before the launch. A skew between the pins moves these two margins in opposite directions. Let the ``clk`` pin get its edge t later than the ``reg_clk`` pin.
+
+* Setup margin = 20 ns + t + (L_clk - L_lockup) - (data delay + setup + 0.25 ns). If ``reg_clk`` is the later one (t negative), this margin shrinks.
+* Hold margin = 20 ns - t - (L_clk - L_lockup) + data delay - (hold + 0.05 ns). If ``clk`` is the later one (t positive), this margin shrinks.
+
+L_clk is the latency at the ``clk`` flop and L_lockup the latency at the lockup flop after the falling edge. ``clk`` has the longer tree (by 2.48 ns at the slow corner), which adds to setup and takes from hold. The data delay from the lockup flop is 5.08 ns at the slow corner. Of that, 3.88 ns are six delay cells that hold repair placed there, more than the tree takes from hold. Sign-off's slack check on the final layout timed both halves in ``shift`` with the two pins rising together (t = 0). Its margins for the second half are therefore the skew that each direction tolerates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - L_clk - L_lockup, clock-tree check
+     - setup margin at t = 0, sign-off's slack check
+     - hold margin at t = 0, sign-off's slack check
+   * - slow_1p08V_125C
+     - 2.48 ns
+     - 16.72 ns
+     - 21.95 ns
+   * - typ_1p20V_25C
+     - 1.53 ns
+     - 17.98 ns
+     - 21.09 ns
+   * - fast_1p32V_m40C
+     - 1.01 ns
+     - 18.63 ns
+     - 20.65 ns
+
+So in ``shift`` the junction lets the ``reg_clk`` pin get its edge up to 16.7 ns after the ``clk`` pin, and the ``clk`` pin up to 20.6 ns after the ``reg_clk`` pin. The first half of the junction had at least 18.94 ns of setup and 20.18 ns of hold margin at every corner, whatever the skew. On the layout of sign-off run 007 the window was 17.0 ns and 20.5 ns, so the final layout moved it by less than 0.3 ns.
+
+Sign-off timed the rest of ``shift`` with the two pins rising together too. The other paths between the two clocks there are the functional inputs of the register handshake and its synchronizers and the asynchronous resets. Their hold margins are far smaller, down to 0.30 ns at the fast corner on the write data taken into the core domain (``u_regs.local_wdata``) and 0.38 ns on the request synchronizer's first stage in sign-off's slack check on the final layout. They carry nothing while ``scan_en`` selects the scan inputs and the resets are held high. ``scan_in[7]`` enters a ``reg_clk`` flop although its ``shift`` budget counts on ``clk``, so any lag of ``reg_clk`` behind ``clk`` also takes from its hold margin (1.08 ns at the fast corner in the same check, with the 0 ns minimum input delay). That is a far tighter limit on this direction than the junction's 16.7 ns. A larger lag must be covered by a longer minimum delay on the chip's path to ``scan_in[7]``. No Liberty view covers ``shift``, so the chip checks this itself.
+
+What the block leaves to the chip
+=================================
+
+* Metal fill and density. The block's GDS holds no metal fill, and the block's DRC did not check density (sign-off run 007). The chip fills over and around the block and checks density on the whole die.
+* DRC and LVS with the SRAMs' full views. The GDS holds the full layout of the ten SRAMs, merged from the kit's GDS by the flow, but the block's DRC and LVS read each SRAM as the kit's black box and checked nothing inside it. The chip's DRC and LVS must read them in full.
+* SRAM test. Each macro's BIST port is tied off inside the block (``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_CLK`` low, address, data and mask at 0), so the chip has no direct test access to the SRAMs. ``test_mode`` holds them disabled during scan, so they are reached only through snoops, lock commands and the tag clear. ``A_DLY`` is tied high and every bit of ``A_BM`` is enabled.
+* The supply. The block has no power switch or second domain, and its drop is only its share of the chip's.
+
+Approved cells
+==============
+
+Every standard cell in the block comes from the product's approved list, which is derived from the installed kit rather than typed in. ``scripts/cell_list.py`` reads the kit's standard-cell Liberty at the three sign-off corners (under ``$PDK_ROOT`` by default, ``--lib-dir`` to change it). It classes every cell, checks that the three corners hold the same cells in the same classes, and applies the rules of the SLA specification, section Cell list. ``make cells`` runs it, and it writes into build/cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - approved.txt
+     - the approved cells, one a line
+   * - dont_use.txt
+     - every other cell of the kit, one a line
+   * - cells.mk, cells.tcl
+     - both lists for make and for Tcl scripts
+   * - summary.txt
+     - every cell with its class, input count and the reason it was kept or dropped
+
+On the installed kit it keeps 46 of the 84 cells. It drops 18 smallest drives, 10 combinational cells with four or more inputs, 5 latches, 4 non-scan flops and the bus keeper. Synthesis and every stage of the layout, the floorplan stage's repair included, take dont_use.txt as their dont-use list.
+
+The audit, ``scripts/audit_cells.py``, counts every instance of the final netlist and of the final GDS against approved.txt, with the SRAM allowed as a macro. In the GDS it sets the via cells aside. It exits 1 on any off-list instance and 2 when it can't read an input or finds no instance in it. ``make check-audit`` runs it on the final layout, and ``make check-audit-fault`` shows it failing on a netlist that holds sg13g2_dfrbp_1 and sg13g2_nand4_1. On the final layout it reported:
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - approved cells
+     - SRAMs
+     - off-list
+   * - final netlist
+     - 125,571
+     - 10
+     - 0
+   * - final GDS
+     - 316,970
+     - 10
+     - 0
+
+The GDS counts fill, decap and antenna cells that the logical netlist leaves out. A chip that audits its own netlist and GDS with the same script names the SLA with ``--macro`` beside the SRAM.
+
+Hand-off views
+==============
+
+``make views`` builds the views into build/views from the flow's final database, so the layout must exist first (``make flow``). ``make signoff`` builds everything from a clean checkout, the views included. Each Liberty view and its SPEF come from a session of their own with only that corner loaded, because with several corners loaded the fast view would get the slow clock-to-output and hide hold misses at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
      - content
    * - GDS
-     - the block with the SRAM macros merged in
+     - sla.gds
+     - the final layout with the ten SRAM layouts merged in from the kit's GDS by the flow, signal pins on Metal2 and Metal3 and supply pins on TopMetal1, no metal fill
    * - LEF
-     - outline, pins on Metal2 to Metal5, supply pins on TopMetal1, obstructions up to TopMetal1, nothing on TopMetal2
+     - sla.lef
+     - outline of 3,371.52 x 2,124.36 um, 1,141 signal pins (97 on Metal2, 1,044 on Metal3) with antenna figures, VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1 over the whole outline, nothing on TopMetal2
    * - Liberty
-     - timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each written in a session with only that corner loaded
+     - sla_slow_1p08V_125C.lib, sla_typ_1p20V_25C.lib, sla_fast_1p32V_m40C.lib
+     - timing model at each corner (the fast one with the SRAM's fast_1p32V_m55C view, the kit having none at -40 C), with clock-tree-path arcs, written from the ``func`` constraints without ``set_driving_cell`` (view.sdc) and the corner's SPEF
    * - netlist
-     - the final netlist with scan stitched
+     - sla.v
+     - the final netlist with the scan chains stitched, every instance included (316,980, as LVS compares them)
+   * - DEF
+     - sla.def
+     - the final placed and routed layout
    * - SPEF
-     - parasitics of the final layout for each corner
+     - sla_slow_1p08V_125C.spef, sla_typ_1p20V_25C.spef, sla_fast_1p32V_m40C.spef
+     - parasitics extracted from the final layout, one file per corner. The kit's extraction rules hold one nominal model, so the files share it and scale its capacitance through the unit line (``*C_UNIT 1.12 PF`` at slow for maximum RC, ``1 PF`` at typical, ``0.88 PF`` at fast for minimum RC), as timing sign-off sets its corners. A reader that ignores the unit line would take nominal capacitance at every corner.
    * - SDC
-     - one set for ``func`` and one for ``shift``
+     - sla_func.sdc, sla_shift.sdc
+     - the block's constraints for ``func`` and ``shift``, as sign-off read them
    * - pin order
-     - edge and order of every pin, as the floorplan places them
+     - sla_pins.txt
+     - edge, order, layer and position of every signal pin (section Outline and pins)
    * - cell list set-up
-     - the script that derives the approved cell list from the kit's Liberty
+     - scripts/cell_list.py in the repository
+     - derives the approved list from the installed kit (section Approved cells)
 
-The top-level Makefile builds every view from a clean checkout.
-
-Timing at the boundary
-----------------------
-
-Each port's budget counts from the mean arrival of its clock at the block's registers. The block's clock insertion delay is inside the Liberty model's arcs, so the chip balances its clock to the block's clock pins and does not add the insertion delay again. The budgets assume a driver no weaker than sg13g2_buf_2 on every input and at most 20 fF on every output. A chip that differs times the boundary with the model.
-
-Power
------
-
-The block's VDD and VSS pins are its TopMetal1 straps. They run north to south over the whole block, 4 um wide, one strap of each net every 100 um, the two nets 50 um apart. The chip feeds them from its own TopMetal2 straps, which run east to west, with TopVia2 at every crossing.
-
-The block's static drop was planned, and is checked at sign-off, with feed points at those crossings and with the chip's straps of each net every 200 um from north to south. The block's limit of 3% per rail is its share of the chip's budget. The chip's own drop to the feed points comes on top of it. By estimate the block stays inside its share even when each strap is fed only at its north and south ends, but sign-off judges only the planned feed pattern.
-
-TopMetal2 is reserved for the chip, and the block draws nothing on it. Where the chip's TopMetal2 lines over the block are wider than 5 um and run side by side for more than 50 um, they must keep 5 um apart.
-
-Scan
-----
-
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop. In ``shift`` every port has 10 ns of the 40 ns period. The chain lengths come with the scan stitch of the final layout.
+The LEF and the three Liberty views of the final layout are also committed in the repository's views folder as generated files. The sign-off's rebuilt check holds them equal to the ones that ``make views`` builds, with Liberty figures within 1%, and its result on the final layout is in the README. ``make check-views`` compares the views with the layout. On the final layout ``make check-lef-pins`` passed, with 1,141 signal pins and both supply pins agreeing in the LEF, the DEF and the pin order, and ``make check-liberty-views`` failed at the slow corner by the one pin of section Accuracy of the model.

@@ -302,7 +302,7 @@ Clocks, resets and crossings
 Clocks
 ------
 
-One ``clk`` tree runs from the north pin. The macros' clock pins are clocked about 0.5 ns ahead of the flops that capture their data, which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included. Every pin of both trees, from the clock pins through the clock gates to the register and macro clock pins, sees at most 150 ps of slew at every corner with the corner's RC (``make check-clock-tree``). A buffer sits beside each clock pin, so the chip's driver sees one small load.
+One ``clk`` tree runs from the north pin. The macros' clock pins are clocked ahead of the flops that capture their data (the tree is built for 0.5 ns, and the final layout keeps 0.41 ns on average at the slow corner), which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included. Every pin of both trees, from the clock pins through the clock gates to the register and macro clock pins, sees at most 150 ps of slew at every corner with the corner's RC (``make check-clock-tree``). A buffer sits beside each clock pin, so the chip's driver sees one small load.
 
 Merge-entry data is written through clock gates (sg13g2_slgcp_1), one for each byte lane of an entry, enabled by the entry's write and that lane's mask bit. A lane holds eight data flops, which is exactly the fanout limit, so nothing else hangs on a lane's gate. The gate has a single drive, so its eight flops are placed together, the first tree stage behind it is kept small, and a clock buffer follows that stage where the lane's wire would break the slew limit.
 
@@ -380,7 +380,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by pl
 * ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates through five levels (8 to the power of 5 is 32,768) and about 3,500 buffers, all counted in the placed size.
 * The stitch ends each chain near the north pins, because ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
 
-Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. The path into the lockup flop stays inside ``reg_clk``, and only the path out of it depends on the skew between the chip's two clock pins. Sign-off run 007 gave that path 17.0 ns of setup and 20.5 ns of hold margin with the pins rising together, which is the skew that each direction tolerates (the SLA integration notes, section Scan). The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
+Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. The path into the lockup flop stays inside ``reg_clk``, and only the path out of it depends on the skew between the chip's two clock pins. On the final layout sign-off's slack check gave that path 16.7 ns of setup and 20.6 ns of hold margin at the worst corner with the pins rising together, which is the skew that each direction tolerates (the SLA integration notes, section Scan). The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
 
 Cell list
 =========

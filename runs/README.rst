@@ -87,3 +87,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 router markers, DRC 0, LVS pass
      - 2.94 mm2
      - `006 <006_cells_lockup.rst>`_, `007 <007_signoff.rst>`_
+   * - final layout, worst paths by class
+     - r2
+     - GDS, sta on the views' SPEF (maximum RC at slow, minimum at fast), sign-off's slack check
+     - +0.143 (sta), +0.071 (sign-off)
+     - 0
+     - +0.064 (sta), +0.048 (sign-off)
+     -
+     -
+     -
+     - `008 <008_worst_paths.rst>`_
