@@ -80,6 +80,10 @@ export HOLD_SLACK_MARGIN    = 0.1
 # Repair keeps a setup margin, because the flow's placement and routing estimates read about 0.35 ns more
 # slack at the slow corner than the extracted layout with the maximum RC of timing sign-off.
 export SETUP_SLACK_MARGIN   = 0.25
+# Design repair keeps 20% from the capacitance and slew limits for the same reason: a port cell moved to
+# its pin left 695 fF on an sg13g2_buf_8 and 2.5 ns of slew after routing that the estimates had passed.
+export CAP_MARGIN           = 20
+export SLEW_MARGIN          = 20
 export TNS_END_PERCENT      = 100
 
 # ROUTING

@@ -156,35 +156,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# INPUT BUFFERS AT THEIR PINS
+# PORT CELLS AT THEIR PINS
 # Placement pulls an input's buffer toward its loads, up to 1.2 mm from the pin in one run, which leaves the
 # port net as a long wire that the chip's driver sees and that a timing model can carry only as a lumped
-# load (47 ps between the model and the block). Each input's single buffer is moved beside its pin before
-# repair, which then buffers the wire behind it.
-proc place_input_buffers {} {
+# load (47 ps between the model and the block). An output's last buffer can likewise sit away from its pin
+# (scan_out[1], 234 um, 10.8 ps). Each input's single buffer or inverter and each output's own driver is
+# moved beside its pin, and repair then buffers the wire behind or ahead of it. Repair can put a port's
+# cell back in the middle, so the move and the design repair are done again after timing repair.
+proc place_port_cells {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk} || $net eq "NULL"} continue
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    set master [$buffer getMaster]
+    if {[$bterm getName] in {clk reg_clk} || $net eq "NULL"} continue
+    set cells [$net getITerms]
+    if {[llength $cells] != 1} continue
+    set cell [[lindex $cells 0] getInst]
+    if {[$bterm getIoType] eq "OUTPUT" && ![[lindex $cells 0] isOutputSignal]} continue
+    if {[$bterm getIoType] ni {INPUT OUTPUT}} continue
+    set master [$cell getMaster]
     if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
     incr moved
   }
-  puts "Input buffers moved beside their pins: $moved"
+  puts "Port cells moved beside their pins: $moved"
 }
-place_input_buffers
+place_port_cells
 detailed_placement
 estimate_parasitics -placement
+repair_design_helper
 
 # TIMING REPAIR
 repair_timing_helper
@@ -204,6 +209,9 @@ foreach bterm [$block getBTerms] {
     puts "Port buffer put back on [$bterm getName]"
   }
 }
-place_input_buffers
+place_port_cells
+detailed_placement
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 check_placement -verbose

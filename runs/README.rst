@@ -97,3 +97,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      -
      -
      - `008 <008_worst_paths.rst>`_
+   * - fixed outline, clock slew repair, inputs at pins (runs a to h)
+     - r2
+     - GDS, own clock-tree and view checks, sign-off's slack check
+     - +0.071 (run h)
+     - 0
+     - +0.048 (run h)
+     -
+     -
+     -
+     - `009 <009_clock_slew_and_ports.rst>`_
