@@ -4,7 +4,7 @@ SLA integration
 
 The SLA is one flat hard block with ten tag SRAMs inside. The chip connects the coherent bus on its west edge, the four cores on its east edge in core order from the north, and clocks, resets, the register port and scan on its north edge. The south edge has no pins. The block runs from one supply pair, VDD and VSS, which it takes from the chip's TopMetal2 through its own TopMetal1 straps. These notes give what the chip must supply and keep to. Ports, encodings and registers are defined in the SLA interface, and the floorplan, budgets and power grid are derived in the SLA specification.
 
-The figures below are of the final layout, the one with the clock slew repair and the input buffers at their pins (run 009). Where a figure still comes from the earlier layout of sign-off run 007, the text says so. The results of the final sign-off run, static drop and power among them, are in the README, section Targets and results.
+The figures below are of the final layout, the one with the clock slew repair and with the first cell of every input and the driver of every output beside its pin (run 009). Where a figure still comes from the earlier layout of sign-off run 007, the text says so. The results of the final sign-off run, static drop and power among them, are in the README, section Targets and results.
 
 Outline and pins
 ================
@@ -90,7 +90,7 @@ Signal pins are on Metal2 on the north edge and on Metal3 on the west and east e
 A few groups have pins set apart from their packed run, which makes their extent longer than the run:
 
 * Register port: ``reg_wdata[31:25]``, ``reg_wdata[23:21]`` and ``reg_wdata[19]`` sit at x 3,258.72 to 3,268.32, 239 um east of the other 64 pins.
-* Core 0 update port: ``core0_upd_valid`` and ``core0_upd_ready`` sit at y 1,738.38 and 1,733.34, about 22 um south of the other 118.
+* Core 0 update port: ``core0_upd_ready`` and ``core0_upd_valid`` sit at y 1,738.38 and 1,733.34, about 22 um south of the other 118.
 * Core 2 lock port: 34 pins are packed from y 543.06 to 570.78, ``core2_lk_unlock`` sits at 592.62, and ``core2_lk_valid``, ``core2_lk_ready``, ``core2_lk_done`` and ``core2_lk_status`` at 668.22 to 671.58.
 * Bus request: 328 pins are packed from y 214.62 to 506.10, 17 command bits, ``bus_req_valid`` and ``bus_req_ready`` are spread from 516.18 to 648.06, and ``bus_req_cmd[63:57]`` sit at the north end, 1,661.10 to 1,670.34.
 
@@ -160,7 +160,7 @@ That run took 248.7 mW at the typical corner from the testbench's workload run (
 TopMetal2
 ---------
 
-TopMetal2 belongs to the chip. The block draws nothing on it. ``make check-layers`` found no TopMetal2 shape in any datatype of the GDS of sign-off run 007, and the final layout keeps that grid and routes signals no higher than Metal5. The LEF has no TopMetal2 obstruction (``make check-lef-pins`` on the final views), so the chip may use the whole layer over the block. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip reaches the block's straps only through TopVia2 onto the TopMetal1 pins. Where the chip's TopMetal2 lines over the block are wider than 5 um and run side by side for more than 50 um, they must keep 5 um apart (the kit's TM2.bR), power straps included.
+TopMetal2 belongs to the chip. The block draws nothing on it. ``make check-layers`` found no TopMetal2 shape in any datatype of the final layout's GDS, which routes signals no higher than Metal5. The LEF has no TopMetal2 obstruction (``make check-lef-pins`` on the final views), so the chip may use the whole layer over the block. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip reaches the block's straps only through TopVia2 onto the TopMetal1 pins. Where the chip's TopMetal2 lines over the block are wider than 5 um and run side by side for more than 50 um, they must keep 5 um apart (the kit's TM2.bR), power straps included.
 
 Clocks
 ======
@@ -202,35 +202,35 @@ Each clock has one tree from its north pin. The clock-tree check (``make check-c
      - ``reg_clk`` flops, mean
      - ``reg_clk`` skew
    * - slow_1p08V_125C
-     - 3.019 ns (2.757 to 3.312)
-     - 0.555 ns
-     - 2.610 ns
-     - 0.409 ns
-     - 0.705 ns
-     - 0.007 ns
+     - 3.044 ns (2.820 to 3.333)
+     - 0.514 ns
+     - 2.554 ns
+     - 0.490 ns
+     - 0.698 ns
+     - 0.005 ns
    * - typ_1p20V_25C
-     - 1.881 ns (1.720 to 2.064)
-     - 0.344 ns
-     - 1.623 ns
-     - 0.259 ns
-     - 0.447 ns
+     - 1.910 ns (1.779 to 2.092)
+     - 0.314 ns
+     - 1.605 ns
+     - 0.305 ns
+     - 0.442 ns
      - 0.004 ns
    * - fast_1p32V_m40C
-     - 1.250 ns (1.144 to 1.372)
-     - 0.228 ns
-     - 1.076 ns
-     - 0.174 ns
-     - 0.299 ns
-     - 0.003 ns
+     - 1.284 ns (1.199 to 1.406)
+     - 0.207 ns
+     - 1.082 ns
+     - 0.202 ns
+     - 0.295 ns
+     - 0.004 ns
 
-The SRAM lead is the mean flop latency less the mean SRAM latency. The tree was built to clock the SRAMs about 0.5 ns ahead of their capture flops at the slow corner, which the read path needs (the SLA specification, section SRAM read path). The final tree, with the slew repair after it, is 0.53 ns deeper at the SRAM clock pins and 0.44 ns deeper at the flops than that of sign-off run 007 on average, so the mean lead is now 0.41 ns. The read paths still meet setup with at least 0.236 ns at the slow corner in sign-off's slack check on the final layout (``signoff run --only slack``, with sign-off's own extraction). The lead is made of cell delay, so it shrinks at the faster corners, where the read is faster too.
+The SRAM lead is the mean flop latency less the mean SRAM latency. The tree was built to clock the SRAMs about 0.5 ns ahead of their capture flops at the slow corner, which the read path needs (the SLA specification, section SRAM read path). The final tree, with the slew repair after it, is 0.47 ns deeper than that of sign-off run 007 on average, at the SRAM clock pins and at the flops alike, so the mean lead is 0.49 ns, close to the 0.50 ns of run 007. The read paths meet setup with at least 0.527 ns at the slow corner in sign-off's slack check on the final layout (``signoff run --only slack,electrical``, with sign-off's own extraction). The lead is made of cell delay, so it shrinks at the faster corners, where the read is faster too.
 
-The slew repair also spread the ``clk`` arrivals, because its buffers sit on some branches only. The skew at the slow corner grew from 0.22 ns on the layout of sign-off run 007 to 0.56 ns, and the timing repair that follows the tree took it into account. The same check found the worst clock-path slew at 139.6 ps at the slow corner (85.4 ps at typical and 51.7 ps at fast), over all 46,062 pins of both trees and inside the 150 ps limit.
+The slew repair also spread the ``clk`` arrivals, because its buffers sit on some branches only. The skew at the slow corner grew from 0.22 ns on the layout of sign-off run 007 to 0.51 ns, and the timing repair that follows the tree took it into account. The same check found the worst clock-path slew at 125.9 ps at the slow corner (81.6 ps at typical and 56.2 ps at fast), over all 45,090 pins of both trees and inside the 150 ps limit.
 
 Clock pins
 ----------
 
-Each clock pin drives one sg13g2_buf_8, placed in the top row beside the pin, and nothing else. The wire from the pin to the buffer is about 35 um long. The chip's driver therefore sees one buffer input and a short wire, 12.6 fF on ``clk`` and 11.9 fF on ``reg_clk`` in the slow Liberty view, of which 8.0 fF is the buffer's input. With the constraints' sg13g2_buf_2 driver and 20 fF load the ``clk`` pin itself has a slew of 116 ps at the slow corner. The latencies above include the buffer.
+Each clock pin drives one sg13g2_buf_8, placed in the top two rows beside the pin, and nothing else. The wire from the pin to the buffer is about 30 um long. The chip's driver therefore sees one buffer input and a short wire, 11.5 fF on ``clk`` and 11.4 fF on ``reg_clk`` in the slow Liberty view, of which 8.0 fF is the buffer's input. With the constraints' sg13g2_buf_2 driver and 20 fF load the ``clk`` pin itself has a slew of 113 ps at the slow corner. The latencies above include the buffer.
 
 Timing at the boundary
 ======================
@@ -283,19 +283,19 @@ Every pin of an interface takes its interface's budget, inputs and outputs alike
 
 ``rst_n`` has no budget in ``func``. It is asserted asynchronously and reaches only the reset synchronizers. The block bounds its path from the pin to them to one ``clk`` period and leaves its hold untimed. ``reg_rst_n`` is timed like the register port.
 
-The block's constraints assume that every input is driven by sg13g2_buf_2 and that every port carries a 20 fF load. Each input's first buffer or inverter sits beside its pin, so the chip's driver sees one cell and a short wire, which the model represents as a pin load. A chip with weaker drivers or heavier loads times the boundary with the Liberty model, whose tables cover them.
+The block's constraints assume that every input is driven by sg13g2_buf_2 and that every port carries a 20 fF load. Each input's first buffer or inverter sits beside its pin, so the chip's driver sees one cell and a short wire, which the model represents as a pin load. Each output's driver sits beside its pin too, so no long wire hides in the model's clock-to-output tables. A chip with weaker drivers or heavier loads times the boundary with the Liberty model, whose tables cover them.
 
 Insertion delay in the Liberty model
 ------------------------------------
 
-The Liberty views carry the insertion delay in two ways. Every setup, hold and clock-to-output arc counts from the clock pin, so it contains the tree. ``clk`` and ``reg_clk`` also have min and max clock-tree-path arcs (at the slow corner with a sharp input transition, 2.23 ns and 3.17 ns for ``clk``, the minimum being at the SRAM clock pins, and 0.56 to 0.58 ns for ``reg_clk``). The views were written from the ``func`` constraints without their ``set_driving_cell`` line, so the chip's own driver and wire set the transition at the pin and the buf_2 driver is not counted in the arcs. The chip's timing therefore adds no latency of its own to the block's clock pins. Each view was written with its corner's SPEF, maximum RC at the slow corner, nominal at the typical one and minimum at the fast one. The views model ``func`` only. ``scan_en`` and ``test_mode`` have no arcs, because they are held at 0 there, and no view covers ``shift``, whose timing at the chip rests on the budgets above and the skew window of section Scan.
+The Liberty views carry the insertion delay in two ways. Every setup, hold and clock-to-output arc counts from the clock pin, so it contains the tree. ``clk`` and ``reg_clk`` also have min and max clock-tree-path arcs (at the slow corner with a sharp input transition, 2.34 ns and 3.20 ns for ``clk``, the minimum being at the SRAM clock pins, and 0.56 to 0.58 ns for ``reg_clk``). The views were written from the ``func`` constraints without their ``set_driving_cell`` line, so the chip's own driver and wire set the transition at the pin and the buf_2 driver is not counted in the arcs. The chip's timing therefore adds no latency of its own to the block's clock pins. Each view was written with its corner's SPEF, maximum RC at the slow corner, nominal at the typical one and minimum at the fast one. The views model ``func`` only. ``scan_en`` and ``test_mode`` have no arcs, because they are held at 0 there, and no view covers ``shift``, whose timing at the chip rests on the budgets above and the skew window of section Scan.
 
-The budgets hold when the chip clocks its registers at the block's ports together with the block's registers, which means the block's clock pins get the clock earlier than those registers by the block's mean insertion delay. A chip clock-tree tool that balances to the model's clock-tree-path arcs does this. If the chip balances to the clock pins instead, the outputs lose the insertion delay against their budgets and the inputs lose it in hold margin (3.0 ns of ``clk`` at the slow corner, 1.25 ns at the fast one, and 0.7 ns and 0.3 ns of ``reg_clk``). The model still times that case correctly, but the budgets above no longer describe it.
+The budgets hold when the chip clocks its registers at the block's ports together with the block's registers, which means the block's clock pins get the clock earlier than those registers by the block's mean insertion delay. A chip clock-tree tool that balances to the model's clock-tree-path arcs does this. If the chip balances to the clock pins instead, the outputs lose the insertion delay against their budgets and the inputs lose it in hold margin (3.0 ns of ``clk`` at the slow corner, 1.3 ns at the fast one, and 0.7 ns and 0.3 ns of ``reg_clk``). The model still times that case correctly, but the budgets above no longer describe it.
 
 Accuracy of the model
 ---------------------
 
-The view check (``make check-liberty-views``) times each corner's model in a one-instance top against the flat block with the views' netlist and SPEF, and compares the worst setup and hold slack at every port. On the final layout 2,233 of the 2,234 compared slacks at the slow corner agree within the check's 10 ps bound. The one outside it is ``scan_out[1]`` setup, where the model is 10.8 ps pessimistic, so the check fails at that corner. The typical and fast models agree within 4.3 ps and 2.5 ps. The error is on the safe side.
+The view check (``make check-liberty-views``) times each corner's model in a one-instance top against the flat block with the views' netlist and SPEF, and compares the worst setup and hold slack at every port. On the final layout all 2,234 compared slacks agree within the check's 10 ps bound at every corner, so the check passes. The largest difference is 10.0 ps at the slow corner on ``scan_out[4]`` setup, on the bound itself, where the model is pessimistic. The typical and fast models agree within 4.0 ps and 2.3 ps.
 
 Two input paths are not modelled faithfully. In ``func``, ``rst_n`` and ``scan_in[7]`` (which enters a ``reg_clk`` flop although its budget counts on ``clk``) are bounded in the block by ``set_max_delay -ignore_clock_latency``, as the asynchronous crossings are. A model carries the clock latency inside its setup arcs, where that exception can't take it out again, so the model is optimistic on these two setups. The view check on the final layout lists them apart:
 
@@ -307,15 +307,15 @@ Two input paths are not modelled faithfully. In ``func``, ``rst_n`` and ``scan_i
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``rst_n`` setup, block / model
-     - 6.80 / 7.97 ns
-     - 7.20 / 7.93 ns
-     - 7.41 / 7.89 ns
+     - 6.84 / 7.97 ns
+     - 7.22 / 7.92 ns
+     - 7.42 / 7.89 ns
    * - ``scan_in[7]`` setup, block / model
-     - 0.19 / 0.79 ns
-     - 1.60 / 1.97 ns
-     - 2.38 / 2.64 ns
+     - 0.16 / 0.75 ns
+     - 1.56 / 1.94 ns
+     - 2.35 / 2.60 ns
 
-The model overstates these slacks by up to 1.17 ns (``rst_n``) and 0.59 ns (``scan_in[7]``) at the slow corner. The chip must therefore constrain these two pins itself from the block's ``func`` SDC. It carries over the ``set_max_delay 7.8125 -ignore_clock_latency`` bound from ``rst_n``, and for ``scan_in[7]`` the 3.9 ns input delay on ``clk`` together with the same bound on paths from ``clk`` to ``reg_clk``. Timed against the model alone, these two pins would pass with up to 1.17 ns that the block does not have.
+The model overstates these slacks by up to 1.13 ns (``rst_n``) and 0.59 ns (``scan_in[7]``) at the slow corner. The chip must therefore constrain these two pins itself from the block's ``func`` SDC. It carries over the ``set_max_delay 7.8125 -ignore_clock_latency`` bound from ``rst_n``, and for ``scan_in[7]`` the 3.9 ns input delay on ``clk`` together with the same bound on paths from ``clk`` to ``reg_clk``. Timed against the model alone, these two pins would pass with up to 1.13 ns that the block does not have.
 
 What the chip's constraints must provide
 ----------------------------------------
@@ -372,7 +372,7 @@ In ``func`` the tester or the chip holds ``scan_en`` and ``test_mode`` low. In `
 Chains
 ------
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The lengths below are those of the flow's chain report for the final layout, and the floorplan check (``make check-floorplan``) traced the same chains in its placed DEF, with 23,254 of 23,254 scan flops on them. The scan check (``make check-scan``) shifted data through every chain in simulation on the layout of run 006, which had the same chain lengths. ``make signoff`` repeats it on the final layout, and the README gives the result.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The lengths below are those of the flow's chain report for the final layout. The floorplan check (``make check-floorplan``) traced the same lengths in the placed DEF of the layout before it, with 23,254 of 23,254 scan flops on them, and was not repeated on the final layout. The scan check (``make check-scan``) shifted data through every chain in simulation on the layout of run 006, which had the same chain lengths. ``make signoff`` repeats it on the final layout, and the README gives the result.
 
 .. list-table::
    :header-rows: 1
@@ -399,38 +399,38 @@ The block holds 23,254 scan flops, 23,253 shift stages and one lockup stage. A f
 Lockup stage
 ------------
 
-Chain 7 passes once from the register-port flops to core flops. Its last ``reg_clk`` flop (``u_reg_if.reg_rdata[26]`` in the final layout) feeds the lockup flop ``scan_lockup``, an sg13g2_sdfrbp_2 with its reset tied inactive. It is clocked on inverted ``reg_clk`` through the inverter ``scan_lockup_clock`` (``scan_lockup_clock_33478`` in the final netlist), so it captures on the falling edge. It then feeds the first ``clk`` flop of the chain's core part (``g_bank[0].u_tag_pipe.u_tag_ram.read_row[55]``). The flops on either side of the junction are chosen by the stitch, so they can change from one layout to the next.
+Chain 7 passes once from the register-port flops to core flops. Its last ``reg_clk`` flop (``u_reg_if.reg_rdata[26]`` in the final layout) feeds the lockup flop ``scan_lockup``, an sg13g2_sdfrbp_2 with its reset tied inactive. It is clocked on inverted ``reg_clk`` through the inverter ``scan_lockup_clock`` (``scan_lockup_clock_33457`` in the final netlist), so it captures on the falling edge. It then feeds the first ``clk`` flop of the chain's core part (``g_bank[0].u_tag_pipe.u_tag_ram.read_row[55]``). The flops on either side of the junction are chosen by the stitch, so they can change from one layout to the next.
 
 In ``shift`` both clocks rise at 0 and fall at 20 ns. The ``reg_clk`` flop launches at 0, the lockup flop captures at 20 ns, and the ``clk`` flop captures at 40 ns. The first half of the junction stays inside ``reg_clk``, so skew between the two clock pins does not enter it. The second half goes from ``reg_clk`` to ``clk`` with 20 ns for setup, and its hold is checked against the ``clk`` edge at 0, 20 ns before the launch. A skew between the pins moves these two margins in opposite directions. Let the ``clk`` pin get its edge t later than the ``reg_clk`` pin.
 
 * Setup margin = 20 ns + t + (L_clk - L_lockup) - (data delay + setup + 0.25 ns). If ``reg_clk`` is the later one (t negative), this margin shrinks.
 * Hold margin = 20 ns - t - (L_clk - L_lockup) + data delay - (hold + 0.05 ns). If ``clk`` is the later one (t positive), this margin shrinks.
 
-L_clk is the latency at the ``clk`` flop and L_lockup the latency at the lockup flop after the falling edge. ``clk`` has the longer tree (by 2.48 ns at the slow corner), which adds to setup and takes from hold. The data delay from the lockup flop is 5.08 ns at the slow corner. Of that, 3.88 ns are six delay cells that hold repair placed there, more than the tree takes from hold. Sign-off's slack check on the final layout timed both halves in ``shift`` with the two pins rising together (t = 0). Its margins for the second half are therefore the skew that each direction tolerates.
+L_clk is the latency at the ``clk`` flop and L_lockup the latency at the lockup flop after the falling edge. ``clk`` has the longer tree (by 2.49 ns at the slow corner), which adds to setup and takes from hold. The data delay from the lockup flop is 5.07 ns at the slow corner. Of that, 3.89 ns are six delay cells that hold repair placed there, more than the tree takes from hold. Sign-off's slack check on the final layout timed both halves in ``shift`` with the two pins rising together (t = 0). Its margins for the second half are therefore the skew that each direction tolerates.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - L_clk - L_lockup, clock-tree check
+     - L_clk - L_lockup, sign-off's clock arrivals
      - setup margin at t = 0, sign-off's slack check
      - hold margin at t = 0, sign-off's slack check
    * - slow_1p08V_125C
-     - 2.48 ns
-     - 16.72 ns
-     - 21.95 ns
+     - 2.49 ns
+     - 16.64 ns
+     - 22.05 ns
    * - typ_1p20V_25C
-     - 1.53 ns
-     - 17.98 ns
-     - 21.09 ns
+     - 1.61 ns
+     - 17.94 ns
+     - 21.14 ns
    * - fast_1p32V_m40C
-     - 1.01 ns
+     - 1.12 ns
      - 18.63 ns
-     - 20.65 ns
+     - 20.66 ns
 
-So in ``shift`` the junction lets the ``reg_clk`` pin get its edge up to 16.7 ns after the ``clk`` pin, and the ``clk`` pin up to 20.6 ns after the ``reg_clk`` pin. The first half of the junction had at least 18.94 ns of setup and 20.18 ns of hold margin at every corner, whatever the skew. On the layout of sign-off run 007 the window was 17.0 ns and 20.5 ns, so the final layout moved it by less than 0.3 ns.
+So in ``shift`` the junction lets the ``reg_clk`` pin get its edge up to 16.6 ns after the ``clk`` pin, and the ``clk`` pin up to 20.6 ns after the ``reg_clk`` pin. The first half of the junction had at least 18.97 ns of setup and 20.18 ns of hold margin at every corner, whatever the skew. On the layout of sign-off run 007 the window was 17.0 ns and 20.5 ns, so the final layout moved it by less than 0.4 ns.
 
-Sign-off timed the rest of ``shift`` with the two pins rising together too. The other paths between the two clocks there are the functional inputs of the register handshake and its synchronizers and the asynchronous resets. Their hold margins are far smaller, down to 0.30 ns at the fast corner on the write data taken into the core domain (``u_regs.local_wdata``) and 0.38 ns on the request synchronizer's first stage in sign-off's slack check on the final layout. They carry nothing while ``scan_en`` selects the scan inputs and the resets are held high. ``scan_in[7]`` enters a ``reg_clk`` flop although its ``shift`` budget counts on ``clk``, so any lag of ``reg_clk`` behind ``clk`` also takes from its hold margin (1.08 ns at the fast corner in the same check, with the 0 ns minimum input delay). That is a far tighter limit on this direction than the junction's 16.7 ns. A larger lag must be covered by a longer minimum delay on the chip's path to ``scan_in[7]``. No Liberty view covers ``shift``, so the chip checks this itself.
+Sign-off timed the rest of ``shift`` with the two pins rising together too. The other paths between the two clocks there are the functional inputs of the register handshake and its synchronizers and the asynchronous resets. Their hold margins are far smaller, down to 0.25 ns at the fast corner on the address and write data taken into the core domain (``u_regs.local_addr``, ``u_regs.local_wdata``) and 0.37 ns on the request synchronizer's first stage in sign-off's slack check on the final layout. They carry nothing while ``scan_en`` selects the scan inputs and the resets are held high. ``scan_in[7]`` enters a ``reg_clk`` flop although its ``shift`` budget counts on ``clk``, so any lag of ``reg_clk`` behind ``clk`` also takes from its hold margin (1.13 ns at the fast corner in the same check, with the 0 ns minimum input delay). That is a far tighter limit on this direction than the junction's 16.6 ns. A larger lag must be covered by a longer minimum delay on the chip's path to ``scan_in[7]``. No Liberty view covers ``shift``, so the chip checks this itself.
 
 What the block leaves to the chip
 =================================
@@ -471,11 +471,11 @@ The audit, ``scripts/audit_cells.py``, counts every instance of the final netlis
      - SRAMs
      - off-list
    * - final netlist
-     - 125,571
+     - 126,718
      - 10
      - 0
    * - final GDS
-     - 316,970
+     - 315,349
      - 10
      - 0
 
@@ -503,7 +503,7 @@ Hand-off views
      - timing model at each corner (the fast one with the SRAM's fast_1p32V_m55C view, the kit having none at -40 C), with clock-tree-path arcs, written from the ``func`` constraints without ``set_driving_cell`` (view.sdc) and the corner's SPEF
    * - netlist
      - sla.v
-     - the final netlist with the scan chains stitched, every instance included (316,980, as LVS compares them)
+     - the final netlist with the scan chains stitched, every instance included (315,359, as LVS compares them)
    * - DEF
      - sla.def
      - the final placed and routed layout
@@ -520,4 +520,4 @@ Hand-off views
      - scripts/cell_list.py in the repository
      - derives the approved list from the installed kit (section Approved cells)
 
-The LEF and the three Liberty views of the final layout are also committed in the repository's views folder as generated files. The sign-off's rebuilt check holds them equal to the ones that ``make views`` builds, with Liberty figures within 1%, and its result on the final layout is in the README. ``make check-views`` compares the views with the layout. On the final layout ``make check-lef-pins`` passed, with 1,141 signal pins and both supply pins agreeing in the LEF, the DEF and the pin order, and ``make check-liberty-views`` failed at the slow corner by the one pin of section Accuracy of the model.
+The LEF and the three Liberty views of the final layout are also committed in the repository's views folder as generated files. The sign-off's rebuilt check holds them equal to the ones that ``make views`` builds, with Liberty figures within 1%, and its result on the final layout is in the README. ``make check-views`` compares the views with the layout. On the final layout ``make check-lef-pins`` passed, with 1,141 signal pins and both supply pins agreeing in the LEF, the DEF and the pin order, and ``make check-liberty-views`` passed at all three corners (section Accuracy of the model).

@@ -70,13 +70,19 @@ The SPEF of the hand-off views had nominal parasitics at every corner. The views
      - 2.914
      - sign-off's slack check missed setup by 0.043 ns at one tag-pipeline endpoint
    * - h
-     - as g, timing repair with a 0.25 ns setup margin (final)
+     - as g, timing repair with a 0.25 ns setup margin
      - 0.1396
      - 0
      - 3.019
-     - sign-off's slack check: setup +0.071, hold +0.048 ns
+     - sign-off's slack check: setup +0.071, hold +0.048 ns; the first clean-checkout sign-off then failed electrical (below)
+   * - i
+     - as h, outputs' drivers at pins too, design repair after each move with 20% margin (final)
+     - 0.1259
+     - 0
+     - 3.044
+     - sign-off's slack and electrical checks: setup +0.012, hold +0.079 ns, electrical pass
 
-Building the whole tree to a tighter slew (run f) met the limit, but it added 0.85 ns of insertion delay, which the chip would have to supply and which the input paths from ``clk`` ports into ``reg_clk`` flops can't afford. The repair after the tree (runs g and h) adds 0.3 to 0.45 ns. It also spreads the arrivals, since the buffers sit on some branches only (skew over all ``clk`` flops 0.56 ns in run h against 0.22 ns in run a), and the timing repair that follows takes that into account. Setup margin fell from +0.240 ns (run 007) to +0.071 ns; the worst paths moved from the tag pipelines to the core ports and ``scan_in[7]`` (run 008).
+Building the whole tree to a tighter slew (run f) met the limit, but it added 0.85 ns of insertion delay, which the chip would have to supply and which the input paths from ``clk`` ports into ``reg_clk`` flops can't afford. The repair after the tree (runs g and h) adds 0.3 to 0.45 ns. It also spreads the arrivals, since the buffers sit on some branches only (skew over all ``clk`` flops 0.56 ns in run h against 0.22 ns in run a), and the timing repair that follows takes that into account. Setup margin fell from +0.240 ns (run 007) to +0.071 ns in run h and +0.012 ns in run i. The worst paths moved from the tag pipelines to the core ports and ``scan_in[7]``, whose budget counts from the ``clk`` insertion delay while its capture flop is on ``reg_clk`` (run 008). A smaller tree repair, which spends less insertion delay, is the first thing to try for margin.
 
 Inputs at their pins
 ====================
@@ -106,12 +112,28 @@ The flow's port buffers were placed toward their loads, up to 1.2 mm from the pi
      - as f
      - 6.5 / 3.1 / 2.0
      - 0
-   * - h (final)
+   * - h
      - as f
      - 10.8 / 4.3 / 2.5
      - 1 / 0 / 0, ``scan_out[1]`` setup, model pessimistic
+   * - i (final)
+     - outputs' own drivers moved to their pins as well
+     - 10.0 / 4.0 / 2.3
+     - 0
 
-The final layout misses the bound once. ``scan_out[1]`` is driven by an sg13g2_inv_4 that repair placed 234 um from its north pin, and the model lumps that wire into its clock-to-output table (0.040 pF at the pin). This stays a listed miss of ``make check-liberty-views``. Outputs were not moved to their pins as inputs were; that is the first fix to try.
+In run h ``scan_out[1]`` was driven by an sg13g2_inv_4 that repair had placed 234 um from its north pin, and the model lumps that wire into its clock-to-output table (0.040 pF at the pin). Run i moves each output's own driver beside its pin too. The largest difference left (10.0 ps on ``scan_out[4]`` at the slow corner) sits on the bound.
+
+Electrical limits after the move
+================================
+
+The first clean-checkout ``make signoff``, on the layout of run h, failed sign-off's electrical check at the slow corner, and it was stopped after 27 minutes:
+
+::
+
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst input3460/X 694.9 fF (at most 600), input3475/X 663.3 fF (at most 600)
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_ingress._07944_/A1 2.543 ns (at most 2.507), u_ingress._07945_/A1 2.533 ns (at most 2.507)
+
+Moving the input buffers to their pins left them driving the whole wire to their loads, and the second move, after timing repair, put an inverter that repair had placed halfway back at the pin, 3 mm from the ingress command register that it drives. The flow's design repair after global routing had seen these nets inside the limits, by its estimate. Design repair now runs after each move, and every design repair keeps 20% from the capacitance and slew limits (run i). The other checks of that stopped run that had finished passed: lock, rebuilt, design, size, placement, structure, antenna, grid, gatesim, parasitics, corners, slack, coverage, mutants and power.
 
 What was not checked
 ====================

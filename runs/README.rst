@@ -89,10 +89,10 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - `006 <006_cells_lockup.rst>`_, `007 <007_signoff.rst>`_
    * - final layout, worst paths by class
      - r2
-     - GDS, sta on the views' SPEF (maximum RC at slow, minimum at fast), sign-off's slack check
-     - +0.143 (sta), +0.071 (sign-off)
+     - GDS, sta on the views' SPEF (maximum RC at slow, minimum at fast), sign-off's slack and electrical checks
+     - +0.164 (sta), +0.012 (sign-off)
      - 0
-     - +0.064 (sta), +0.048 (sign-off)
+     - +0.073 (sta), +0.079 (sign-off)
      -
      -
      -
