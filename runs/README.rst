@@ -107,3 +107,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      -
      -
      - `009 <009_clock_slew_and_ports.rst>`_
+   * - clean checkout of 30b647e, make signoff
+     - r2
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.012
+     - 0
+     - +0.079
+     -
+     - DRC 0, LVS pass
+     - 2.95 mm2
+     - `010 <010_clean_signoff.rst>`_
