@@ -131,7 +131,7 @@ Ports
    * - ``reg_wdata``, ``reg_rdata``
      - in, out
      - 32, 32
-     - write data, read data (valid while ``reg_ack`` is high)
+     - write data, read data (valid while ``reg_ack`` is high, held until the next access completes)
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -503,7 +503,7 @@ While ERR_INJECT is armed, the next row write of either bank for a snoop or lock
 Register handshake
 ------------------
 
-The register port uses a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid while ``reg_ack`` is high. The master then drops ``reg_req``, and the block drops ``reg_ack``. The master must not raise ``reg_req`` again before ``reg_ack`` is low. Each access crosses into the core domain and back, so it takes a few clocks of each domain.
+The register port uses a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid while ``reg_ack`` is high. The master then drops ``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` changes only in the clock in which ``reg_ack`` rises, and holds its value between accesses. Either reset clears it to zero. The master must not raise ``reg_req`` again before ``reg_ack`` is low. Each access crosses into the core domain and back, so it takes a few clocks of each domain.
 
 Reset and start-up
 ==================

@@ -117,3 +117,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - DRC 0, LVS pass
      - 2.95 mm2
      - `010 <010_clean_signoff.rst>`_
+   * - testbench cases for mutants 90 and 99
+     - r2
+     - function checks only (bench, coverage, mutants)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `011 <011_mutant_tests.rst>`_

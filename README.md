@@ -94,7 +94,7 @@ Open:
 
 - The DRC run notes that density was not checked (metal fill is left to the chip), and the SRAMs are black boxes in DRC and LVS (the kit's views).
 - The sign-off's rtl check is not a full proof: about 2,900 compare points at SRAM data pins rest on 20,000 random cycles. The equivalence proof in tools/ covers them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
-- Mutant survivors 12 (entry 39 cannot be allocated under the two-entry reserve), 18, 90 and 99 are unreachable or unobservable from the ports, as explained in runs/005_mutants.rst.
+- Mutant survivors 12 and 18 stay (runs/011_mutant_tests.rst). Entry 39 of the merge buffer can never be allocated under the two-entry reserve, so its cells serve no function (mutant 12), and a macro read during a write is replaced before any stage uses it (mutant 18). Mutants 90 and 99 now have tests that catch them.
 - Setup margin is thin (+0.012 ns at the slow corner). The clock slew repair added about 0.45 ns of insertion delay (sign-off clock latency 3.190 ns, skew 0.536 ns), and the `scan_in[7]` and core-port paths now bind (runs 008 and 009).
 - The timing models do not represent the `rst_n` and `scan_in[7]` paths, which are timed under a maximum delay that ignores clock latency; the chip must constrain them from the block's own constraints (doc/integration.rst).
 - Release 1.0 (`signoff run signoff/sla.toml --release` on this build) has not been run, so there is no release yet.
