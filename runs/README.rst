@@ -127,3 +127,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      -
      -
      - `011 <011_mutant_tests.rst>`_
+   * - release 1.0, commit 868ac8f on the build of run 010
+     - r2
+     - GDS, whole sign-off at --release, SIGNOFF PASS
+     - +0.012
+     - 0
+     - +0.079
+     -
+     - DRC 0 (main rules), LVS pass
+     - 2.95 mm2
+     - `012 <012_release.rst>`_

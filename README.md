@@ -8,7 +8,7 @@ The picture shows the placement of the final layout by unit, with routing hidden
 
 ## Targets and results
 
-All figures come from one clean-checkout run: a fresh clone of commit 30b647e with an empty build folder, and `make signoff SIGNOFF_FLAGS=--record` as one command (2026-12-25, 00:03 to 02:15 UTC). It rebuilt every stage from committed files, ran the project's own checks and the whole sign-off (`signoff run signoff/sla.toml --record`, signoff 1.6d) into build/signoff/sla. The record is [runs/010_clean_signoff.rst](runs/010_clean_signoff.rst).
+All figures come from the release run of commit 868ac8f (record [runs/012_release.rst](runs/012_release.rst)): `make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=release` as one command (2026-12-25, 03:30 to 04:02 UTC), in the clean checkout whose build a fresh clone of commit 30b647e had made from an empty folder in run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst)). Between the two commits only the testbench, documents and records changed. Every stage was found up to date by the content of its inputs, the views were written again and equal the committed ones, and the own checks and the whole sign-off (`signoff run signoff/sla.toml --release`, signoff 1.6d) ran on that build into build/signoff/release.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
@@ -27,19 +27,23 @@ All figures come from one clean-checkout run: a fresh clone of commit 30b647e wi
 | equivalence | proved | synthesized and routed netlists equal to the RTL | make equivalence (synth and final); sign-off equiv |
 | size | ceiling 220,000 cells | 88,830 logic cells at MERGE_ENTRIES = 40, 105,669 as the size check counts | sign-off size |
 | utilization | 61% at the frozen outline | 64.4% after the tree and repair | sign-off placement |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 93.3% and 90.0% control | sign-off coverage, mutants |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 93.3% and 100% control | sign-off coverage, mutants |
 | timing models | within 10 ps of the block | 10.0 / 4.0 / 2.3 ps at slow / typical / fast | make check-liberty-views |
 | hand-off views | equal to the rebuilt ones | LEF and three timing models equal | sign-off rebuilt, make check-lef-pins |
-| DRC, LVS | clean | DRC 0 markers with the extra rules, LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
+| DRC, LVS | clean | DRC 0 markers (main rules in this run, the extra rules too in run 010 on the same layout), LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
 
-**The block is signed off: SIGNOFF PASS** in build/signoff/sla of that run (30 checks passed in func and shift at slow, typical and fast; N/A: frozen, levels, faults, and record, which wrote runs/signoff.csv), with signoff/pending empty. The project's own checks ran beside it in the same command and all passed, each also seen to fail on its bad input (build/checks/own_checks.log of that run). CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 2f942ab in 18 min 34 s.
+**The block is signed off and released: SIGNOFF PASS** at `--release` in build/signoff/release of that run (31 checks passed in func and shift at slow, typical and fast, record included; N/A: frozen, levels, faults), with signoff/pending empty and no check left out. The project's own checks ran beside it in the same command and all passed, each also seen to fail on its bad input (build/checks/own_checks.log of that run). CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 2f942ab in 18 min 34 s.
+
+## Release 1.0
+
+Release 1.0 is commit 868ac8f with the layout of run 010. `signoff run signoff/sla.toml --release` passed on it with nothing open, as above. At a release of over 10,000 cells the command leaves out the kit's extra DRC rules; on this same layout they ran in run 010 with 0 markers. The hand-off views are those of `make views` in that build (listed below), and the committed LEF and timing models equal them. A first release run on commit f275a90, the same build with the earlier testbench, also passed (31 checks, 2026-12-25 02:46 to 03:09 UTC); the testbench cases of run 011 came after it, so it is superseded.
 
 ## Sign-off notes
 
 - The latency goal now names `bench_idle_latency_cycles`, the figure that the idle-latency run prints (`FIGURE idle_latency_cycles`). The old name, `bench_max_idle_latency_cycles`, is no fault of the command: sign-off derives `bench_min_` and `bench_max_` figures over the testbench runs that print a figure, and the earlier goal compared that derived maximum (7 against at most 8 in run 007). The testbench also fails any run in which a core waits more than 8 clocks from accept to first beat.
 - The outline is a goal now (`die_area_um2` between 7,162,000 and 7,162,700 um2), and the floorplan takes the frozen die and core as coordinates.
 - The `cells` value of the locked limits (220,000) is a ceiling for the size check, twice the plan's estimate of about 110,000, because synthesis settings alone move the count by half. The measured size is 88,830 logic cells at `MERGE_ENTRIES` = 40, as the specification now gives it.
-- The record check compares the main figures with runs/signoff.csv. The layout changed on purpose in run 009 (clock slew repair, port cells at their pins), which moved setup slack from +0.240 to +0.012 ns, more than 2% of the period, so this run was made with `--record` and wrote the new runs/signoff.csv. Run 010 compares the old and new rows.
+- The record check compares the main figures with runs/signoff.csv. The layout changed on purpose in run 009 (clock slew repair, port cells at their pins), which moved setup slack from +0.240 to +0.012 ns, more than 2% of the period, so run 010 was made with `--record` and wrote the new runs/signoff.csv, which compares the old and new rows. The release run's record check held every figure equal to it.
 
 ## Using the repository
 
@@ -88,7 +92,7 @@ The LEF and the three timing models are also committed in [views/](views/README.
 
 ## Closed and open
 
-Closed in this round: the fixed outline, the clock-path limit in the constraints and its check at every tree pin, the timing models within 10 ps of the block, the hand-off views committed and held by sign-off, the pictures, the specification's size and outline, and the clean-checkout sign-off above. The lockup stage of the chain 7 junction is built (run 006) and no document lists it as open.
+Closed in this round: release 1.0, tests that catch mutants 90 and 99 (run 011), the fixed outline, the clock-path limit in the constraints and its check at every tree pin, the timing models within 10 ps of the block, the hand-off views committed and held by sign-off, the pictures, the specification's size and outline, and the clean-checkout sign-off above. The lockup stage of the chain 7 junction is built (run 006) and no document lists it as open.
 
 Open:
 
@@ -97,4 +101,3 @@ Open:
 - Mutant survivors 12 and 18 stay (runs/011_mutant_tests.rst). Entry 39 of the merge buffer can never be allocated under the two-entry reserve, so its cells serve no function (mutant 12), and a macro read during a write is replaced before any stage uses it (mutant 18). Mutants 90 and 99 now have tests that catch them.
 - Setup margin is thin (+0.012 ns at the slow corner). The clock slew repair added about 0.45 ns of insertion delay (sign-off clock latency 3.190 ns, skew 0.536 ns), and the `scan_in[7]` and core-port paths now bind (runs 008 and 009).
 - The timing models do not represent the `rst_n` and `scan_in[7]` paths, which are timed under a maximum delay that ignores clock latency; the chip must constrain them from the block's own constraints (doc/integration.rst).
-- Release 1.0 (`signoff run signoff/sla.toml --release` on this build) has not been run, so there is no release yet.
