@@ -32,7 +32,7 @@ All figures come from the release run of commit 868ac8f (record [runs/012_releas
 | hand-off views | equal to the rebuilt ones | LEF and three timing models equal | sign-off rebuilt, make check-lef-pins |
 | DRC, LVS | clean | DRC 0 markers (main rules in this run, the extra rules too in run 010 on the same layout), LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
 
-**The block is signed off and released: SIGNOFF PASS** at `--release` in build/signoff/release of that run (31 checks passed in func and shift at slow, typical and fast, record included; N/A: frozen, levels, faults), with signoff/pending empty and no check left out. The project's own checks ran beside it in the same command and all passed, each also seen to fail on its bad input (build/checks/own_checks.log of that run). CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 2f942ab in 18 min 34 s.
+**The block is signed off and released: SIGNOFF PASS** at `--release` in build/signoff/release of that run (31 checks passed in func and shift at slow, typical and fast, record included; N/A: frozen, levels, faults), with signoff/pending empty and no check left out. The project's own checks ran beside it in the same command and all passed, each also seen to fail on its bad input (build/checks/own_checks.log of that run). CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 6d89010 in 17 min 11 s.
 
 ## Release 1.0
 
