@@ -43,7 +43,7 @@ Release 1.0 is commit 868ac8f with the layout of run 010. `signoff run signoff/s
 - The latency goal now names `bench_idle_latency_cycles`, the figure that the idle-latency run prints (`FIGURE idle_latency_cycles`). The old name, `bench_max_idle_latency_cycles`, is no fault of the command: sign-off derives `bench_min_` and `bench_max_` figures over the testbench runs that print a figure, and the earlier goal compared that derived maximum (7 against at most 8 in run 007). The testbench also fails any run in which a core waits more than 8 clocks from accept to first beat.
 - The outline is a goal now (`die_area_um2` between 7,162,000 and 7,162,700 um2), and the floorplan takes the frozen die and core as coordinates.
 - The `cells` value of the locked limits (220,000) is a ceiling for the size check, twice the plan's estimate of about 110,000, because synthesis settings alone move the count by half. The measured size is 88,830 logic cells at `MERGE_ENTRIES` = 40, as the specification now gives it.
-- The record check compares the main figures with runs/signoff.csv. The layout changed on purpose in run 009 (clock slew repair, port cells at their pins), which moved setup slack from +0.240 to +0.012 ns, more than 2% of the period, so run 010 was made with `--record` and wrote the new runs/signoff.csv, which compares the old and new rows. The release run's record check held every figure equal to it.
+- The record check compares the main figures with runs/signoff.csv. The layout changed on purpose in run 009 (clock slew repair, port cells at their pins), which moved setup slack from +0.240 to +0.012 ns, more than 2% of the period, so run 010 was made with `--record` and wrote the new runs/signoff.csv (the record of run 010 compares the old and new rows). The release run's record check held every figure equal to it.
 
 ## Using the repository
 
@@ -100,4 +100,5 @@ Open:
 - The sign-off's rtl check is not a full proof: about 2,900 compare points at SRAM data pins rest on 20,000 random cycles. The equivalence proof in tools/ covers them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
 - Mutant survivors 12 and 18 stay (runs/011_mutant_tests.rst). Entry 39 of the merge buffer can never be allocated under the two-entry reserve, so its cells serve no function (mutant 12), and a macro read during a write is replaced before any stage uses it (mutant 18). Mutants 90 and 99 now have tests that catch them.
 - Setup margin is thin (+0.012 ns at the slow corner). The clock slew repair added about 0.45 ns of insertion delay (sign-off clock latency 3.190 ns, skew 0.536 ns), and the `scan_in[7]` and core-port paths now bind (runs 008 and 009).
+- The slow timing model's largest difference from the block (10.0 ps, `scan_out[4]`) sits on the view check's 10 ps bound.
 - The timing models do not represent the `rst_n` and `scan_in[7]` paths, which are timed under a maximum delay that ignores clock latency; the chip must constrain them from the block's own constraints (doc/integration.rst).
