@@ -11,7 +11,7 @@ FOUR_STATE_SRAM := $(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2
                    $(FOUR_STATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 FOUR_STATE_CELLS := $(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-FOUR_STATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOUR_STATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The RTL instantiates the kit's clock gate, so the RTL run reads the cell models too. A netlist runs
 # from X with the kit's models and without their specify blocks.

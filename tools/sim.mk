@@ -14,9 +14,9 @@ SIM_KIT_MODELS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
                   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-SIM_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+SIM_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null), \
            rtl/sla_pkg.sv $(filter-out rtl/sla_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-SIM_BENCH := tb/sla_ref_model.sv tb/sla_checker.sv tb/sla_tb_env.sv tb/sla_tb_cases.sv tb/sla_tb.sv
+SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 SIM_SOURCES := $(SIM_KIT_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # A run passes when its last line, apart from the simulator's own closing lines, is BENCH PASS and nothing failed.

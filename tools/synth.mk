@@ -11,15 +11,15 @@ SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
               $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
 
 .PHONY: synth FORCE
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/cell_counts.txt $(SYNTH_DIR)/audit.txt
 
 # Content hash of everything synthesis reads: the netlist is rebuilt only when this changes.
-SYNTH_INPUTS := design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl scripts/scan_flops.py \
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl scripts/scan_flops.py \
                 build/cells/approved.txt build/cells/dont_use.txt $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(SYNTH_LEFS)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE build/cells/approved.txt
@@ -67,6 +67,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQ_NAME ?= synth
 EQ_SCAN_STITCHED ?= 0
 EQ_WALL_S ?= 900
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_DIR = $(SYNTH_DIR)/equivalence/$(EQ_NAME)
 
 .PHONY: equivalence
@@ -82,7 +83,7 @@ ifeq ($(EQ_SCAN_STITCHED),1)
 else
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 endif
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
 	sed -e 's#@TOP@#$(SYNTH_TOP)#' -e 's#@CELL_LIB@#$(CELL_LIB_SLOW)#' -e 's#@SRAM_LIB@#$(SRAM_LIB_SLOW)#' \
 	  -e 's#@THREADS@#$(SYNTH_THREADS)#' -e 's#@WALL_S@#$(EQ_WALL_S)#' tools/eqcheck/sla.yaml.in > $(EQ_DIR)/job.yaml
 	(cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); status=$$?; \
