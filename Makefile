@@ -12,6 +12,7 @@ include scripts/pictures.mk
 include scripts/clock_tree.mk
 include scripts/views.mk
 include scripts/worst_paths.mk
+include eco/eco.mk
 -include model/model.mk
 
 SIGNOFF = signoff run signoff/sla.toml
