@@ -2,6 +2,8 @@
 # The equivalence check of release 1.0's final netlist against the patched RTL must fail; its report names
 # the compare points that differ and the cells that it suspects, which the functional patch starts from.
 ECO_DIR ?= build/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS ?= $(PNR_WORK)/results/ihp-sg13g2/sla/$(ECO_VARIANT)
 ECO_DIFF_DIR = $(ECO_DIR)/synth/equivalence/release10
 
 $(ECO_DIR)/patch/differing.txt $(ECO_DIR)/patch/suspects.txt &: $(ECO_DIR)/synth/sla.v build/flow/sla.v tools/eqcheck/differing.py

@@ -85,38 +85,41 @@ FLOW_CHECK_ODB ?= $(PNR_RESULTS)/6_final.odb
 FLOW_CHECK_DRC ?= $(PNR_WORK)/reports/ihp-sg13g2/sla/base/5_route_drc.rpt
 FLOW_CHECK_REPORT ?= $(PNR_WORK)/reports/ihp-sg13g2/sla/base/6_finish.rpt
 
+FLOW_CHECK_OUT ?= $(PNR_WORK)/check
+
 .PHONY: flow-check flow-check-fault
 flow-check:
-	@mkdir -p $(PNR_WORK)/check
+	@mkdir -p $(FLOW_CHECK_OUT)
 	for mode in func shift; do \
 	  CHECK_LIBS="$(FLOW_CHECK_LIBS)" CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=constraints/sla_$$mode.sdc \
-	  CHECK_OUT=$(PNR_WORK)/check CHECK_DRC=$(FLOW_CHECK_DRC) CHECK_REPORT=$(FLOW_CHECK_REPORT) \
-	  $(LAYPNR) -exit scripts/flow_check.tcl > $(PNR_WORK)/check/$$mode.log 2>&1; status=$$?; \
-	  grep -E '^(FLOW CHECK|flow check|unrouted)' $(PNR_WORK)/check/$$mode.log; test $$status -eq 0 || exit 1; \
+	  CHECK_OUT=$(FLOW_CHECK_OUT) CHECK_DRC=$(FLOW_CHECK_DRC) CHECK_REPORT=$(FLOW_CHECK_REPORT) \
+	  $(LAYPNR) -exit scripts/flow_check.tcl > $(FLOW_CHECK_OUT)/$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(FLOW CHECK|flow check|unrouted)' $(FLOW_CHECK_OUT)/$$mode.log; test $$status -eq 0 || exit 1; \
 	done
 
 # The same check must fail on a bad DRC report and a constraint that names no object.
 flow-check-fault:
-	@mkdir -p $(PNR_WORK)/check_fault
-	cp tests/cases/flow_check_drc.rpt $(PNR_WORK)/check_fault/drc.rpt
-	{ cat constraints/sla_func.sdc; cat tests/cases/flow_check_unmatched.sdc; } > $(PNR_WORK)/check_fault/bad.sdc
-	! CHECK_LIBS="$(FLOW_CHECK_LIBS)" CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=$(PNR_WORK)/check_fault/bad.sdc \
-	  CHECK_OUT=$(PNR_WORK)/check_fault CHECK_DRC=$(PNR_WORK)/check_fault/drc.rpt CHECK_REPORT=$(FLOW_CHECK_REPORT) \
-	  $(LAYPNR) -exit scripts/flow_check.tcl > $(PNR_WORK)/check_fault/check.log 2>&1
-	grep -q 'router DRC markers' $(PNR_WORK)/check_fault/check.log
-	grep -q 'constraint matches nothing' $(PNR_WORK)/check_fault/check.log
+	@mkdir -p $(FLOW_CHECK_OUT)_fault
+	cp tests/cases/flow_check_drc.rpt $(FLOW_CHECK_OUT)_fault/drc.rpt
+	{ cat constraints/sla_func.sdc; cat tests/cases/flow_check_unmatched.sdc; } > $(FLOW_CHECK_OUT)_fault/bad.sdc
+	! CHECK_LIBS="$(FLOW_CHECK_LIBS)" CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=$(FLOW_CHECK_OUT)_fault/bad.sdc \
+	  CHECK_OUT=$(FLOW_CHECK_OUT)_fault CHECK_DRC=$(FLOW_CHECK_OUT)_fault/drc.rpt CHECK_REPORT=$(FLOW_CHECK_REPORT) \
+	  $(LAYPNR) -exit scripts/flow_check.tcl > $(FLOW_CHECK_OUT)_fault/check.log 2>&1
+	grep -q 'router DRC markers' $(FLOW_CHECK_OUT)_fault/check.log
+	grep -q 'constraint matches nothing' $(FLOW_CHECK_OUT)_fault/check.log
 	@echo "flow-check-fault: the check failed on both bad inputs, as it must"
 
 # HAND-OFF VIEWS
 # One session per corner (flow/views.tcl); LEF, netlist and DEF come from the slow session. The tool's
 # version line at the head of the LEF and Liberty files is replaced by a neutral one, since both are committed.
-VIEW_DIR = $(CURDIR)/build/views
+VIEW_DIR ?= $(CURDIR)/build/views
+VIEW_ODB ?= $(PNR_RESULTS)/6_final.odb
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_SRAM = $(CURDIR)/build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_CORNERS = slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
 
-.PHONY: views
-views: $(PNR_RESULTS)/6_final.odb
+.PHONY: layout-views
+layout-views: $(VIEW_ODB)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' constraints/sla_func.sdc > $(VIEW_DIR)/view.sdc
 	for pair in $(VIEW_CORNERS); do \
@@ -130,7 +133,7 @@ views: $(PNR_RESULTS)/6_final.odb
 	for lib in $(VIEW_DIR)/sla_*.lib; do \
 	  sed -i '1s|^/\* generated-by: .* \*/|/* Hand-off view written by make views from the final layout. Do not edit. */|' $$lib; done
 	! grep -l 'generated-by' $(VIEW_DIR)/sla.lef $(VIEW_DIR)/sla_*.lib
-	cp $(PNR_RESULTS)/6_final.gds $(VIEW_DIR)/sla.gds
+	cp $(dir $(VIEW_ODB))6_final.gds $(VIEW_DIR)/sla.gds
 	cp constraints/sla_func.sdc constraints/sla_shift.sdc $(VIEW_DIR)/
 	python3 scripts/pin_order.py --def $(VIEW_DIR)/sla.def --out $(VIEW_DIR)/sla_pins.txt
 	ls -l $(VIEW_DIR)
