@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 .DEFAULT_GOAL := all
-.PHONY: all cells test flow ci signoff signoff-function signoff-early own-checks FORCE
+.PHONY: all cells test flow ci signoff signoff-function signoff-function-eco signoff-early own-checks FORCE
 
 all: synth flow
 
@@ -16,6 +16,7 @@ include eco/eco.mk
 -include model/model.mk
 
 SIGNOFF = signoff run signoff/sla.toml
+SIGNOFF_ECO = signoff run signoff/sla_eco.toml
 
 # APPROVED CELL LIST
 build/cells/approved.txt build/cells/dont_use.txt &: scripts/cell_list.py FORCE
@@ -34,15 +35,19 @@ check-audit-fault: build/cells/approved.txt
 	python3 scripts/audit_cells.py --approved build/cells/approved.txt \
 	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist --netlist tests/cases/audit_clean.v
 
+AUDIT_NETLIST ?= build/flow/sla.v
+AUDIT_GDS ?= build/flow/sla.gds
+AUDIT_VIEWS ?= build/views
+
 check-audit: build/cells/approved.txt
 	python3 scripts/audit_cells.py --approved build/cells/approved.txt --macro RM_IHPSG13_1P_512x64_c2_bm_bist \
-	  --top sla --netlist build/flow/sla.v --gds build/flow/sla.gds
+	  --top sla --netlist $(AUDIT_NETLIST) --gds $(AUDIT_GDS)
 
 # The hand-off netlist and GDS
 .PHONY: check-audit-views
 check-audit-views: build/cells/approved.txt
 	python3 scripts/audit_cells.py --approved build/cells/approved.txt --macro RM_IHPSG13_1P_512x64_c2_bm_bist \
-	  --top sla --netlist build/views/sla.v --gds build/views/sla.gds
+	  --top sla --netlist $(AUDIT_VIEWS)/sla.v --gds $(AUDIT_VIEWS)/sla.gds
 
 # TESTBENCH
 test: sim
@@ -53,16 +58,20 @@ flow: synth pnr-final
 	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
 
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the flow at full size through detailed routing with its
-# checks, the early sign-off on the placed design, and equivalence of the routed netlist.
+# Function checks of release 1.1's configuration on the patched RTL; release 1.0's synthesis, flow at full
+# size to GDS, flow check, early sign-off, floorplan check, cell audit and equivalence, since its routed
+# database is the ECO's start; then the ECO itself, its flow check, audit and equivalence.
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-function-eco: eco-src
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff/function
 
 signoff-early: build/flow/placed.def
 	$(SIGNOFF) --early build/flow/placed.def --out build/signoff/early
 
 ci: cells
-	$(MAKE) signoff-function
+	$(MAKE) signoff-function-eco
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) pnr-final
@@ -72,6 +81,8 @@ ci: cells
 	$(MAKE) check-audit-fault
 	$(MAKE) check-audit
 	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+	$(MAKE) eco-flow
+	$(MAKE) flow-check check-audit $(ECO_CHECKS)
 
 # SIGN-OFF
 # Rebuilds everything from the checkout, writes the hand-off views and pictures, and then runs the project's
@@ -93,8 +104,42 @@ own-checks-log:
 signoff-whole:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_RUN)
 
+# RELEASE 1.1
+# The own checks run on the ECO layout with these settings; the scan chains are release 1.0's, since the
+# ECO adds no register.
+ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/flow/sla.v CHECK_GDS=$(ECO_DIR)/flow/sla.gds \
+  DESIGN_JSON=eco/design.json AUDIT_NETLIST=$(ECO_DIR)/flow/sla.v AUDIT_GDS=$(ECO_DIR)/flow/sla.gds \
+  AUDIT_VIEWS=$(ECO_DIR)/views VIEW_CHECK_DIR=$(ECO_DIR)/view_checks VIEW_CHECK_VIEWS=$(ECO_DIR)/views \
+  CLOCK_TREE_DIR=$(ECO_DIR)/checks/clock_tree CLOCK_TREE_NETLIST=$(ECO_DIR)/views/sla.v \
+  CLOCK_TREE_SPEF_DIR=$(ECO_DIR)/views FLOW_CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+  FLOW_CHECK_DRC=$(ECO_RESULTS)/eco_route_drc.rpt FLOW_CHECK_OUT=$(ECO_DIR)/flow/check \
+  FLOW_CHECK_REPORT=$(PNR_WORK)/reports/ihp-sg13g2/sla/$(ECO_VARIANT)/6_finish.rpt FLOORPLAN_DEF=$(ECO_DIR)/flow/sla.def
+
+.PHONY: own-checks-log-eco signoff-whole-eco signoff-1.0 views views-1.0
+own-checks-log-eco:
+	@mkdir -p $(ECO_DIR)/checks
+	@$(MAKE) -k --no-print-directory own-checks $(ECO_CHECKS) > $(ECO_DIR)/checks/own_checks.log 2>&1; status=$$?; \
+	  grep -h -E 'PASS|FAIL|MISS|: pass|: fail|as it must|FLOOR|AUDIT' $(ECO_DIR)/checks/own_checks.log; \
+	  echo "own checks on the ECO layout: exit $$status, log $(ECO_DIR)/checks/own_checks.log"; exit $$status
+
+signoff-whole-eco:
+	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/$(SIGNOFF_RUN)
+
+# Release 1.1's views, from the ECO database, and release 1.0's.
+views: eco-flow
+	$(MAKE) layout-views VIEW_DIR=$(CURDIR)/$(ECO_DIR)/views VIEW_ODB=$(ECO_RESULTS)/6_final.odb
+views-1.0:
+	$(MAKE) layout-views
+
+# make signoff rebuilds release 1.0, then the ECO, and signs off release 1.1; make signoff-1.0 signs off
+# release 1.0 alone.
 SIGNOFF_RUN ?= sla
 signoff: cells
 	$(MAKE) flow
 	$(MAKE) signoff/sla.sources.toml views pictures
+	$(MAKE) -j2 own-checks-log-eco signoff-whole-eco
+
+signoff-1.0: cells
+	$(MAKE) flow
+	$(MAKE) signoff/sla.sources.toml views-1.0 pictures
 	$(MAKE) -j2 own-checks-log signoff-whole

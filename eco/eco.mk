@@ -54,8 +54,6 @@ eco-patch: eco-synth
 # LAYOUT
 # The patch goes into release 1.0's routed database as the flow's fill stage of its own variant, which the
 # flow's final report and GDS merge then finish.
-ECO_VARIANT = eco
-ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/sla/$(ECO_VARIANT)
 ECO_THREADS ?= 8
 ECO_LAYOUT_INPUTS = $(ECO_DIR)/patch/patch.tcl eco/layout.tcl flow/route.tcl flow/config.mk $(PNR_RESULTS)/6_final.odb
 
@@ -82,3 +80,8 @@ eco-layout: eco-patch
 	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/flow/sla.v
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/flow/sla.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/flow/sla.gds
+
+# The ECO layout, then its final netlist proved equal to the patched RTL.
+.PHONY: eco-flow
+eco-flow: eco-layout
+	$(MAKE) eco-equivalence EQ_NETLIST=$(ECO_DIR)/flow/sla.v EQ_NAME=final

@@ -5,8 +5,10 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 .PHONY: check-floorplan
-check-floorplan: build/flow/floorplan.def build/flow/placed.def
-	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=build/flow/placed.def CHECK_START_DEF=build/flow/floorplan.def \
+FLOORPLAN_DEF ?= build/flow/placed.def
+
+check-floorplan: build/flow/floorplan.def $(FLOORPLAN_DEF)
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(FLOORPLAN_DEF) CHECK_START_DEF=build/flow/floorplan.def \
 	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The same check on a placed design and settings spoiled by tests/cases/floorplan_bad_*.sed must fail.

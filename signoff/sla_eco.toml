@@ -74,12 +74,19 @@ reason = "address, write data and read data are held stable while the request or
 workload = "test=workload"
 
 # RELEASE 1.1 ECO
-# The start is the routed release 1.0 layout; only the cells that the change removes or adds may differ.
+# The start is the routed release 1.0 layout. The change replaces the free-entry comparison of both tag
+# pipelines (one shared gate group in release 1.0's netlist): the three cells listed are that comparison,
+# removed by the patch; the six cells that the patch adds are named eco_*.
 [frozen]
 start = "build/flow/sla.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the routed release 1.0 layout"
+except = ["_37235_", "_37236_", "_37237_"]
+reason = "release 1.1 is a functional ECO on the routed release 1.0 layout; the excepted cells are release 1.0's free-entry comparison, which the ECO removes"
 
 [[goal]]
 figure = "bench_burst_without_retry"
 min = 40
+
+[[goal]]
+figure = "cells_added"
+max = 6
