@@ -6,7 +6,6 @@ import fnmatch
 import hashlib
 import json
 import re
-import sys
 from collections import defaultdict
 
 # PATTERN SET
@@ -78,8 +77,6 @@ def read_liberty(paths):
 def compile_function(expression, inputs):
     python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
     python = re.sub(r"\b1\b", "-1", python)
-    python = re.sub(r"\b0\b", "0", python)
-    names = sorted(inputs, key=len, reverse=True)
     arguments = ", ".join(inputs)
     return eval(f"lambda {arguments}: ({python})")
 
@@ -596,11 +593,10 @@ def main():
 
     # CHECK BY SIMULATION
     # The old netlist with its edge nets driven by the new functions must match the new one at every endpoint.
-    substituted = dict(old.values)
-    old.values = {net: value for net, value in substituted.items() if old_support.get(net) is not None or net in held}
+    old.values = {net: value for net, value in old.values.items()
+                  if net not in old.driver or old.kind(old.driver[net][0]) != "gate"}
     for old_net, new_net, inverted, _ in pairs:
         old.values[old_net] = new.value(new_net) ^ (MASK if inverted else 0)
-    old.values = {net: value for net, value in old.values.items()}
     differences = []
     for endpoint, net in sorted(new_endpoints.items()):
         if endpoint.startswith("port:") and any(fnmatch.fnmatchcase(endpoint[5:], pattern) for pattern in args.ignore):
