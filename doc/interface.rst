@@ -359,7 +359,12 @@ A line is busy while the merge buffer holds an undelivered message (forward or u
 * it is READ_UNIQUE or INVALIDATE, from any source, or
 * its source is a core among the pending targets (READ_SHARED, WRITE, EVICT).
 
-A snoop is also answered RETRY when it needs merge-buffer entries and fewer than ``k`` + 2 entries are free at its decision. Here ``k`` counts one for its forward or update (an update that will merge counts too) and one for a victim invalidation. The two spare entries cover the other bank's decision, which can be written between the sample and this snoop's own write.
+A snoop is also answered RETRY when it needs a merge-buffer entry and all 40 (``MERGE_ENTRIES``) count as taken at its decision, and it gets its entry otherwise. A snoop needs one entry for a forward or update, an update that will merge included, or one for a victim invalidation, and never both. Seen at the pins, count the clock edges and let t be the edge at which ``bus_rsp_valid`` is sampled high with the snoop's response. Taken are:
+
+* one entry for each message of an earlier snoop whose response was sampled at t - 2 or before, unless the message has been delivered to all its target cores with the last beat taken at t - 4 or before (updates merged into one entry count once),
+* one entry more when the response sampled at t - 1 queued a message, merged or not, because its entry is written in the clock of this decision.
+
+A RETRY may therefore come while an entry is still free for the snoop's own write. It does so only when the message of the response at t - 1 merged, or when the last beat of an entry was taken at t - 3 or t - 2. With every target core holding ``coreN_upd_ready`` low, 40 updates to different lines are accepted before the first RETRY, whether they follow each other on the link or not.
 
 When a bank answers RETRY, it records the name (source and id) of that snoop, unless it already holds one. Until a snoop with the recorded name reaches the decision again and is not retried, the bank answers RETRY to every other snoop. The bus must re-send every retried snoop of a bank in the order of their responses, so the first one to return is the recorded one, and it must send no new snoop to that bank while a retried one still waits to be re-sent. The message model showed that a new write sent ahead of an older retried one to the same line is otherwise decided first and leaves the older data. This keeps the order of all snoops to a bank across retries, and it stops a stream of newer writes from starving a retried request on a busy line. Lock commands are not affected by the record.
 

@@ -4,12 +4,12 @@ SLA protocol models
 
 Two Murphi models check the coherence, ordering and retry rules of the SLA before the RTL of the tag pipeline and the merge buffer. The message model treats every bank decision as one atomic step and checks the rules of the SLA interface against cores that keep copies of the lines. The pipeline model runs one bank clock by clock, with its registers, its bypass and the merge buffer's own timing. It checks that every decision agrees with the atomic order of the message model. Both run at the smallest size at which requests collide.
 
-``make model`` (model/model.mk) installs rumur from Debian when it is missing, generates the C verifier of each model into build/model, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it with 4 threads and a limit of 300 s. A run fails on a failed assertion or invariant, a read of an undefined field, a deadlock, a crash or the time limit. It runs outside CI.
+``make model`` (model/model.mk) installs rumur from Debian when it is missing, generates the C verifier of each model into build/model, compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it with 4 threads and a limit of 300 s. A run fails on a failed assertion or invariant, a cover that no state reaches, a read of an undefined field, a deadlock, a crash or the time limit. It runs outside CI.
 
 Results
 =======
 
-The figures are from one ``make model`` run on the project machine (rumur 2025.02.02, 4 threads). The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
+The figures are from one ``make model`` run on the project machine on 2026-12-25 (rumur 2025.02.02, 4 threads), with the models of release 1.1. The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +22,21 @@ The figures are from one ``make model`` run on the project machine (rumur 2025.0
      - result
    * - sla_messages
      - 2 cores, bus writer, 1 set of 2 ways, 3 lines, 2 entries
-     - 3,471,889
-     - 31,527,952
-     - 171 s
+     - 3,482,633
+     - 31,629,352
+     - 188 s
      - no error found
    * - sla_pipeline
-     - 2 cores, bus writer, 1 line in a set of 2 ways, 4 entries, reserve 2, other bank
-     - 4,161,745
-     - 50,507,347
-     - 206 s
-     - no error found
+     - 2 cores, bus writer, 1 line in a set of 2 ways, 2 entries, other bank
+     - 1,862,518
+     - 21,581,642
+     - 65 s
+     - no error found, every entry taken
+
+Release 1.1 changed both models to the free-entry rule as built (SLA specification, section Sizes and margins). Release 1.0's models gave 3,471,889 and 4,161,745 states. The changes:
+
+* Pipeline model: the reserve ``MARGIN: 2`` is gone. This bank's decision at a4 needs 1 + w entries free in the count registered at a3, where w is 1 when the other bank's decision writes at the same edge. The other bank's decision counts this bank's write at its edge in the same way, a merge included. A cover asks for a state with every entry taken, which release 1.0's reserve never reaches. The buffer went from 4 entries to 2 (see What it leaves out).
+* Message model: an update that will merge needs a free entry too (``MERGE_NEEDS_ENTRY``), as the RTL counts it. The message model has no second bank, so w does not appear in it.
 
 Idle fields are undefined, so an idle record never tells two states apart and a read of an idle field is an error. Cores, lines and entries are scalarsets, and the verifier folds states that differ only by their names.
 
@@ -44,7 +49,7 @@ The model holds one bank with one set of two ways and three line addresses, so a
 
 * Each core keeps a MESI state and a data bit for each line. It reads (READ_SHARED, READ_UNIQUE) a line that it holds invalid, and writes, evicts, locks and unlocks a line that it holds. It has one snoop outstanding.
 * The writer writes any line, one write at a time.
-* The bank applies the transition table, the victim choice, the lock command table, the busy-line rule, the free-entry rule, the retry record and merging exactly as the SLA interface states them.
+* The bank applies the transition table, the victim choice, the lock command table, the busy-line rule, the free-entry rule, the retry record and merging exactly as the SLA interface states them. A message needs a free entry, an update that will merge included (``MERGE_NEEDS_ENTRY``).
 * The bus keeps one retry queue in response order and re-sends its head.
 * An unlock that finds messages for its line completes when the entries that held them at its issue have reached all their targets.
 
@@ -67,6 +72,7 @@ Decisions made for the model
 * A snoop never needs two entries: a hit has no victim and a miss has no forward. The model asserts it.
 * With two ways, NO_VICTIM cannot occur, because LAST_WAY keeps one way unlocked.
 * The bus sends no new snoop to the bank while a retried snoop waits to be re-sent (``RESEND_FIRST``). The interface as written allows it and fails (finding F1).
+* With two entries and merges needing a free entry, a merge always goes into the only other entry, which is then the last one queued for its targets. The last-queued merge rule is therefore reached only with ``MERGE_NEEDS_ENTRY: false``, which lets an update merge with no entry free, and the seeded fault of that rule is run that way.
 
 What it leaves out
 ------------------
@@ -74,12 +80,12 @@ What it leaves out
 * INVALIDATE, reads from agents other than the cores, BAD_CMD and sizes. The writer's writes follow the same rows as a core's write that is not in the presence.
 * More than one snoop outstanding per agent, and the two-entry lock queue (each core has one lock command at a time). The first version, with two writes outstanding at the writer and two lock commands per core, passed 60 M states in 20 minutes without finishing.
 * Byte masks, beats, poison and every ECC case. Data is one bit.
-* The second bank. Each bank keeps its own record and lines never cross banks.
+* The second bank. Each bank keeps its own record and lines never cross banks. The other bank's entry write, which the free-entry rule counts, is in the pipeline model only. In this model it would only add a RETRY with one entry free.
 
 Pipeline model
 ==============
 
-The model runs bank 0 clock by clock. The bank issues at even edges. The SRAM samples its address at a1 and its output is captured at a2. At a3 the compare stage takes the row from the update register when the previous decision was at the edge before (the set always matches here) and otherwise the captured row, and it registers the merge buffer's answer (busy, pending targets, matching entries). The answer includes the entry write of this edge. At a4 the bank decides from local registers: retry record, busy answer, and the free-entry reserve of the SLA specification (k + 2 entries free in the registered count). It writes the new row, or the old row on a retry, into the SRAM and the update register and registers the decision. At a5 the merge buffer merges or allocates, and a new entry may go straight into idle core ports whose queues are empty. The scheduler reads one entry per clock for every core whose queue head it is, closes it on the first select, and delays the read by one clock when merged bytes land at that edge. The other bank is a source of one-target allocations that decide on this bank's odd slots under the same reserve and write one clock later.
+The model runs bank 0 clock by clock. The bank issues at even edges. The SRAM samples its address at a1 and its output is captured at a2. At a3 the compare stage takes the row from the update register when the previous decision was at the edge before (the set always matches here) and otherwise the captured row, and it registers the merge buffer's answer (busy, pending targets, matching entries). The answer includes the entry write of this edge. At a4 the bank decides from local registers: retry record, busy answer, and the free-entry rule of the SLA specification (1 + w entries free in the count registered at a3, where w is 1 when the other bank writes an entry at this edge). It writes the new row, or the old row on a retry, into the SRAM and the update register and registers the decision. At a5 the merge buffer merges or allocates, and a new entry may go straight into idle core ports whose queues are empty. The scheduler reads one entry per clock for every core whose queue head it is, closes it on the first select, and delays the read by one clock when merged bytes land at that edge. The other bank is a source of one-target allocations. It decides at the even edges under the same rule, counting this bank's write at that edge (a merge included), and writes one clock later.
 
 Every decision is compared with the atomic order at its edge:
 
@@ -87,7 +93,7 @@ Every decision is compared with the atomic order at its edge:
 * a busy-line retry that the atomic rule demands is never missed,
 * the merge or allocation at a5 equals what the atomic rule gave at a4,
 * an unlock waits for exactly the entries that held messages for its line,
-* the buffer never overflows and never has fewer than reserve less one entries free,
+* the buffer never overflows, and some state has every entry taken (a cover, which fails the run when no state reaches it),
 * merged bytes never land after a core that they are meant for has read the entry,
 * snoops are decided in the order of their first acceptance, and the drain ends.
 
@@ -104,6 +110,12 @@ What it leaves out
 
 The first version with two lines of the bank did not finish in 10 minutes (13.5 M states and rising), so the model keeps one line in the set. The bypass carries the whole row, so a second line adds no path through it, and the message model covers replacements. Also left out are EVICT (it takes the same retry path as READ_SHARED), victims, two-target messages of the other bank, beats and ECC.
 
+The buffer has two entries. Under the release 1.1 rule every entry can be taken, and the state space grows fast with the entry count: three entries gave 9,148,061 states in 352 s, over the 300 s limit, and four had not finished after 10 minutes (12.8 M states). Two entries still hold each case of the rule: one entry free with the other bank's write in the same clock (RETRY), two free with that write (both go, and the next decision is retried), and a full buffer. What two entries leave out:
+
+* a merge into an entry with a later message queued behind it, as in the message model,
+* a merge by the other bank, whose decisions here always allocate, so w never counts a merge of the other bank (this bank's merges are counted by the other bank's rule),
+* the burst over 40 entries, which the burst case of the testbench's retry_order run covers.
+
 Findings
 ========
 
@@ -117,35 +129,36 @@ Findings
      - case
    * - F1
      - The bus may send a new snoop while retried snoops wait, and that snoop is decided ahead of them. The record keeps the order only while it is held. The interface needs: the bus sends no new snoop to a bank while a snoop retried by that bank waits to be re-sent.
-     - message model with ``RESEND_FIRST: false``, 126,877 states, 2 s
+     - message model with ``RESEND_FIRST: false``, 44,134 states, 1 s
      - tests/cases/model_resend_order.txt
    * - F2
-     - The reserve answers RETRY while up to k + 1 entries are free, which the interface's rule (RETRY when no entry is free) does not allow, so the testbench cannot predict it. A write that would merge is retried too.
-     - pipeline model with ``STRICT_SPACE: true``, 2,203 states
-     - tests/cases/model_space_margin.txt
+     - The free-entry rule can answer RETRY while an entry is free at the own write: a release after a3 is not counted, and the write counted as w may have merged. An atomic rule (RETRY when no entry is free) cannot predict it, so the SLA interface states the rule as the ports see it.
+     - pipeline model with ``STRICT_SPACE: true``, 2,273 states
+     - testbench bank-window case (run review_cases)
    * - F3
-     - A reserve of 1 is enough. One decision takes at most one entry, and only one other-bank decision writes between the sampled count and the own write. With the reserve of 2, one entry is never used (the invariant shows at least one free). Reserve 1 with 3 entries gives the same state and rule counts (4,161,745 states, 173 s), and reserve 0 overflows.
-     - pipeline model with ``MARGIN: 1``, ``ENTRY_COUNT: 3``, and with ``MARGIN: 0`` (45,244 states, overflow)
-     -
+     - The reserve of two of release 1.0 leaves one entry that is never used. One decision takes at most one entry, and only one other-bank decision writes between the sampled count and the own write, so counting that write when it happens is enough. Release 1.1 does so.
+     - pipeline model with the release 1.0 reserve (k + 2 free) and 3 entries: cover "every entry taken" not hit, 724,766 states, 28 s. With w left out: overflow, 5,504 states
+     - testbench burst case (run retry_order) and bank-window case (run review_cases)
    * - F4
      - The busy answer is taken at a3, so a message read in the clock of the decision still makes its line busy. The interface should say at which clock a line stops being busy for the retry rule.
-     - pipeline model with ``STRICT_BUSY: true``, 6,312 states
+     - pipeline model with ``STRICT_BUSY: true``, 4,363 states
      - tests/cases/model_busy_sample.txt
    * - F5
      - Close-on-select is not needed for coherence. With the one-clock read delay and the last-queued rule, merges into a closed entry never reach a core that has read it. No counterexample was found without the close in either model.
-     - both models with ``!entries[e].closed`` removed from the merge rule: no error (pipeline 4,050,716 states)
+     - both models of release 1.0 (pipeline with 4 entries and the reserve of two) with ``!entries[e].closed`` removed from the merge rule: no error (pipeline 4,050,716 states)
      -
 
 The traces, shortened:
 
 * F1: core 1 reads A (MISS). Core 0 reads A (HIT, SNOOP_SHARED queued for core 1). Core 1 writes A and gets RETRY, and the record holds it. Core 0 reads line B and gets RETRY behind it. The re-sent write is retried again, so the queue now starts with B. The writer's new WRITE of A is retried. Then the SNOOP_SHARED is delivered, B is re-sent (RETRY by the record), core 1's write is re-sent (HIT, record clear) and the writer's WRITE is re-sent (HIT) while the read of B, accepted before it, still waits. With two writes outstanding at the writer, an earlier version found the harmful form: the writer's second write of A is sent new after the record clears and is decided before the re-send of its first write, so A ends with the older data.
-* F2: the other bank holds two of four entries. Core 1 reads A (MISS). Core 0 reads A and needs a SNOOP_SHARED entry, sees 2 free at a3, below 1 + 2, and gets RETRY.
+* F2: the other bank takes one of two entries. Core 1 reads A (MISS). The other bank decides a second allocation with one entry free and writes it at the edge where core 0's read of A decides. That read needs a SNOOP_SHARED entry, sees 1 free at a3 with w = 1 and gets RETRY, while the scheduler reads and frees an entry at the same edge.
+* F3, w left out: the other bank takes one of two entries. Both banks then decide at back-to-back edges with one entry free, and the second write finds no entry.
 * F4: core 1 reads A. Core 0's READ_UNIQUE queues a SNOOP_INVALIDATE for core 1. Core 1's WRITE of A sees A busy at its a3, and the scheduler reads the invalidation at the WRITE's a4 edge. The WRITE is answered RETRY although no message for A is left.
 
 Seeded faults
 =============
 
-Each fault was a one-line change in a copy of a model in build/model, never in model/, and the copy was generated, compiled and run as ``make model`` does. The variant runs under Findings were made the same way, with the named constant changed.
+Each fault was a change of one line, or of the rule in both banks, in a copy of a model in build/model, never in model/, and the copy was generated, compiled and run as ``make model`` does. The variant runs under Findings were made the same way, with the named constant changed.
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +170,24 @@ Each fault was a one-line change in a copy of a model in build/model, never in m
      - case
    * - busy-line retry dropped for EVICT (message model)
      - presence differs from the source core
-     - 56
+     - 86
      - tests/cases/model_evict_pending.txt
-   * - merge into an entry that is not last for every target (message model)
+   * - merge into an entry that is not last for every target (message model with ``MERGE_NEEDS_ENTRY: false``)
      - update carries other data than its last write
-     - 2,512
+     - 272
      - tests/cases/model_merge_not_last.txt
    * - read not delayed when merged bytes land at the select (pipeline model, DR1)
      - merged bytes land after a target read the line
-     - 212,643
+     - 106,411
      - tests/cases/model_merge_read_same_clock.txt
-   * - reserve 0 (pipeline model)
+   * - the other bank's write not counted, w = 0 in both banks (pipeline model)
      - merge buffer overflow
-     - 45,244
-     -
+     - 5,504
+     - testbench bank-window case (run review_cases)
+   * - reserve of two as in release 1.0, 3 entries (pipeline model)
+     - cover "every entry taken" not hit
+     - 724,766
+     - testbench burst case (run retry_order)
 
 The traces, shortened:
 
@@ -181,6 +198,6 @@ The traces, shortened:
 Open points
 ===========
 
-* F1, F2 and F4 change the SLA interface, and the models follow the proposed wording until it is in. F3 is a choice for the SLA specification.
+* F1 and F4 change the SLA interface, and the models follow the proposed wording until it is in. F2 and F3 are in the SLA interface and specification of release 1.1.
 * Interface behaviour outside the models is unchecked by them: INVALIDATE, BAD_CMD, ECC and fenced ways, registers, resets, the two-entry lock queue and more than one snoop per agent.
-* The pipeline model covers one line of the bank, and its run takes 206 s of the 300 s limit.
+* The pipeline model covers one line of the bank and two entries. With three entries it runs past the 300 s limit.

@@ -228,7 +228,7 @@ Operation k+1 of a bank reads its row at a1 while operation k writes at the foll
 
 ``A_WEN`` follows the opcode alone and ``A_MEN`` the issue, because the macro's setup is positive on those pins (+0.2 to +1.0 ns at slow) while it is negative on ``A_ADDR``, ``A_DIN`` and ``A_BM`` (down to -0.9 ns). A retry writes the old row back, so a late retry decision never reaches a write enable.
 
-A line belongs to one bank, so only that bank's previous operation can add messages for the line between the query and the decision, and the registered answer already includes that operation's entry write. Closes and releases by the scheduler after the answer are applied to it at a4. The other bank's decision can still take entries between the answer and our write, which the free-entry reserve covers (see Sizes and margins).
+A line belongs to one bank, so only that bank's previous operation can add messages for the line between the query and the decision, and the registered answer already includes that operation's entry write. Closes and releases by the scheduler after the answer are applied to it at a4. The other bank's decision can still take an entry between the answer and our write, which the free-entry rule counts (see Sizes and margins).
 
 Latency without contention
 --------------------------
@@ -278,7 +278,7 @@ Order is fixed at issue in the bank. A lock or unlock races with snoops only up 
 * The scheduler closes an entry when it first selects it, and a closed entry takes no merge. A merge granted before the close delays the entry's read until its bytes have landed, which is at most two clocks, so a stream of writes cannot starve the entry.
 * A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
 * When a bank answers RETRY it records the snoop's name (source and id), unless it already holds one. Until the recorded snoop comes back and is not retried, the bank retries every other snoop. The bus re-sends the retried snoops of a bank in the order of their responses, so the recorded one returns first. This keeps the order of all snoops to a bank across retries and stops newer snoops from starving the retried one. It replaces the earlier rule that retried later operations of the same set, which either never ended or let a younger write overtake. Lock commands are not affected by the record.
-* A decision that needs entries goes ahead only with the reserve described under Sizes and margins. Otherwise the snoop is retried.
+* A decision that needs an entry goes ahead only under the free-entry rule described under Sizes and margins. Otherwise the snoop is retried.
 * A read miss from a core that replaces a valid way reports MISS_REPLACE with the victim's line address, and queues a SNOOP_INVALIDATE for every core in the victim's presence. Without it those cores would keep a line that the tags no longer track.
 * An unlock clears the lock at issue. Its ``done`` waits until every message for the line queued before it has reached all its targets. The pipe hands the lock port the set of entries to wait for, and the port watches ``entry_release``.
 * A lock is refused when it would leave no way of the set unlocked and not fenced. A read miss from a core that still finds no way to replace (every way locked or fenced) is answered NO_VICTIM and changes nothing.
@@ -672,12 +672,15 @@ Sizes and margins
    * - merge entries
      - 40 (32 planned, 10 to 40 legal)
      - 965 logic cells each as built, about 1,700 planned (about 335 flops for line, data, mask, poison, targets, kind and state, 32 lane gates, and the entry's share of write select, line match and the read port)
-   * - free-entry reserve
-     - 2
-     - a decision that needs k entries (1 for a message that does not merge, 1 for a victim invalidation) goes ahead only if at least k + 2 were free in the answer registered at a3. The other bank can write one decision of up to 2 entries between that answer and our write at a5.
+   * - entries per decision
+     - 1
+     - a line message (an update that will merge included) or a victim invalidation, never both, because a hit has no victim and a miss has no forward
+   * - free-entry rule
+     - 1 + w free
+     - see below
    * - burst without retry
-     - ``MERGE_ENTRIES`` - 2
-     - 38 locked-line updates at 40 entries and 8 at 10 entries, with every target core stalled
+     - ``MERGE_ENTRIES``
+     - 40 locked-line updates at 40 entries and 10 at 10 entries, with every target core stalled (see below)
    * - line reads
      - 1 per clock
      - four cores at one 4-beat line per 4 clocks need one read per clock. A read serves every target whose queue head is that entry.
@@ -688,7 +691,22 @@ Sizes and margins
      - 512 clocks (4.0 us)
      - one row per clock per bank
 
-The plan put 54,400 of its 110,400 cells into the merge buffer at 32 entries. As built, 40 entries hold 39,914 of 88,840 logic cells (section Size). At 10 entries the block would lose 30 x 965 = 29,000 logic cells, about a third, and the burst that it absorbs without a retry would shrink from 38 to 8 updates.
+The plan put 54,400 of its 110,400 cells into the merge buffer at 32 entries. As built, 40 entries hold 39,914 of 88,840 logic cells (section Size). At 10 entries the block would lose 30 x 965 = 29,000 logic cells, about a third, and the burst that it absorbs without a retry would shrink from 40 to 10 updates.
+
+Free entries and the burst
+--------------------------
+
+A decision is formed in the clock between a3 and a4 and its entry is written at a5. The free count registered at a3 holds every entry write made at or before a3. Only one write can land between that count and our own write: the other bank's decision, registered at a3 and written at a4. We call it w (1 when the merge buffer writes in the decision clock, else 0). The rule is:
+
+* a decision that needs an entry goes ahead only if the free count at a3 is at least 1 + w, and is otherwise retried,
+* w counts a write that merges as well, because finding the merge is a compare over all entries that would lengthen the retry path,
+* releases after a3 are not counted, so the rule errs toward a retry.
+
+With the count at a3 equal to F, the other bank's write leaves at least F - w entries free for our write at a5, and F - w >= 1, so the buffer never overflows. A retry comes with an entry still free for our write only when the write counted by w merged or an entry was released after a3, so every entry is used.
+
+For the burst, every target core holds its update port not ready, so no entry is released, and each bus write goes to a different locked and shared line, so none merges. When the writes follow each other on the link, the banks alternate and decision k (counted from 0) comes k clocks after the first. Its count at a3 holds the writes of decisions 0 to k - 2, so F = 40 - (k - 1) for k >= 1, and w = 1. It goes ahead while 41 - k >= 2, that is for k = 0 to 39, and decision 40 is retried, because the one entry left is being written by decision 39. With writes spaced out, w = 0 and a write goes ahead while F >= 1. Either way the burst is ``MERGE_ENTRIES`` updates, 40 as built, and the last of them takes entry 39, since allocation takes the lowest free entry. The burst case of the testbench's retry_order run measures 40 (``FIGURE burst_without_retry 40``).
+
+Release 1.0 kept a reserve of two instead: a decision went ahead only with k + 2 entries free at a3 (``free_count`` < 3 gave a retry). In the back-to-back burst it went ahead while 41 - k >= 3, so at most 39 messages were held, and with the writes spaced out while F >= 3, so 38 updates went without a retry. Allocation takes the lowest free entry and at least one entry above it stayed free, so entry 39 was never allocated and had no function.
 
 SRAM read path
 --------------
@@ -720,4 +738,7 @@ The macro's fast view is characterized at fast_1p32V_m55C while the cells' is at
 Verification
 ============
 
-A reference model and a self-checking top-level testbench are written from this specification and the SLA interface by someone other than the RTL's author. Its runs are ``+test=NAME`` with NAME one of workload, idle_latency, lock_race, unlock_drain, retry_order, budgets, ecc, registers, reset_core, reset_reg, reset_both and review_cases. The testbench prints ``FIGURE snoops_per_cycle`` and ``FIGURE update_lines_per_4_cycles`` (the lowest of the four cores) from the workload, and ``FIGURE idle_latency_cycles`` (the largest measured) from the idle-latency run. Every design review finding is covered by a run or a check, as listed in the SLA design review.
+A reference model and a self-checking top-level testbench are written from this specification and the SLA interface by someone other than the RTL's author. Its runs are ``+test=NAME`` with NAME one of workload, idle_latency, lock_race, unlock_drain, retry_order, budgets, ecc, registers, reset_core, reset_reg, reset_both and review_cases. The retry_order run ends with the burst case and the review_cases run with the bank-window case, both below. The testbench prints ``FIGURE snoops_per_cycle`` and ``FIGURE update_lines_per_4_cycles`` (the lowest of the four cores) from the workload, ``FIGURE idle_latency_cycles`` (the largest measured) from the idle-latency run, and ``FIGURE burst_without_retry`` (updates accepted before the first RETRY with every core stalled) from the burst case. The reference model applies the free-entry rule of the SLA interface clock by clock, with a range only where a merge is not yet seen at the ports, so a RETRY that the rule does not allow and a decision that it should have retried both fail a run. Every design review finding is covered by a run or a check, as listed in the SLA design review.
+
+* The burst case (run retry_order) sends writes to 48 distinct locked lines back to back with every core stalled and fails unless 40 go ahead, which needs every entry, entry 39 included, and unless every update reaches its cores once they are released. It then has entry 39 released in each of twelve clocks around the decision of an unlock of its line, in each bank, and the unlock must complete.
+* The bank-window case (run review_cases) lets the two banks decide in back-to-back clocks, each needing an entry, with one entry free (the second is retried), with two free (both go and a third is retried), and with one free where the first write merges (the second is still retried). Every accepted update must reach its cores exactly once with its merged bytes.

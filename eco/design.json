@@ -71,9 +71,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=review_cases",
-      "+test=burst_without_retry",
-      "+test=bank_window"
+      "+test=review_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,6 +11,11 @@ const
   -- every retried snoop of the bank has been re-sent.
   RESEND_FIRST: true;
 
+  -- As built, an update that will merge needs a free entry like any other message.
+  -- False lets it merge with none free, the only way two entries reach a merge into
+  -- an entry with a later message queued behind it (the last-queued rule).
+  MERGE_NEEDS_ENTRY: true;
+
 type
   Core: scalarset(CORE_COUNT);
   Line: scalarset(LINE_COUNT);
@@ -461,7 +466,7 @@ begin
 
     -- entries needed
     needed := 0;
-    if message & !(kind = UPDATE_LINE & MergeExists(l, targets)) then
+    if message & (MERGE_NEEDS_ENTRY | !(kind = UPDATE_LINE & MergeExists(l, targets))) then
       needed := needed + 1;
     endif;
     if victim & !Empty(victim_targets) then

@@ -2,13 +2,13 @@ const
   CORE_COUNT: 2;
   LINE_COUNT: 1;                        -- line of this bank in the set
   WAY_COUNT: 2;
-  ENTRY_COUNT: 4;
-  MARGIN: 2;                            -- free entries kept for the other bank's write
+  ENTRY_COUNT: 2;
   RETRY_DEPTH: 3;                       -- one per core plus the writer
   DRAIN_CLOCKS: 60;
 
   -- True makes a RETRY that the interface's atomic rules would not give an error:
-  -- one from the busy answer taken at a3, one from the free-entry margin.
+  -- one from the busy answer taken at a3, one from the free-entry rule, which counts
+  -- no release after a3 and counts a merge as an entry write.
   STRICT_BUSY: false;
   STRICT_SPACE: false;
 
@@ -530,9 +530,17 @@ var even: boolean;
     s: Core;
     n: Name;
     old_free: 0..ENTRY_COUNT;
+    other_write: 0..1;
 begin
   even := clock_phase = 0;
   old_free := free_count;
+
+  -- The other bank writes at this edge what it decided at the edge before, which the
+  -- count taken at that edge does not hold.
+  other_write := 0;
+  if !even & other_decision.valid then
+    other_write := 1;
+  endif;
 
   -- merge buffer write decided at the last edge (this bank on even edges, the other on odd)
   merging := false;
@@ -615,7 +623,7 @@ begin
     if victim.valid & !Empty(victim.targets) then
       needed := needed + 1;
     endif;
-    if !retry & needed > 0 & old_free < needed + MARGIN then
+    if !retry & needed > 0 & old_free < needed + other_write then
       retry := true;
     endif;
 
@@ -951,10 +959,12 @@ end;
 
 -- CLOCK
 
--- The other bank decides on the even edge that follows, from the same register.
+-- The other bank decides on the even edge that follows, from the same register, and
+-- counts this bank's write at that edge, a merge included.
 ruleset c: Core do
   rule "other bank decides an allocation"
-    clock_phase = 0 & !other_decision.valid & free_count >= 1 + MARGIN
+    clock_phase = 0 & !other_decision.valid
+    & (free_count >= 2 | (free_count = 1 & !decision.valid))
   ==>
   begin
     other_decision.valid := true;
@@ -1035,7 +1045,6 @@ invariant "queued entries hold the core as a target"
     k >= queue_count[c] | (entries[queue[c][k]].valid & entries[queue[c][k]].targets[c])
   end end;
 
--- One decision takes at most one entry, so the margin of the plan leaves
--- MARGIN - 1 entries that are never used.
-invariant "free entries never below the margin less one"
-  FreeEntries() >= MARGIN - 1;
+-- Every entry can be taken. A reserve that leaves one entry unused fails here.
+cover "every entry taken"
+  FreeEntries() = 0;
