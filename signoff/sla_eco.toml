@@ -14,11 +14,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Committed copies of the views that make views writes from the final layout.
 [[rebuilt]]
 committed = "views/1.1/sla.lef"
-built = "build/eco/views/1.1/sla.lef"
+built = "build/eco/views/sla.lef"
 
 [[rebuilt]]
 committed = "views/1.1/sla_*.lib"
-built = "build/eco/views/1.1/sla_*.lib"
+built = "build/eco/views/sla_*.lib"
 
 # MODES
 [[mode]]
