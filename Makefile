@@ -136,7 +136,7 @@ views-1.0:
 SIGNOFF_RUN ?= sla
 signoff: cells
 	$(MAKE) flow
-	$(MAKE) signoff/sla.sources.toml views pictures
+	$(MAKE) signoff/sla.sources.toml views pictures eco-picture
 	$(MAKE) -j2 own-checks-log-eco signoff-whole-eco
 
 signoff-1.0: cells

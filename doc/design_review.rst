@@ -125,3 +125,25 @@ A second review of the changed plan found the cases below. The table gives each 
      - fixed
      - The scan stitch puts a lockup stage at the junction, one approved scan flop (``scan_lockup``) on inverted ``reg_clk``. It gives about half the 40 ns shift period of hold margin.
      - shift-mode hold at sign-off, and ``make check-scan``, whose shift simulation runs chain 7 through the lockup stage with the shift length that the trace gives
+
+After release 1.0
+=================
+
+The mutant run of release 1.0 (run 011) found the case below. Release 1.1 fixes it by an ECO on the routed release 1.0 layout. The change was not put before a separate review. Its cases were worked through in the pipeline model and the testbench instead, as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 10 25 17
+
+   * - case
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - 7
+     - A decision went ahead only with two entries free beyond its own, and allocation takes the lowest free entry, so one entry above the allocated one was always free. Entry 39 was never allocated, the buffer held at most 39 messages, and a burst of locked-line writes met its first RETRY after 38 updates (39 back to back).
+     - major
+     - fixed in release 1.1
+     - A decision counts the free entries at the start of its clock less the entry write of the other bank's decision in that clock, and goes ahead with one left (SLA interface, section Busy lines and retries; SLA specification, section Free entries and the burst). The burst without retry is 40.
+     - burst case of ``+test=retry_order``, bank-window case of ``+test=review_cases``, pipeline model, mutant 12

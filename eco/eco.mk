@@ -85,3 +85,12 @@ eco-layout: eco-patch
 .PHONY: eco-flow
 eco-flow: eco-layout
 	$(MAKE) eco-equivalence EQ_NETLIST=$(ECO_DIR)/flow/sla.v EQ_NAME=final
+
+# PICTURE OF THE ECO AREA
+$(ECO_DIR)/pictures/eco.png: eco/picture.py scripts/pictures.py $(ECO_DIR)/flow/sla.def $(ECO_DIR)/patch/patch.json
+	@mkdir -p $(@D)
+	$(PICTURES_PYTHON) eco/picture.py --def $(ECO_DIR)/flow/sla.def $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PICTURES_LEFS)) \
+	  --patch $(ECO_DIR)/patch/patch.json --out $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/pictures/eco.png
