@@ -6,6 +6,18 @@ The SLA is one flat hard block with ten tag SRAMs inside. The chip connects the 
 
 The figures below are of the final layout, the one with the clock slew repair and with the first cell of every input and the driver of every output beside its pin (run 009). Where a figure still comes from the earlier layout of sign-off run 007, the text says so. The results of the final sign-off run, static drop and power among them, are in the README, section Targets and results.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. It changes when the bus gets a RETRY for lack of merge-buffer space: a decision now counts the free entries less the other bank's entry write in the same clock, so all 40 entries are used and 40 locked-line updates are absorbed without a retry, where release 1.0 took 38 (39 back to back). The rule as seen at the ports is in the SLA interface, section Busy lines and retries. Nothing else changes for the chip:
+
+* outline, pins, pin order file, LEF, supply straps and feed points are those of release 1.0 (the LEF and pin order file are equal byte for byte),
+* the clock tree, the scan chains and their order are unchanged, since the ECO adds no register,
+* the netlist, GDS and SPEF change by 6 cells added and 3 removed, and 12 existing nets rerouted (8 that the patch touches and 4 beside them), with no cell moved or resized,
+* the timing models of release 1.1 (committed in ``views/1.1``) replace those of release 1.0.
+
+The new wires run beside some long nets, whose coupling changed, so the port arcs of the models moved by up to 42 ps at the slow corner (``core2_upd_data[38]``, whose internal net gained 13 fF), 25 ps at typical and 14 ps at fast. The slow model's minimum ``clk`` period moved from 7.390 to 7.590 ns, because the patched free-entry path to the tag pipelines now has about 0.22 ns of the slack that the model uses for it. The port budgets are met as in release 1.0, and the figures below that come from release 1.0's layout hold for release 1.1 unless the text says otherwise.
+
 Outline and pins
 ================
 
