@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last whole sign-off, written by ``signoff run signoff/sla.toml --record``. Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, run 010) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, run 013). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - DRC 0 (main rules), LVS pass
      - 2.95 mm2
      - `012 <012_release.rst>`_
+   * - release 1.1: ECO on release 1.0's routed database (6 cells added, 3 removed)
+     - r2 with eco/rtl.patch
+     - GDS, whole sign-off of signoff/sla_eco.toml with --record, SIGNOFF PASS
+     - +0.012
+     - 0
+     - +0.079
+     -
+     - DRC 0 with extra rules, LVS pass
+     - 2.95 mm2
+     - `013 <013_release_1_1.rst>`_

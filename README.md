@@ -2,47 +2,65 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
+Release 1.1, the current release, is a functional ECO on the routed layout of release 1.0: a snoop now waits for merge-buffer space only when the last free entry is being written by the other bank, so every one of the 40 entries can be allocated. Six cells were added and three removed, and no other cell moved.
+
 ![Placement of the routed SLA by unit](doc/layout.png)
 
 The picture shows the placement of the final layout by unit, with routing hidden. Bank 0's five SRAMs are in the north and bank 1's in the south, and each bank's tag pipeline lies in the channel between its two rows. The merge buffer fills the centre band and the west column, ingress sits in the south-west, and the scheduler and register interface in the north-east. The routed view and a map of routed wire against track capacity are [doc/layout_routed.png](doc/layout_routed.png) and [doc/congestion.png](doc/congestion.png). `make pictures` draws all three from the final DEF (scripts/pictures.py).
 
 ## Targets and results
 
-All figures come from the release run of commit 868ac8f (record [runs/012_release.rst](runs/012_release.rst)): `make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=release` as one command (2026-12-25, 03:30 to 04:02 UTC), in the clean checkout whose build a fresh clone of commit 30b647e had made from an empty folder in run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst)). Between the two commits only the testbench, documents and records changed. Every stage was found up to date by the content of its inputs, the views were written again and equal the committed ones, and the own checks and the whole sign-off (`signoff run signoff/sla.toml --release`, signoff 1.6d) ran on that build into build/signoff/release.
+The figures are those of release 1.1, from the whole sign-off of the ECO configuration recorded in [runs/013_release_1_1.rst](runs/013_release_1_1.rst): `make signoff-whole-eco SIGNOFF_FLAGS=--record SIGNOFF_RUN=record` (`signoff run signoff/sla_eco.toml --record`, signoff 1.6d, 2026-12-25, 09:58 to 12:00 UTC) on the ECO layout that make built from release 1.0's database in this build, and the own checks on that layout (`make own-checks-log-eco`). Release 1.0's figures are in runs/012_release.rst; those that the ECO changed are given in brackets.
 
-| target | specification | measured | check |
+| target | specification | measured (release 1.1) | check |
 | --- | --- | --- | --- |
 | core clock at slow_1p08V_125C | 7.8125 ns | setup slack +0.012 ns; hold slack +0.079 ns (worst, fast corner); func and shift at slow, typical and fast | sign-off slack |
 | register-port clock | 20 ns, asynchronous | met in the same run | sign-off slack |
-| scan shift | 25 MHz, eight chains | 8 chains, 23,253 shift stages and one lockup flop at the chain 7 junction; shift simulation passes | make check-scan, make check-floorplan |
+| scan shift | 25 MHz, eight chains | 8 chains, 23,253 shift stages and one lockup flop at the chain 7 junction, as in release 1.0; shift simulation passes on the ECO netlist | make check-scan, make check-floorplan |
 | port budgets and port skew | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | met; port skew 0.248 ns | sign-off sdc, constrained, slack |
 | clock-pin slew | 150 ps | 67.1 ps at register clock pins (typical); every tree pin at most 125.9 ps at slow, 81.6 ps at typical, 56.2 ps at fast | sign-off clocks, make check-clock-tree |
 | clock insertion and skew | none given | 3.190 ns latency, 0.536 ns skew (sign-off figures) | sign-off clocks |
 | snoops per clock | 1.0 | 1.000 | sign-off bench, goals |
 | update lines per 4 clocks per core | 1.0 | 1.000 | sign-off bench, goals |
 | idle latency, accept to first beat | at most 8 clocks | 7 | sign-off bench, goals; the testbench fails over 8 |
+| locked-line updates absorbed without a bus retry | 40 at 40 entries (specification, section Free entries and the burst) | 40 (release 1.0, by the same derivation: 38 spaced out, 39 back to back) | sign-off bench, goals |
+| ECO size | the cells that the change needs | 6 cells added, 3 removed, 0 moved, 0 resized, 20 nets rerouted | sign-off frozen, goals |
 | outline | die 7,162,000 to 7,162,700 um2 | 7,162,322 um2 (3371.52 x 2124.36 um) | sign-off goals, make check-floorplan |
 | static IR drop per rail | 3% | 0.12% (1.45 mV) worst rail at 250.9 mW of workload power | sign-off ir, power |
 | off-list cells | 0 | 0 in the synthesized, final and hand-off netlists and GDS | make check-audit, check-audit-views |
-| equivalence | proved | synthesized and routed netlists equal to the RTL | make equivalence (synth and final); sign-off equiv |
-| size | ceiling 220,000 cells | 88,830 logic cells at MERGE_ENTRIES = 40, 105,669 as the size check counts | sign-off size |
+| equivalence | proved | the patched RTL's synthesized netlist, the patched netlist and the ECO's final netlist equal to the patched RTL | make eco-equivalence; sign-off equiv |
+| size | ceiling 220,000 cells | 88,696 logic cells at MERGE_ENTRIES = 40, 105,500 as the size check counts | sign-off size |
 | utilization | 61% at the frozen outline | 64.4% after the tree and repair | sign-off placement |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 93.3% and 100% control | sign-off coverage, mutants |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.7% and 99.3%; 96.7% and 100% control (release 1.0: 93.3%) | sign-off coverage, mutants |
 | timing models | within 10 ps of the block | 10.0 / 4.0 / 2.3 ps at slow / typical / fast | make check-liberty-views |
-| hand-off views | equal to the rebuilt ones | LEF and three timing models equal | sign-off rebuilt, make check-lef-pins |
-| DRC, LVS | clean | DRC 0 markers (main rules in this run, the extra rules too in run 010 on the same layout), LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
+| hand-off views | equal to the rebuilt ones | LEF and three timing models of views/1.1 equal | sign-off rebuilt, make check-lef-pins |
+| DRC, LVS | clean | DRC 0 markers with the kit's extra rules, LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
 
-**The block is signed off and released: SIGNOFF PASS** at `--release` in build/signoff/release of that run (31 checks passed in func and shift at slow, typical and fast, record included; N/A: frozen, levels, faults), with signoff/pending empty and no check left out. The project's own checks ran beside it in the same command and all passed, each also seen to fail on its bad input (build/checks/own_checks.log of that run). CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 6d89010 in 17 min 11 s.
+**Release 1.1 is signed off: SIGNOFF PASS** for `sla_eco` in build/eco/signoff/record (31 checks passed in func and shift at slow, typical and fast, frozen and goals included, DRC with the kit's extra rules; N/A: levels, faults, and record, which this run wrote). Its pending list is empty. The own checks on the ECO layout all passed, each also seen to fail on its bad input (build/eco/checks/own_checks.log).
+
+## Release 1.1
+
+Release 1.1 changes the merge buffer's free-entry rule by a functional ECO on release 1.0's routed database, as a chip team takes a fix after hand-off. Release 1.0 let a decision go ahead only with two entries free beyond its own, so entry 39 was never allocated (mutant 12 of run 011). Release 1.1 counts the entries free at the start of the decision's clock less the other bank's entry write in that clock, and goes ahead with one left. The derivation is in the specification (section Free entries and the burst) and the rule at the ports in the interface (section Busy lines and retries).
+
+![The ECO area: the six added cells and the wires of the nets they touch](doc/eco.png)
+
+- The RTL and testbench changes are patches in eco/ (`eco/rtl.patch`, `eco/tb.patch`) that make applies to a copy under build/eco. `eco/design.json` describes the patched copy, and release 1.0's rtl/, tb/, constraints and flow scripts are unchanged, so make still rebuilds release 1.0's database. Rebuilt after a change of the tool rules, its DEF and netlist were byte-equal to those of run 010, and its GDS differed only in record dates (run 013).
+- The patched RTL is synthesized by release 1.0's script. The equivalence check of release 1.0's final netlist against it fails and names the differing points and suspect cells. `eco/patch_logic.py` compares the two netlists, finds the net to rectify (release 1.0's `free_count` < 3 comparison, shared by both tag pipelines), copies the new comparison's fan-in cone from the new netlist, sweeps the dead gates and writes the patched netlist, which is proved equal to the patched RTL before any layout work.
+- `eco/layout.tcl` applies the patch to release 1.0's routed database: fill removed, the three cells removed, six cells added at the centre of their pins and legalised with every start cell locked, the touched nets rerouted by incremental global and detailed routing, antennas checked (none), and fill placed again. No repair was needed. The flow's final report and GDS merge finish the ECO as a variant of its own. The clock tree and scan chains are untouched, since the change adds no register.
+- `signoff/sla_eco.toml` is the ECO's own configuration. It includes the same locked limits, holds ports, pins, pin order, outline, placement and clock tree frozen against release 1.0's final DEF with only the three removed cells excepted, and sets goals on `bench_burst_without_retry` (at least 40) and `cells_added` (at most 6). Its pending rows would be keyed `sla_eco:`; there are none.
+- The own checks run on the ECO layout with `make own-checks-log-eco`.
 
 ## Release 1.0
 
-Release 1.0 is commit 868ac8f with the layout of run 010. `signoff run signoff/sla.toml --release` passed on it with nothing open, as above. At a release of over 10,000 cells the command leaves out the kit's extra DRC rules; on this same layout they ran in run 010 with 0 markers. The hand-off views are those of `make views` in that build (listed below), and the committed LEF and timing models equal them. A first release run on commit f275a90, the same build with the earlier testbench, also passed (31 checks, 2026-12-25 02:46 to 03:09 UTC); the testbench cases of run 011 came after it, so it is superseded.
+Release 1.0 is commit 868ac8f with the layout of run 010. `signoff run signoff/sla.toml --release` passed on it with nothing open (runs/012_release.rst: setup +0.012 ns, hold +0.079 ns, IR 0.12% at 250.9 mW, coverage 99.7% and 99.3%, mutants 93.3% and 100% control). At a release of over 10,000 cells the command leaves out the kit's extra DRC rules; on this same layout they ran in run 010 with 0 markers. Its committed LEF and timing models are in views/ and `make views-1.0` writes them again; `make signoff-1.0` rebuilds and signs off release 1.0 alone. A first release run on commit f275a90, the same build with the earlier testbench, also passed (31 checks, 2026-12-25 02:46 to 03:09 UTC); the testbench cases of run 011 came after it, so it is superseded.
 
 ## Sign-off notes
 
 - The latency goal now names `bench_idle_latency_cycles`, the figure that the idle-latency run prints (`FIGURE idle_latency_cycles`). The old name, `bench_max_idle_latency_cycles`, is no fault of the command: sign-off derives `bench_min_` and `bench_max_` figures over the testbench runs that print a figure, and the earlier goal compared that derived maximum (7 against at most 8 in run 007). The testbench also fails any run in which a core waits more than 8 clocks from accept to first beat.
 - The outline is a goal now (`die_area_um2` between 7,162,000 and 7,162,700 um2), and the floorplan takes the frozen die and core as coordinates.
 - The `cells` value of the locked limits (220,000) is a ceiling for the size check, twice the plan's estimate of about 110,000, because synthesis settings alone move the count by half. The measured size is 88,830 logic cells at `MERGE_ENTRIES` = 40, as the specification now gives it.
+- Sign-off's design check allows at most 12 testbench runs, so release 1.1's two new cases run inside existing runs: the burst case at the end of `retry_order` (it prints `FIGURE burst_without_retry`) and the bank-window case at the end of `review_cases`.
+- runs/signoff.csv holds rows of both configurations: `sla` (release 1.0, run 010) and `sla_eco` (release 1.1, run 013).
 - The record check compares the main figures with runs/signoff.csv. The layout changed on purpose in run 009 (clock slew repair, port cells at their pins), which moved setup slack from +0.240 to +0.012 ns, more than 2% of the period, so run 010 was made with `--record` and wrote the new runs/signoff.csv (the record of run 010 compares the old and new rows). The release run's record check held every figure equal to it.
 
 ## Using the repository
@@ -51,15 +69,19 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks of the sign-off command (bench, coverage, mutants), synthesis and equivalence, the flow at full size to GDS, the flow check, the early sign-off, the floorplan check, the cell audit and equivalence of the routed netlist |
-| `make sim` | the twelve testbench runs |
-| `make synth`, `make flow` | synthesis, and the flow to GDS with equivalence of the final netlist |
-| `make views` | hand-off views in build/views (below) |
-| `make pictures` | the three layout pictures in build/pictures |
-| `make own-checks` | the project's own checks of the final layout, each with its bad-input run |
+| `make ci` | the test command: function checks of the ECO configuration (bench, coverage, mutants on the patched RTL), release 1.0's synthesis and equivalence, flow at full size to GDS, flow check, early sign-off, floorplan check, cell audit and equivalence of the routed netlist, and then the whole ECO (synthesis of the patched RTL, the patch, the ECO layout and its equivalence) with its flow check and audit |
+| `make sim`, `make eco-sim` | the twelve testbench runs on release 1.0's RTL, and on the patched RTL |
+| `make synth`, `make flow` | synthesis, and the flow to GDS with equivalence of the final netlist (release 1.0) |
+| `make eco-synth`, `make eco-patch`, `make eco-layout`, `make eco-flow` | the ECO's steps: synthesis of the patched RTL, the functional patch, the ECO layout, and the layout with the equivalence of its final netlist |
+| `make views`, `make views-1.0` | hand-off views of release 1.1 in build/eco/views, and of release 1.0 in build/views (below) |
+| `make pictures`, `make eco-picture` | the three layout pictures in build/pictures, and the picture of the ECO area |
+| `make own-checks`, `make own-checks-log-eco` | the project's own checks of release 1.0's final layout, and of the ECO layout, each with its bad-input run |
 | `make worst-paths` | the worst paths by class at slow (setup) and fast (hold), in both modes |
-| `make signoff` | everything from a clean checkout: flow, views, pictures, then the own checks beside the whole sign-off |
+| `make signoff` | everything from a clean checkout: release 1.0's flow, the ECO, release 1.1's views and pictures, then the own checks on the ECO layout beside the ECO configuration's whole sign-off |
+| `make signoff-1.0` | the same for release 1.0 alone, with `signoff/sla.toml` |
 | `make model` | the two protocol models (outside CI) |
+
+CI leaves out release 1.0's function checks (its RTL and testbench are unchanged since its release run), the whole sign-off of either configuration, the own checks other than the flow check and audit, and the views. It took 33 min on a clean clone of commit d3adbac with an empty HOME (the ECO sign-off run was using the machine at the same time), over the 30-minute aim.
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their inputs changes.
 
@@ -67,7 +89,7 @@ The own checks are the cell audit of the final and hand-off netlists and GDS (`c
 
 ## Hand-off views
 
-`make views` writes into build/views, from the final layout, with one timing session per corner:
+`make views` writes release 1.1's views into build/eco/views from the ECO layout, and `make views-1.0` release 1.0's into build/views, with one timing session per corner:
 
 | view | file |
 | --- | --- |
@@ -79,26 +101,30 @@ The own checks are the cell audit of the final and hand-off netlists and GDS (`c
 | constraints for func and shift | sla_func.sdc, sla_shift.sdc |
 | pin order | sla_pins.txt |
 
-The LEF and the three timing models are also committed in [views/](views/README.rst), and sign-off's `rebuilt` check holds them equal to the rebuilt ones. [doc/integration.rst](doc/integration.rst) gives what chip integration needs: outline, pins, supply straps and feed points, clock insertion delay and skew per corner, resets, test mode and the eight chains, port budgets, what the block leaves to the chip and the cell-list set-up.
+The LEF and the three timing models are also committed in [views/](views/README.rst) (release 1.0) and views/1.1 (release 1.1), and each configuration's `rebuilt` check holds its own equal to the rebuilt ones. Release 1.1's LEF and pin order equal release 1.0's. [doc/integration.rst](doc/integration.rst) gives what chip integration needs: outline, pins, supply straps and feed points, clock insertion delay and skew per corner, resets, test mode and the eight chains, port budgets, what the block leaves to the chip and the cell-list set-up.
 
 ## Documents
 
-- [doc/spec.rst](doc/spec.rst): the specification, with pipeline, latency, floorplan, clocking, power grid and the derivation of the main sizes and the outline.
+- [doc/spec.rst](doc/spec.rst): the specification (release 1.1), with pipeline, latency, floorplan, clocking, power grid and the derivation of the main sizes and the outline.
 - [doc/interface.rst](doc/interface.rst): ports, command and message formats, state transitions, retries, registers and resets.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with what changed between release 1.0 and 1.1.
 - [doc/models.rst](doc/models.rst): the protocol models.
-- [runs/](runs/README.rst): the runs table and records; 008 lists the worst paths by class and the margin that each class keeps, 009 the closure of clock slew and port timing.
+- [runs/](runs/README.rst): the runs table and records; 013 the release 1.1 ECO, 008 lists the worst paths by class and the margin that each class keeps, 009 the closure of clock slew and port timing.
 
 ## Closed and open
 
-Closed in this round: release 1.0, tests that catch mutants 90 and 99 (run 011), the fixed outline, the clock-path limit in the constraints and its check at every tree pin, the timing models within 10 ps of the block, the hand-off views committed and held by sign-off, the pictures, the specification's size and outline, and the clean-checkout sign-off above. The lockup stage of the chain 7 junction is built (run 006) and no document lists it as open.
+Closed in this round: release 1.1, the functional ECO that lets every merge-buffer entry be allocated, with its own configuration, views, checks and CI; mutant 12 is caught. Closed before: release 1.0, tests that catch mutants 90 and 99 (run 011), the fixed outline, the clock-path limit in the constraints and its check at every tree pin, the timing models within 10 ps of the block, the hand-off views committed and held by sign-off, the pictures, the specification's size and outline, and the clean-checkout sign-off of run 010.
 
 Open:
 
 - The DRC run notes that density was not checked (metal fill is left to the chip), and the SRAMs are black boxes in DRC and LVS (the kit's views).
-- The sign-off's rtl check is not a full proof: about 2,900 compare points at SRAM data pins rest on 20,000 random cycles. The equivalence proof in tools/ covers them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
-- Mutant survivors 12 and 18 stay (runs/011_mutant_tests.rst). Entry 39 of the merge buffer can never be allocated under the two-entry reserve, so its cells serve no function (mutant 12), and a macro read during a write is replaced before any stage uses it (mutant 18). Mutants 90 and 99 now have tests that catch them.
+- The sign-off's rtl check is not a full proof: about 2,900 compare points at SRAM data pins rest on 20,000 random cycles. The equivalence proofs in tools/ cover them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
+- Mutant survivor 18 stays (runs/011_mutant_tests.rst): a macro read during a write is replaced before any stage uses it.
+- The release 1.1 rule counts a pending write that will merge as taking an entry, so a snoop can be retried with one entry free when the other bank's write merges (the interface states it). The exact count would put a 40-entry compare into the retry path.
+- The release 1.1 change had no separate review by reviewers outside its work (doc/design_review.rst, case 7). The pipeline model runs at 2 entries only (3 took 352 s, over the 5-minute limit), and neither model reaches a merge into an entry with a later message behind it under the new rule (doc/models.rst).
+- The burst case's check that entry 39 is released in the right clock around an unlock relies on a fixed clock offset that an RTL timing change could move.
+- `make signoff` from a clean checkout has not been run for release 1.1 as one command: the ECO's sign-off ran in this build (run 013), whose release 1.0 database was rebuilt and found byte-equal, and CI rebuilt both from a clean clone with the same DEFs.
 - Setup margin is thin (+0.012 ns at the slow corner). The clock slew repair added about 0.45 ns of insertion delay (sign-off clock latency 3.190 ns, skew 0.536 ns), and the `scan_in[7]` and core-port paths now bind (runs 008 and 009).
-- The slow timing model's largest difference from the block (10.0 ps, `scan_out[4]`) sits on the view check's 10 ps bound.
+- The slow timing model's largest difference from the block (10.0 ps, `scan_out[4]`) sits on the view check's 10 ps bound, in both releases.
 - The timing models do not represent the `rst_n` and `scan_in[7]` paths, which are timed under a maximum delay that ignores clock latency; the chip must constrain them from the block's own constraints (doc/integration.rst).
