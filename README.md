@@ -6,7 +6,7 @@ Release 1.1, the current release, is a functional ECO on the routed layout of re
 
 ![Placement of the routed SLA by unit](doc/layout.png)
 
-The picture shows the placement of the final layout by unit, with routing hidden. Bank 0's five SRAMs are in the north and bank 1's in the south, and each bank's tag pipeline lies in the channel between its two rows. The merge buffer fills the centre band and the west column, ingress sits in the south-west, and the scheduler and register interface in the north-east. The routed view and a map of routed wire against track capacity are [doc/layout_routed.png](doc/layout_routed.png) and [doc/congestion.png](doc/congestion.png). `make pictures` draws all three from the final DEF (scripts/pictures.py).
+The picture shows the placement of release 1.0's final layout by unit, with routing hidden (release 1.1 differs by six small cells, which the picture of the ECO area below shows). Bank 0's five SRAMs are in the north and bank 1's in the south, and each bank's tag pipeline lies in the channel between its two rows. The merge buffer fills the centre band and the west column, ingress sits in the south-west, and the scheduler and register interface in the north-east. The routed view and a map of routed wire against track capacity are [doc/layout_routed.png](doc/layout_routed.png) and [doc/congestion.png](doc/congestion.png). `make pictures` draws all three from the final DEF (scripts/pictures.py).
 
 ## Targets and results
 
