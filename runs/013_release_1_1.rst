@@ -62,6 +62,20 @@ Sign-off
 
 DRC ran with the kit's extra rules (0 markers); density was not checked, and the SRAMs are black boxes in DRC and LVS. Mutant 12 (``entry_release[39]`` stuck at 0) is now caught, by the retry_order run; mutant 18 is the only survivor. The run wrote the ``sla_eco`` rows of runs/signoff.csv.
 
+The release followed in the same build: ``make signoff-whole-eco SIGNOFF_FLAGS=--release SIGNOFF_RUN=release`` (``signoff run signoff/sla_eco.toml --release``, 12:01 to 12:29 UTC):
+
+::
+
+   PASS  frozen       7 of 7 items passed, 642 s
+   PASS  lvs          10 of 10 items passed, 1574 s
+   PASS  drc          3 of 3 items passed, 1733 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sla_eco: 32 passed; not applicable: levels, faults
+
+The report has ``release: true`` and no check left out, and the record check held every figure equal to the rows of the record run.
+
 An earlier start of the same command stopped at once on the ``rebuilt`` check, because the configuration named ``build/eco/views/1.1`` as the built views; it was fixed to ``build/eco/views`` and started again. A sign-off of the function checks alone had earlier failed the design check with 14 testbench runs (at most 12 are allowed), so the two new cases were folded into the retry_order and review_cases runs.
 
 

@@ -147,3 +147,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - DRC 0 with extra rules, LVS pass
      - 2.95 mm2
      - `013 <013_release_1_1.rst>`_
+   * - release 1.1, the same build and commit at --release
+     - r2 with eco/rtl.patch
+     - GDS, whole sign-off of signoff/sla_eco.toml at --release, SIGNOFF PASS
+     - +0.012
+     - 0
+     - +0.079
+     -
+     - DRC 0 (main rules), LVS pass
+     - 2.95 mm2
+     - `013 <013_release_1_1.rst>`_

@@ -36,7 +36,7 @@ The figures are those of release 1.1, from the whole sign-off of the ECO configu
 | hand-off views | equal to the rebuilt ones | LEF and three timing models of views/1.1 equal | sign-off rebuilt, make check-lef-pins |
 | DRC, LVS | clean | DRC 0 markers with the kit's extra rules, LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
 
-**Release 1.1 is signed off: SIGNOFF PASS** for `sla_eco` in build/eco/signoff/record (31 checks passed in func and shift at slow, typical and fast, frozen and goals included, DRC with the kit's extra rules; N/A: levels, faults, and record, which this run wrote). Its pending list is empty. The own checks on the ECO layout all passed, each also seen to fail on its bad input (build/eco/checks/own_checks.log).
+**Release 1.1 is signed off: SIGNOFF PASS** for `sla_eco` in build/eco/signoff/record (31 checks passed in func and shift at slow, typical and fast, frozen and goals included, DRC with the kit's extra rules; N/A: levels, faults, and record, which this run wrote). Its pending list is empty. The own checks on the ECO layout all passed, each also seen to fail on its bad input (build/eco/checks/own_checks.log). The release run `make signoff-whole-eco SIGNOFF_FLAGS=--release SIGNOFF_RUN=release` (`signoff run signoff/sla_eco.toml --release`, 12:01 to 12:29 UTC, same build) then gave **SIGNOFF PASS** with 32 checks passed, `release: true`, nothing left out, and the record check holding all figures equal to the rows just written; at a release of over 10,000 cells the command leaves out the kit's extra DRC rules, which ran with 0 markers in the record run.
 
 ## Release 1.1
 
