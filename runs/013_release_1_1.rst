@@ -92,7 +92,7 @@ The tool rules changed (``tools/pnr.mk`` is an input of the first layout stage),
 CI
 ==
 
-``.ci/run`` on a clean clone of commit d3adbac with an empty HOME passed in 33 min 2 s, while the sign-off above was running. Its release 1.0 and ECO DEFs and netlists were byte-equal to those of the main build.
+``.ci/run`` on a clean clone of commit d3adbac with an empty HOME passed in 33 min 2 s, while the record run was using the machine, and on commit bf8fa69 in 26 min 55 s beside the release run. The release 1.0 and ECO DEFs and netlists of both clones were byte-equal to those of the main build.
 
 Before and after
 ================

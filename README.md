@@ -81,7 +81,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/sla.toml` |
 | `make model` | the two protocol models (outside CI) |
 
-CI leaves out release 1.0's function checks (its RTL and testbench are unchanged since its release run), the whole sign-off of either configuration, the own checks other than the flow check and audit, and the views. It took 33 min on a clean clone of commit d3adbac with an empty HOME (the ECO sign-off run was using the machine at the same time), over the 30-minute aim.
+CI leaves out release 1.0's function checks (its RTL and testbench are unchanged since its release run), the whole sign-off of either configuration, the own checks other than the flow check and audit, and the views. On a clean clone of commit bf8fa69 with an empty HOME, `.ci/run` passed in 26 min 55 s while the release run used the machine beside it (33 min on commit d3adbac beside the record run); the later commits change only the README and records.
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of their inputs changes.
 
