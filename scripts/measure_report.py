@@ -354,6 +354,32 @@ def main():
     out.append(table("Parts of the groups (mW)", ["part", "cells", "internal", "switching", "leakage", "total"],
                      rows))
 
+    # REGISTERS THAT HOLD BY AN ENABLE
+    estimates = typical.get("gating_estimate", [])
+    if not estimates or estimates[-1][0] != "all":
+        fail("the power session gave no estimate for registers that hold by an enable")
+    share = typical.get("clock_share", [])
+    if len(share) != 1:
+        fail("the power session gave no clock share of a register's power")
+    out.append("Registers on ``clk`` that no clock gate serves but that hold their value by a multiplexer on their "
+               "own output: their clock pins switch in every cycle. Behind a gate on the same enable they would "
+               "switch only in the cycles that load, which the select's duty in the workload gives. The timer "
+               "takes a clock pin's activity from its clock, so the clock's share of a register's power is the "
+               f"median internal power of the {number(int(share[0][0]))} registers whose data and output stand "
+               f"still in the workload: {float(share[0][1]):.2f} uW. The estimate takes that share off each "
+               "register for the cycles in which it holds, and adds one gate for every eight registers at the "
+               "mean power of the layout's clock gates; the multiplexers that gates would make needless are left "
+               "in. It is an estimate for a change of the RTL, not a layout.\n")
+    rows = []
+    for unit, count, gates, now, gated in sorted(estimates[:-1], key=lambda row: -float(row[3])):
+        rows.append([literal(unit), number(int(count)), number(int(gates)), f"{float(now):.2f}",
+                     f"{float(gated):.2f}", f"{float(now) - float(gated):.2f}"])
+    unit, count, gates, now, gated = estimates[-1]
+    rows.append(["**all**", f"**{number(int(count))}**", f"**{number(int(gates))}**", f"**{float(now):.2f}**",
+                 f"**{float(gated):.2f}**", f"**{float(now) - float(gated):.2f}**"])
+    out.append(table("Registers that hold by an enable without a clock gate (mW)",
+                     ["unit", "registers", "gates", "now", "behind gates", "saving"], rows))
+
     # CLOCK
     out.append("Clock tree\n----------\n")
     out.append("Arrivals are taken from the clock edge at the port, with the derates at 1 and midway between "
