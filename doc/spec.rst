@@ -122,7 +122,7 @@ The units came out smaller than planned, and a merge entry far smaller (965 logi
      - 2,003
      - 640
    * - clock gates
-     - 1,512
+     - 1,512 (2,392 from release 1.2)
      -
    * - lock ports (4)
      - 1,274
@@ -306,6 +306,14 @@ One ``clk`` tree runs from the north pin. The macros' clock pins are clocked ahe
 
 Merge-entry data is written through clock gates (sg13g2_slgcp_1), one for each byte lane of an entry, enabled by the entry's write and that lane's mask bit. A lane holds eight data flops, which is exactly the fanout limit, so nothing else hangs on a lane's gate. The gate has a single drive, so its eight flops are placed together, the first tree stage behind it is kept small, and a clock buffer follows that stage where the lane's wire would break the slew limit.
 
+Release 1.2 adds clock gates, as a change for power, to the registers that held their value by a multiplexer on their own output while their clock pins switched in every cycle. ``make measure`` on release 1.2's first layout (run 014, attempt 14) found 6,051 of them, drawing 40.7 mW at the sign-off workload, and estimated 24.5 mW less behind gates on the same enables (measurement table 'Registers that hold by an enable without a clock gate'). The gates, all sg13g2_slgcp_1 with ``scan_en`` on the test enable, are:
+
+* each ingress bank slot (operation, offset, 256-bit data, poison; 317 bits) in lanes of eight bits, on the cycle that writes the slot: 40 gates a slot, 320 in all;
+* each delivery-queue entry (six bits), on the push that writes it: 160 gates;
+* each merge entry's message (kind, line, targets; 40 bits) in five lanes on allocation, and its byte mask and poison (36 bits) in five lanes on a write: 400 gates.
+
+The function is unchanged: each register loads in exactly the cycles it loaded before, and holds otherwise. The ingress accept register (its enable is the accept from the bus pins, open in most cycles of the workload), the tag pipelines and the lock ports (2.7 mW together by the estimate) keep their multiplexers. The block then has 2,392 clock gates.
+
 ``reg_clk`` has a small tree of its own from the north pin and reaches only ``sla_reg_if`` and the register-domain synchronizer stages.
 
 Resets
@@ -377,7 +385,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by pl
 * Clock gates take ``scan_en`` on their test enable.
 * ``test_mode`` bypasses both reset synchronizers and holds every macro disabled (``A_MEN`` low).
 * No chain ends on the first stage of a synchronizer.
-* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates through five levels (8 to the power of 5 is 32,768) and about 3,500 buffers, all counted in the placed size.
+* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates (2,392 from release 1.2) through five levels (8 to the power of 5 is 32,768) and about 3,500 buffers, all counted in the placed size.
 * The chains are stitched after the final global placement. The core flops are cut by their angle around the scan pins in the north-east corner into eight sectors of balanced size, and each chain runs out through one half of its sector and back through the other, in rings of 40 um, so it starts and ends at the flops of its sector nearest the pins. ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
 
 Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. The path into the lockup flop stays inside ``reg_clk``, and only the path out of it depends on the skew between the chip's two clock pins. On the final layout sign-off's slack check gave that path 16.7 ns of setup and 20.6 ns of hold margin at the worst corner with the pins rising together, which is the skew that each direction tolerates (the SLA integration notes, section Scan). The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.

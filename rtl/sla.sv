@@ -207,6 +207,7 @@ module sla #(
   sla_ingress u_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .accept_enable(accept_enable),
     .bus_req_valid(bus_req_valid),
     .bus_req_ready(bus_req_ready),
@@ -448,6 +449,7 @@ module sla #(
   ) u_sched (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slot_length(slot_length),
     .last_slot(last_slot),
     .slot_budget(slot_budget),

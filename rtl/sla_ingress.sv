@@ -2,6 +2,7 @@
 module sla_ingress (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic accept_enable,
 
   // BUS REQUEST PINS
@@ -115,6 +116,13 @@ module sla_ingress (
     end
   end
 
+  // SLOT CONTENTS
+  localparam int SLOT_BITS = 4 + 256 + 5 + $bits(snoop_t);
+  localparam int SLOT_LANES = (SLOT_BITS + 7) / 8;
+  logic [SLOT_BITS-1:0] slot_new;
+
+  assign slot_new = {accepted_poison, accepted_corrected, accepted_offset, accepted_op};
+
   // BANK QUEUES
   // Each bank keeps its snoops in four slots in arrival order. Slots between issue_pointer and
   // write_pointer wait to issue, slots between decide_pointer and issue_pointer wait for their
@@ -132,6 +140,7 @@ module sla_ingress (
     logic [SLOTS-1:0][4:0] slot_offset;
     logic [SLOTS-1:0][255:0] slot_data;
     logic [SLOTS-1:0][3:0] slot_poison;
+    wire [SLOTS-1:0][SLOT_BITS-1:0] slot_bits;
 
     assign load = accepted_valid && accepted_bank == bank;
     assign waiting = write_pointer != issue_pointer;
@@ -155,12 +164,38 @@ module sla_ingress (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        slot_op[write_pointer[1:0]] <= accepted_op;
-        slot_offset[write_pointer[1:0]] <= accepted_offset;
-        slot_data[write_pointer[1:0]] <= accepted_corrected;
-        slot_poison[write_pointer[1:0]] <= accepted_poison;
+    // SLOT REGISTERS
+    // A slot loads only in the cycle that writes a snoop into it. Each eight of its bits take their clock
+    // through a gate that opens in that cycle alone, so a slot that holds has no clock edge at its flops.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic write;
+
+      assign write = load && write_pointer[1:0] == 2'(slot);
+
+      for (genvar lane = 0; lane < SLOT_LANES; lane++) begin : g_lane
+        localparam int LOW = 8 * lane;
+        localparam int WIDTH = SLOT_BITS - LOW < 8 ? SLOT_BITS - LOW : 8;
+        logic lane_clk;
+        logic [WIDTH-1:0] data;
+
+        sla_clock_gate u_gate (
+          .clk(clk),
+          .enable(write),
+          .test_enable(scan_en),
+          .gated_clk(lane_clk)
+        );
+
+        always_ff @(posedge lane_clk) begin
+          data <= slot_new[LOW +: WIDTH];
+        end
+
+        assign slot_bits[slot][LOW +: WIDTH] = data;
+      end
+    end
+
+    always_comb begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        {slot_poison[slot], slot_data[slot], slot_offset[slot], slot_op[slot]} = slot_bits[slot];
       end
     end
 

@@ -68,20 +68,54 @@ module sla_merge_entry (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      kind <= new_kind;
-      line <= new_line;
-      targets <= new_targets;
+  // MESSAGE, BYTE MASK AND POISON
+  // These registers load only on an allocation or a write, and each eight of their bits take their clock
+  // through a gate that opens in those cycles alone. The mask and the poison hold without a write.
+  logic [39:0] message_new;
+  wire [39:0] message;
+  logic [35:0] flags_new;
+  wire [35:0] flags;
+
+  assign message_new = {new_targets, new_line, new_kind};
+  assign {targets, line, kind} = message;
+  assign flags_new = {(poison & ~{4{alloc}} & ~new_full) | new_poison, lane_enable | (mask & ~{32{alloc}})};
+  assign {poison, mask} = flags;
+
+  for (genvar lane = 0; lane < 5; lane++) begin : g_message
+    logic lane_clk;
+    logic [7:0] data;
+
+    sla_clock_gate u_gate (
+      .clk(clk),
+      .enable(alloc),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      data <= message_new[8*lane +: 8];
     end
+
+    assign message[8*lane +: 8] = data;
   end
 
-  // BYTE MASK AND POISON
-  always_ff @(posedge clk) begin
-    mask <= lane_enable | (mask & ~{32{alloc}});
-    if (write) begin
-      poison <= (poison & ~{4{alloc}} & ~new_full) | new_poison;
+  for (genvar lane = 0; lane < 5; lane++) begin : g_flags
+    localparam int WIDTH = lane == 4 ? 4 : 8;
+    logic lane_clk;
+    logic [WIDTH-1:0] data;
+
+    sla_clock_gate u_gate (
+      .clk(clk),
+      .enable(write),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      data <= flags_new[8*lane +: WIDTH];
     end
+
+    assign flags[8*lane +: WIDTH] = data;
   end
 
   // DATA LANES

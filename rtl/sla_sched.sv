@@ -5,6 +5,7 @@ module sla_sched #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // SLOT TABLE
   input  logic [7:0] slot_length,
@@ -46,7 +47,7 @@ module sla_sched #(
   logic [3:0][3:0] next_budget;
   logic [3:0][3:0] budget_now;
   logic [3:0] credit;
-  logic [3:0][ME-1:0][INDEX_BITS-1:0] queue;
+  wire [3:0][ME-1:0][INDEX_BITS-1:0] queue;
   logic [3:0][INDEX_BITS:0] head_pointer;      // wrap bit on top
   logic [3:0][INDEX_BITS:0] tail_pointer;
   logic [3:0] queued;
@@ -116,10 +117,25 @@ module sla_sched #(
     assign pop[core] = read_load[core] && port_accept[core];
     assign head[core] = queue[core][head_pointer[core][INDEX_BITS-1:0]];
 
-    always_ff @(posedge clk) begin
-      if (push[core]) begin
-        queue[core][tail_pointer[core][INDEX_BITS-1:0]] <= new_index;
+    // QUEUE ENTRIES
+    // An entry loads only when an index is pushed into it, so it takes its clock through a gate that
+    // opens in that cycle alone.
+    for (genvar entry = 0; entry < ME; entry++) begin : g_entry
+      logic entry_clk;
+      logic [INDEX_BITS-1:0] index;
+
+      sla_clock_gate u_gate (
+        .clk(clk),
+        .enable(push[core] && tail_pointer[core][INDEX_BITS-1:0] == INDEX_BITS'(entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        index <= new_index;
       end
+
+      assign queue[core][entry] = index;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
