@@ -90,6 +90,8 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100
 export SRAM_CLOCK_LEAD      = 0.5
 export CLOCK_SLEW_TARGET    = 0.100
+# The clock paths' slew limit of 0.150 ns over the 1.12 of sign-off's slow-corner capacitance (flow/modes.tcl)
+export FLOW_CLOCK_SLEW_LIMIT = 0.134
 export HOLD_SLACK_MARGIN    = 0.1
 # Repair aims at the release's setup target of 0.39 ns. In release 1.0 the flow's estimates read about
 # 0.35 ns more slack at the slow corner than the extracted layout with the maximum RC of timing sign-off.

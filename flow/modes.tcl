@@ -7,6 +7,15 @@ set_mode func
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK SLEW ON THE FLOW'S WIRES
+# The flow's estimates and extraction read the kit's nominal capacitance, and timing sign-off the slow
+# corner at 1.12 times it, so a clock pin that the flow had passed read 0.155 ns at the slow corner
+# (run 014, attempt 14) against the 0.150 ns limit. The flow holds the clock paths to the limit over 1.12.
+proc flow_clock_slew_limit {} {
+  set_max_transition $::env(FLOW_CLOCK_SLEW_LIMIT) -clock_path [all_clocks]
+}
+flow_clock_slew_limit
+
 # SCAN SHIFT MODE
 # In shift both clocks come from one tester source, so the passage from the register-port flops to the
 # core flops in the last chain is timed there. Repairs after the tree see both modes.
@@ -15,5 +24,6 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode shift
 set_propagated_clock [all_clocks]
+flow_clock_slew_limit
 set_mode func
 estimate_parasitics -placement

@@ -56,8 +56,17 @@ foreach inst $srams {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_[incr ::sram_taps]]
   set tap [odb::dbNet_create $block sram_clock_tap_net_$::sram_taps]
   $tap setSigType CLOCK
+  # The buffer goes beside the pin, outside the macro's halo on the pin's side: set on the pin, legalisation
+  # moved it under the macro in one run, and its wire then ran round the macro.
   set pin [$clock_pin getBBox]
-  $buffer setLocation [$pin xMin] [$pin yMin]
+  set box [$inst getBBox]
+  set halo [expr {round($::env(SRAM_HALO) * [$block getDbUnitsPerMicron])}]
+  if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
+    set tap_y [expr {[$box yMax] + $halo}]
+  } else {
+    set tap_y [expr {[$box yMin] - $halo - [[$buffer getMaster] getHeight]}]
+  }
+  $buffer setLocation [$pin xMin] $tap_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
   set old [$clock_pin getNet]
@@ -152,6 +161,8 @@ proc split_clock_net {net driver} {
   }
   return $split
 }
+# The repair runs again after the taps are checked below, so it is kept as a script of this scope.
+set clock_slew_repair {
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -208,6 +219,69 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   puts "Clock slew repair round $round: $changed changes, $unfixed nets left as they are"
   if {$changed == 0} break
+}
+}
+eval $clock_slew_repair
+
+# SRAM CLOCK LEAD AFTER THE SLEW REPAIR
+# The slew repair resizes and splits branches, which moves their arrivals: one macro kept 0.04 ns of its
+# 0.5 ns lead in one run of run 014, and its read path set the worst slack. Each tap is checked again, and
+# one whose macro leads by more than 0.1 ns off SRAM_CLOCK_LEAD takes the net of its branch whose arrival
+# is nearest the aim, with the tap's own delay as it now stands. The slew repair then runs again.
+estimate_parasitics -placement
+set retapped 0
+foreach inst $srams {
+  set mean [sram_capture_mean $inst]
+  if {$mean eq {}} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set tap_driver [[$clock_pin getNet] getFirstOutput]
+  if {$tap_driver eq "NULL" || ![string match sram_clock_tap_* [[$tap_driver getInst] getName]]} continue
+  set pin_arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+  set lead [expr {$mean - $pin_arrival}]
+  if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= 0.1} continue
+  set tap_input [[$tap_driver getInst] findITerm A]
+  set current [$tap_input getNet]
+  set tap_delay [expr {$pin_arrival - [get_property [get_pins [$tap_input getName]] arrival_max_rise]}]
+  set target [expr {$mean - $::env(SRAM_CLOCK_LEAD) - $tap_delay}]
+  set net $current
+  set best {}
+  set best_error 1e9
+  set inverted 0
+  for {set level 0} {$level < 24} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+    if {!$inverted && ($net eq $current || $loads < 8) && abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
+    if {[string match sg13g2_inv_* $cell]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0]
+    set net [$input getNet]
+  }
+  if {$best eq {} || $best eq $current} continue
+  $tap_input disconnect
+  $tap_input connect $best
+  incr retapped
+  set old $current
+  while {[llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
+    set leaf [[lindex [$old getITerms] 0] getInst]
+    set input [lindex [lmap iterm [$leaf getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0]
+    set upstream [$input getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  puts [format "SRAM clock tap of %s moved: lead %.3f ns, now on %s" [$inst getName] $lead [$best getName]]
+}
+puts "SRAM taps moved after the slew repair: $retapped"
+if {$retapped > 0} {
+  eval $clock_slew_repair
 }
 
 # REGISTER CLOCK INSERTION
