@@ -4,7 +4,9 @@
 LAYPNR      ?= $(shell command -v laypnr)
 # The place-and-route tool, as scripts outside this folder call it
 PNR_TOOL     = $(LAYPNR)
-PNR_THREADS ?= 6
+PNR_THREADS ?= 5
+# The price of speed in cell area (tools/pnr_settings.tcl)
+PNR_AREA_PER_PERIOD ?= 30
 PNR_RUN     ?= main
 PNR_WORK     = $(CURDIR)/build/flow/$(PNR_RUN)
 PNR_RESULTS  = $(PNR_WORK)/results/ihp-sg13g2/sla/base
@@ -15,24 +17,27 @@ CELL_LIST   ?= $(CURDIR)/build/cells/dont_use.txt
 
 # The tree builder spends skew on timing unless it is bounded, and builds the SRAM clock pins' lead
 # (set_clock_latency in flow/cts.tcl) only with -latency_as_skew. It spaces the trunk's buffers itself: a
-# fixed -distance_between_buffers of 150 um gave a 4 ns tree.
+# fixed -distance_between_buffers of 150 um gave a 4 ns tree. It aims at the flow's clock slew target
+# itself (-max_slew), so that the slew repair after it resizes and splits few of its cells and the balance
+# stands: 72 changes against 1,163 and 0.25 ns less insertion at the tree (run 014, attempt 20).
 PNR_CLOCK_SKEW ?= 0.15
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
-  -max_skew $(PNR_CLOCK_SKEW) -latency_as_skew
+  -max_skew $(PNR_CLOCK_SKEW) -latency_as_skew -max_slew $$(CLOCK_SLEW_TARGET)
 
 # The flow copies the netlist in place of synthesis; -o keeps make from redoing that copy on every call.
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)' \
-  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_route_repair.tcl \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_route_repair.tcl POST_FLOORPLAN_TCL=$(CURDIR)/tools/pnr_settings.tcl \
+  PNR_AREA_PER_PERIOD=$(PNR_AREA_PER_PERIOD) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # STAGE INPUTS BY CONTENT
 # Each stage's database is removed when the content of its inputs changed since it was built, so the flow,
 # which goes by file dates, redoes that stage and all after it.
 PNR_STAGES = \
-  1_synth:$(PNR_NETLIST),$(PNR_SDC),$(CELL_LIST),flow/config.mk,tools/pnr.mk \
+  1_synth:$(PNR_NETLIST),$(PNR_SDC),$(CELL_LIST),flow/config.mk,tools/pnr.mk,tools/pnr_settings.tcl \
   2_1_floorplan:flow/floorplan.tcl,flow/tracks.tcl,flow/route.tcl,flow/pins.tcl,flow/sla_pins_1_1.def \
   2_2_floorplan_macro:flow/macros.tcl,flow/regions.tcl,flow/region_rules.tcl \
   2_3_floorplan_tapcell:flow/rows.tcl \
