@@ -312,7 +312,7 @@ Release 1.2 adds clock gates, as a change for power, to the registers that held 
 * each delivery-queue entry (six bits), on the push that writes it: 160 gates;
 * each merge entry's message (kind, line, targets; 40 bits) in five lanes on allocation, and its byte mask and poison (36 bits) in five lanes on a write: 400 gates.
 
-The function is unchanged: each register loads in exactly the cycles it loaded before, and holds otherwise. The ingress accept register (its enable is the accept from the bus pins, open in most cycles of the workload), the tag pipelines and the lock ports (2.7 mW together by the estimate) keep their multiplexers. The block then has 2,392 clock gates.
+The function is unchanged: each register loads in exactly the cycles it loaded before, and holds otherwise. The new gates serve 6,536 registers (18,612 of the 23,254 are gated in all): more than the measurement counted, because the merge entries' byte masks held through logic of their own rather than through a multiplexer on their output. The ingress accept register (its enable is the accept from the bus pins, open in most cycles of the workload), the tag pipelines and the lock ports (2.7 mW together by the estimate) keep their multiplexers. The block then has 2,392 clock gates.
 
 ``reg_clk`` has a small tree of its own from the north pin and reaches only ``sla_reg_if`` and the register-domain synchronizer stages.
 
