@@ -137,7 +137,13 @@ set classes {}
 proc class {name checks args} {
   lappend ::classes [dict merge [dict create name $name checks $checks kind {} from {} to {} pin {}] $args]
 }
-class "reset recovery and removal" {setup hold} kind reset
+# In shift the constraints hold both resets inactive by case analysis, as the tester does, so no reset path
+# is timed there and the class is searched without being required.
+if {$mode eq "func"} {
+  class "reset recovery and removal" {setup hold} kind reset
+} else {
+  class "reset recovery and removal" {} kind reset
+}
 if {$mode eq "func"} {
   class "bus request inputs" {setup hold} from {port {^bus_req_(valid|cmd|data|ecc)}} to {flop .}
   class "lock command inputs" {setup hold} from {port {^core\d_lk_}} to {flop .}
