@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, release 1.2's layout, run 014) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, release 1.2's layout, run 014, attempt 33) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -186,4 +186,24 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0
      - 0 (router), LVS pass
      - 2.93 mm2
+     - `014 <014_release_1_2_layout.rst>`_
+   * - release 1.2 layout attempts 15 to 32 (tap slew, density, price of speed, repair moves, tree slew aim, gated RTL from 23 on)
+     - r2 folded; from attempt 23 r3 with clock gates on the registers that held by an enable
+     - GDS; partial sign-off of attempt 26
+     - -1.85 to +0.54 (flow); -0.250 (sign-off, attempt 26)
+     -
+     - +0.10 to +0.14 (flow)
+     - 0 after repair
+     - 0 (router)
+     - 2.89 to 2.95 mm2
+     - `014 <014_release_1_2_layout.rst>`_
+   * - release 1.2 layout, attempt 33
+     - r3
+     - GDS, whole sign-off with --record, SIGNOFF OPEN, 30 passed, goals open (setup, clock latency, skew)
+     - +0.173
+     - 0
+     - +0.089
+     - 0
+     - 0 with extra rules, LVS pass
+     - 2.89 mm2
      - `014 <014_release_1_2_layout.rst>`_

@@ -4,7 +4,7 @@ The SLA sits between the coherent bus and the four cores of a quad-core avionics
 
 Release 1.1, the current release, is a functional ECO on the routed layout of release 1.0: a snoop now waits for merge-buffer space only when the last free entry is being written by the other bank, so every one of the 40 entries can be allocated. Six cells were added and three removed, and no other cell moved.
 
-Release 1.2 lays the same function out again, with release 1.1's outline, ports, pins and pin order, for timing margin, a shallower clock tree and placement by the data flow. **Release 1.2 is not signed off**: it misses its targets on setup margin, clock insertion and skew, power and repair cells (section Release 1.2), so release 1.1 stays the current release.
+Release 1.2 lays the same function out again, with release 1.1's outline, ports, pins and pin order, for timing margin, a shallower clock tree and placement by the data flow. **Release 1.2 is not signed off**: it meets its power target with new clock gates in the RTL, but misses its targets on setup margin, clock insertion and skew, and repair cells (section Release 1.2), so release 1.1 stays the current release.
 
 ![Placement of the routed SLA by unit](doc/layout.png)
 
@@ -42,38 +42,39 @@ The figures are those of release 1.1, from the whole sign-off of the ECO configu
 
 ## Release 1.2
 
-Release 1.2 is the layout of run 014, attempt 14 ([runs/014_release_1_2_layout.rst](runs/014_release_1_2_layout.rst)), made by this checkout's flow (build/flow/main). The RTL and testbench are release 1.1's, with the patches folded into rtl/ and tb/; tb/ equals the locked testbench. What changed in the layout:
+Release 1.2 is the layout of run 014, attempt 33 ([runs/014_release_1_2_layout.rst](runs/014_release_1_2_layout.rst)), made by this checkout's flow (build/flow/main, 5 threads). Its function is release 1.1's; the RTL adds clock gates for power (below), and tb/ equals the locked testbench. What changed:
 
 ![Placement of the release 1.2 layout by unit](doc/layout_1_2.png)
 
-- Each unit is placed in a region of its own, from the data flow (specification, section Placement): ingress in the west column, the tag pipelines in their channels, the merge buffer in the center band, the scheduler at its east end, each core port and lock port in its band of the east column, the register interface under the north pins. Every functional port register lies within 175 um of its pin (release 1.1: 756 of 1,242 over 500 um); 9 of the 16 scan chain ends lie 500 to 1,175 um from theirs.
-- The clock gates' lanes are placed together, the tree is built balanced, and each SRAM clock pin is tapped up its branch for its 0.5 ns lead. Tree cells fell from 9,400 to 5,971 and clock power from 44.2 to 37.7 mW.
+- Each unit is placed in a region of its own, from the data flow (specification, section Placement): ingress in the west column, the tag pipelines in their channels, the merge buffer in the center band, the scheduler at its east end, each core port and lock port in its band of the east column, the register interface under the north pins. Port registers lie at their pins (floorplan check: all met).
+- The RTL gates the clock of 6,536 more registers that held their value by an enable (ingress bank slots, delivery queues, merge entries' message and flags; 880 gates, 2,392 in all). `make measure` on the first layout found them and estimated the saving; the change passes the locked testbench, coverage, mutants and equivalence, and took power from 261.4 to 226.9 mW.
+- The clock gates' lanes are placed together, the tree builder aims at the clock slew target itself, and each SRAM clock pin is tapped up its branch for its 0.5 ns lead, by a buffer beside the pin that is checked again after the slew repair. The flow holds clock paths to the limit over sign-off's slow capacitance.
 - `reg_clk` is delayed at its root to `clk`'s mean arrival. The shift constraints hold both resets inactive, and `scan_in[7]` is timed on `reg_clk`, the clock of its chain's head flop. Of release 1.1's 34 hold chains over 1 ns, none remains.
-- A last repair runs on extracted parasitics of the routed layout (tools/README.rst).
+- The layout tool prices speed higher than its default, and a last repair runs on extracted parasitics of the routed layout (tools/README.rst).
 
-The figures below are from the whole sign-off of this layout (`signoff run signoff/sla.toml --record --only` every check but drc, rebuilt, levels and faults, signoff 1.6d, 2026-12-25 17:31 to 17:56 UTC, build/signoff/record; then `--only rebuilt`), `make measure` (build/measure/release_1_2) and the own checks.
+The figures below are from the whole sign-off of this layout (`signoff run signoff/sla.toml --record`, signoff 1.6d, 2026-12-25 20:27 to 21:58 UTC, build/signoff/record12), `make measure` (build/measure/release_1_2_a33) and the own checks (build/checks/own_checks.log). Release 1.2's first layout, attempt 14, is in the run record.
 
-| target | release 1.2 target | release 1.2 (attempt 14) | release 1.1 | check |
+| target | release 1.2 target | release 1.2 (attempt 33) | release 1.1 | check |
 | --- | --- | --- | --- | --- |
-| setup slack at slow, every mode, ports and `scan_in` included | at least +0.39 ns | **+0.192 ns, missed** (lock port to bank 0 a1 stage) | +0.012 ns | sign-off slack, goals |
-| hold slack, every corner | at least 0 | +0.118 ns | +0.079 ns | sign-off slack |
-| clock mean arrival at the registers, slow | at most 2.2 ns | **2.342 ns, missed** | 3.190 ns | sign-off clocks, goals |
-| clock skew at slow | at most 0.25 ns | **0.732 ns, missed** | 0.536 ns | sign-off clocks, goals |
-| tree cells | fewer than 9,185 | 5,971 | 9,400 | make measure |
-| slew at every tree pin, every corner | at most 150 ps | **154.9 ps at one SRAM tap buffer, slow; missed** | 125.9 ps | make check-clock-tree |
-| repair and port cells, counted by cause | at most 16,000 | **24,407 with the repair inverters, missed** (14,363 buffers and delay cells) | 24,085 (14,987 and 9,098) | make measure |
-| hold repair only for real requirements | no chain for a check that is not one | of release 1.1's 34 chains over 1 ns none remains; 5 single cells over 1 ns remain, slew buffers that hold repair turned into delay cells for its 0.1 ns margin, and each path meets hold without them | 34 chains | make measure |
-| power at the sign-off workload | at most 238 mW | **261.4 mW, missed** | 250.9 mW | sign-off power, goals |
+| setup slack at slow, every mode, ports and `scan_in` included | at least +0.39 ns | **+0.173 ns, missed** (scheduler read select through the merge buffer's read port to a core port) | +0.012 ns | sign-off slack, goals |
+| hold slack, every corner | at least 0 | +0.089 ns | +0.079 ns | sign-off slack |
+| clock mean arrival at the registers, slow | at most 2.2 ns | **2.313 ns, missed** (2.190 ns with derates at 1) | 3.190 ns | sign-off clocks, goals; make check-clock-tree |
+| clock skew at slow | at most 0.25 ns | **0.681 ns, missed** | 0.536 ns | sign-off clocks, goals |
+| tree cells | fewer than 9,185 | 6,550 | 9,400 | make measure |
+| slew at every tree pin, every corner | at most 150 ps | 121.8 ps (slow) | 125.9 ps | make check-clock-tree |
+| repair and port cells, counted by cause | at most 16,000 | **27,566 with the 12,651 repair inverters, missed** (14,915 buffers and delay cells) | 24,085 (14,987 and 9,098) | make measure |
+| hold repair only for real requirements | no chain for a check that is not one | **one chain over 1 ns remains** (2 cells, 1.38 ns at slow), asked for by the shift constraints' hold from `reg_clk` to `clk` at the request synchronizer's first stage, which sign-off's shift mode times though the flop then loads its scan input | 34 chains | make measure |
+| power at the sign-off workload | at most 238 mW | 226.9 mW | 250.9 mW | sign-off power, goals |
 | each unit in its region, port registers within 0.5 mm | yes, and fails on a bad placement | met (250 um legalisation tolerance); scan pins reported apart | not met | make check-floorplan, check-floorplan-fails |
 | outline, ports, pins, pin order | release 1.1's | equal | | sign-off frozen |
-| static IR drop | 3% | 0.25% (3.04 mV) | 0.12% | sign-off ir |
-| DRC, LVS | clean | LVS clean; router DRC 0; sign-off DRC not run | clean | sign-off lvs |
+| static IR drop | 3% | 0.22% (2.62 mV) | 0.12% | sign-off ir |
+| DRC, LVS | clean | DRC with the kit's extra rules clean, LVS clean; router DRC 0 | clean | sign-off drc, lvs |
 | off-list cells | 0 | 0 | 0 | make check-audit, sign-off |
-| function, coverage, mutants | as release 1.1 | bench 16 of 16, burst 40, coverage and mutants pass (96.7%, 100% control) | same | sign-off bench, coverage, mutants |
-| equivalence | proved | synthesized and routed netlists equal to the RTL | same | sign-off equiv, make equivalence |
+| function, coverage, mutants | as release 1.1 | bench 16 of 16, gate-level runs 24 of 24, coverage and mutants pass | same | sign-off bench, gatesim, coverage, mutants |
+| equivalence | proved | synthesized and routed netlists equal to the RTL | same | sign-off equiv, rtl, make equivalence |
 | hand-off views | equal to the rebuilt ones | views/1.2 equal | | sign-off rebuilt |
 
-**Release 1.2 is not signed off.** The partial run ended `SIGNOFF PARTIAL sla (not signed off): 28 passed; open: goals`, with the four missed goals in signoff/pending, and `rebuilt` passed alone. Sign-off's DRC was not run on this layout (2 h with the kit's extra rules), nor `--release` or a clean-checkout `make signoff`. The own checks (`make own-checks-log`) pass except the clock-tree slew at one SRAM tap buffer, which signoff/pending lists; the scan shift check first failed on an indented `assign` in the netlist, which its reader now takes; it then passed, and failed on both bad inputs as it must.
+**Release 1.2 is not signed off.** The whole sign-off of attempt 33 with `--record` ended `SIGNOFF OPEN sla (not signed off): 30 passed; open: goals; not applicable: levels, faults, record` (90 min 32 s; DRC with the kit's extra rules passed in 5,422 s), with the three missed goals in signoff/pending; the run read the pending list as committed before it, whose setup row named an earlier layout's worst paths (the row now names attempt 33's). No `--release` run and no clean-checkout `make signoff` were made, since a release run needs every goal met. The own checks (`make own-checks-log`, 7 min 33 s, build/checks/own_checks.log) exit 0, each also seen to fail on its bad input; their first run beside the sign-off failed only in the worst-path report, which required a timed reset path in shift, where the constraints hold both resets inactive; the report now searches that class there without requiring it. CI on a clean clone of commit 9efbe3c passed in 18 min 44 s and rebuilt the layout with a byte-equal DEF.
 
 `make release-1.1` rebuilt release 1.1 from its commit in a fresh clone with only the tool locations in its environment (`git clone`, then `make release-1.1`, 2026-12-25 14:01 to 16:00 UTC, 118 min 52 s): its flow, ECO, views, own checks (exit 0) and whole sign-off gave **SIGNOFF PASS** (31 passed; N/A: lock, which has no locked copy beside the export, levels and faults), with its ECO DEF byte-equal to run 013's. That is the clean-checkout `make signoff` of release 1.1. `make release-1.0` exports and signs off release 1.0 the same way; it was not run in this round.
 
@@ -154,18 +155,19 @@ The LEF and the three timing models are also committed in [views/](views/README.
 
 ## Closed and open
 
-Closed in this round: release 1.1's patches folded into rtl/ and tb/, which equal the locked testbench; releases 1.0 and 1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`), and release 1.1's clean-checkout sign-off run once whole (SIGNOFF PASS); the measurement of a layout by step, cause and group (`make measure`) and of release 1.1; the plan of release 1.2's layout and its separate review (13 findings); release 1.2's layout with regions by the data flow, lanes placed together, SRAM clock taps, port registers at their pins, and a floorplan check that holds them. Closed before: release 1.1, release 1.0, the tests for mutants 12, 90 and 99, the fixed outline, the clock-path limit and its check at every tree pin, the timing models within 10 ps of the block, the committed hand-off views, the pictures and the clean-checkout sign-off of run 010.
+Closed in this round: release 1.1's patches folded into rtl/ and tb/, which equal the locked testbench; releases 1.0 and 1.1 rebuilt from their commits (`make release-1.0`, `make release-1.1`), and release 1.1's clean-checkout sign-off run once whole (SIGNOFF PASS); the measurement of a layout by step, cause and group (`make measure`) and of release 1.1; the plan of release 1.2's layout and its separate review (13 findings); release 1.2's layout with regions by the data flow, lanes placed together, SRAM clock taps, port registers at their pins, and a floorplan check that holds them; release 1.2's power target (226.9 mW against 238, with clock gates in the RTL that the measurement found the cause for) and its clock-tree slew target (121.8 ps at slow); release 1.2's whole sign-off with the kit's extra DRC rules (30 passed, goals open). Closed before: release 1.1, release 1.0, the tests for mutants 12, 90 and 99, the fixed outline, the clock-path limit and its check at every tree pin, the timing models within 10 ps of the block, the committed hand-off views, the pictures and the clean-checkout sign-off of run 010.
 
 Open:
 
-- Release 1.2 is not signed off. Its missed targets stand in signoff/pending with their figures (run 014 gives the attempts): setup slack +0.192 ns against 0.39 (lock-port to tag-pipeline paths across the die); mean clock arrival 2.342 ns against 2.2 (the clock pin sits in the north-east corner, 4.9 mm from the farthest register; attempt 8 reached 2.133 ns); skew 0.732 ns against 0.25 (0.10 to 0.15 ns from the tree builder becomes 0.6 to 0.7 ns after routing); power 261.4 mW against 238 (wire grew 28% with the units held to their regions); repair and port cells 24,407 against 16,000 when the 10,044 repair inverters are counted as release 1.1's 24,909 were (14,363 buffers and delay cells alone); the clock slew at one SRAM tap buffer, 154.9 ps against 150 at slow.
-- Release 1.2 is worse than release 1.1 in skew (0.732 against 0.536 ns), port skew (0.400 against 0.248 ns, limit 0.5), power (261.4 against 250.9 mW) and wire length (14.71 against 11.48 m), and better in setup margin, clock arrival, tree cells, clock power and hold repair.
-- Release 1.2's scan chain ends: 9 of 16 lie 500 to 1,175 um from their pins, which the floorplan check reports but does not judge; a stitch that met the 0.5 mm rule gave a layout that missed setup (run 014, attempt 12).
-- 7 merge-buffer gates lie 40 to 245 um outside their region after legalisation; the floorplan check allows 250 um.
-- On release 1.2's layout sign-off's DRC, a `--release` run and a clean-checkout `make signoff` were not run, because its targets are missed and time ran out; `make release-1.0` was not run in this round. The router's DRC count is 0.
+- Release 1.2 is not signed off. Its missed targets stand in signoff/pending with their figures (run 014 gives the attempts, at least three for each): setup slack +0.173 ns against 0.39 (the scheduler's read select through the merge buffer's 40-entry read port to the core ports, and tag-pipeline and ingress paths across the die to the core ports); mean clock arrival 2.313 ns against 2.2 (the clock pin sits in the north-east corner, 4.9 mm from the farthest register; 2.190 ns without the derate); skew 0.681 ns against 0.25 (the builder's 0.14 ns becomes 0.65 ns after routing); repair and port cells 27,566 against 16,000 when the 12,651 repair inverters are counted as release 1.1's were (14,915 buffers and delay cells alone); one hold chain over 1 ns that the shift constraints ask for at the register request's synchronizer.
+- Release 1.2 is worse than release 1.1 in skew (0.681 against 0.536 ns), port skew (0.414 against 0.248 ns, limit 0.5), repair cells and wire length (15.19 against 11.48 m), and better in setup margin, clock arrival, tree cells, power (226.9 against 250.9 mW) and hold repair.
+- Release 1.2's scan chain ends: some lie over 500 um from their pins, which the floorplan check reports but does not judge; a stitch that met the 0.5 mm rule gave a layout that missed setup (run 014, attempt 12).
+- Merge-buffer gates can lie up to 250 um outside their region after legalisation, which the floorplan check allows.
+- On release 1.2's layout no `--release` run and no clean-checkout `make signoff` were made, because its targets are missed; `make release-1.0` was not run in this round.
+- The SRAM clock taps are chosen on placement estimates: after the tree the macros' leads at slow range from 0.23 to 0.58 ns around the planned 0.5 ns (the flow's log of attempt 33), and the routed layout keeps 0.372 ns on average (`make check-clock-tree`); the read paths of the macros with the smallest lead are among the worst.
 - The layouts of attempts 8 to 12 held cells of the smallest drives put in by the routed repair; CI's audit caught it, and attempt 14 has none. No sign-off check looks at the cell list.
 - The ECO stages in eco/ have no patch to run on and are outside CI.
-- The flow's final timing reads 0.3 to 0.5 ns more setup slack than sign-off's extraction on long wires, even after the repair on extracted parasitics.
+- The flow's final timing reads more setup slack than sign-off's extraction (0.15 ns on attempt 33, up to 0.3 ns on others of run 014), since the flow's extraction takes nominal capacitance and sign-off's slow corner 1.12 times it.
 - The DRC run notes that density was not checked (metal fill is left to the chip), and the SRAMs are black boxes in DRC and LVS (the kit's views).
 - The sign-off's rtl check is not a full proof: about 2,900 compare points at SRAM data pins rest on 20,000 random cycles. The equivalence proofs in tools/ cover them, with x in the RTL taken as don't-care (tools/README.rst gives what that leaves unproved).
 - Mutant survivor 18 stays (runs/011_mutant_tests.rst): a macro read during a write is replaced before any stage uses it.
