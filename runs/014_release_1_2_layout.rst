@@ -1,6 +1,6 @@
-=====================================
+=======================================
 014 Release 1.2 layout (re-implemented)
-=====================================
+=======================================
 
 Release 1.1 is release 1.0's layout with a six-cell ECO. Read as a chip team reads a hand-off it showed four weaknesses: 0.012 ns of setup margin, a deep clock tree (3.19 ns mean arrival, 0.536 ns skew, 9,185 tree cells), placement that ignored part of the data flow, and many repair cells. Release 1.2 is the same function laid out again from the RTL, with release 1.1's outline, ports, pins and pin order. The RTL and testbench are release 1.1's (patches folded into rtl/ and tb/, which equal the locked testbench). All runs are of 2026-12-25, in build/flow/NAME of the main checkout, on 6 threads unless given.
 
