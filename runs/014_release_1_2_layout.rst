@@ -322,7 +322,7 @@ Sign-off of attempt 33
            fail clock_skew_ns: 0.68126 (at most 0.25)
    SIGNOFF OPEN sla (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
 
-The other checks (design, size, placement, structure, antenna, grid, crossings, macros, parasitics, corners, coverage, exceptions, constrained, sdc, routing) passed as well. The run read the pending list as committed before it; its setup row then named paths of an earlier attempt, and now names attempt 33's worst paths (scheduler read select through the merge buffer's read port to the core ports' lane stores). The own checks beside it failed only in the worst-path report, which required a timed reset recovery path in shift, where the shift constraints hold both resets inactive by case analysis. The report now searches that class in shift without requiring it, and ``make own-checks-log`` then exited 0 (7 min 33 s). ``make measure`` on this layout (build/measure/release_1_2_a33) still finds 1,155 registers that hold by an enable without a gate, 14.1 mW, about 3.2 mW less behind 145 gates by its estimate. CI on a clean clone of commit 9efbe3c passed in 18 min 44 s and rebuilt attempt 33 with a byte-equal DEF.
+The other checks (design, size, placement, structure, antenna, grid, crossings, macros, parasitics, corners, coverage, exceptions, constrained, sdc, routing) passed as well. The run read the pending list as committed before it; its setup row then named paths of an earlier attempt, and now names attempt 33's worst paths (scheduler read select through the merge buffer's read port to the core ports' lane stores). The own checks beside it failed only in the worst-path report, which required a timed reset recovery path in shift, where the shift constraints hold both resets inactive by case analysis. The report now searches that class in shift without requiring it, and ``make own-checks-log`` then exited 0 (7 min 33 s). ``make measure`` on this layout (build/measure/release_1_2_a33) still finds 1,155 registers that hold by an enable without a gate, 14.1 mW, about 3.2 mW less behind 145 gates by its estimate. CI on clean clones of commits 9efbe3c and a5eca85 passed in 18 min 44 s and 15 min 52 s, each rebuilding attempt 33 with a byte-equal DEF.
 
 Sign-off of attempt 14
 ======================

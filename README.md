@@ -74,7 +74,7 @@ The figures below are from the whole sign-off of this layout (`signoff run signo
 | equivalence | proved | synthesized and routed netlists equal to the RTL | same | sign-off equiv, rtl, make equivalence |
 | hand-off views | equal to the rebuilt ones | views/1.2 equal | | sign-off rebuilt |
 
-**Release 1.2 is not signed off.** The whole sign-off of attempt 33 with `--record` ended `SIGNOFF OPEN sla (not signed off): 30 passed; open: goals; not applicable: levels, faults, record` (90 min 32 s; DRC with the kit's extra rules passed in 5,422 s), with the three missed goals in signoff/pending; the run read the pending list as committed before it, whose setup row named an earlier layout's worst paths (the row now names attempt 33's). No `--release` run and no clean-checkout `make signoff` were made, because the goals are open. The own checks (`make own-checks-log`, 7 min 33 s, build/checks/own_checks.log) exit 0, each also seen to fail on its bad input; their first run beside the sign-off failed only in the worst-path report, which required a timed reset path in shift, where the constraints hold both resets inactive; the report now searches that class there without requiring it. CI on a clean clone of commit 9efbe3c passed in 18 min 44 s and rebuilt the layout with a byte-equal DEF.
+**Release 1.2 is not signed off.** The whole sign-off of attempt 33 with `--record` ended `SIGNOFF OPEN sla (not signed off): 30 passed; open: goals; not applicable: levels, faults, record` (90 min 32 s; DRC with the kit's extra rules passed in 5,422 s), with the three missed goals in signoff/pending; the run read the pending list as committed before it, whose setup row named an earlier layout's worst paths (the row now names attempt 33's). No `--release` run and no clean-checkout `make signoff` were made, because the goals are open. The own checks (`make own-checks-log`, 7 min 33 s, build/checks/own_checks.log) exit 0, each also seen to fail on its bad input; their first run beside the sign-off failed only in the worst-path report, which required a timed reset path in shift, where the constraints hold both resets inactive; the report now searches that class there without requiring it. CI on clean clones of commits 9efbe3c and a5eca85 passed in 18 min 44 s and 15 min 52 s, each rebuilding the layout with a byte-equal DEF.
 
 `make release-1.1` rebuilt release 1.1 from its commit in a fresh clone with only the tool locations in its environment (`git clone`, then `make release-1.1`, 2026-12-25 14:01 to 16:00 UTC, 118 min 52 s): its flow, ECO, views, own checks (exit 0) and whole sign-off gave **SIGNOFF PASS** (31 passed; N/A: lock, which has no locked copy beside the export, levels and faults), with its ECO DEF byte-equal to run 013's. That is the clean-checkout `make signoff` of release 1.1. `make release-1.0` exports and signs off release 1.0 the same way; it was not run in this round.
 
