@@ -9,10 +9,11 @@ The figures below are of the final layout, the one with the clock slew repair an
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of release 1.1's function, and the chip can take it in release 1.1's place: the outline, ports, pins, pin order, supply straps and feed points are release 1.1's (sign-off's frozen check against release 1.1's outline, rows, macros and pins). It is not released (SLA releases, section Release 1.2), so release 1.1 stays the current release. The sections after this one give release 1.1's figures unless they say otherwise. The figures here are of run 015, attempt g, release 1.2's layout, from its whole sign-off (build/signoff/record12g), its timing models and ``make measure``. What changes for the chip:
+Release 1.2 is a new layout of release 1.1's function, and the chip can take it in release 1.1's place: the outline, ports, pins, pin order, supply straps and feed points are release 1.1's (sign-off's frozen check against release 1.1's outline, rows, macros and pins). It is the current release (SLA releases, section Release 1.2); release 1.1 is the one before. The sections after this one give release 1.1's figures unless they say otherwise, and this section says what changes for the chip from release 1.1. The figures here are of run 015, attempt g, release 1.2's layout, from its whole sign-off (build/signoff/record12g), its timing models and ``make measure``. What changes for the chip:
 
-* LEF (views/1.2): the same pins and obstructions as release 1.1, and other antenna figures on the pins, since they follow the wires inside.
-* Timing models (views/1.2): written from the new layout, one corner per session, as before. The clock-tree-path arcs below are at the slow corner with a sharp input transition.
+* LEF (views/1.2): the same pins and obstructions as release 1.1, and other antenna figures on the pins, since they follow the wires inside. The pin order is unchanged: ``scripts/check_lef_pins.py`` holds release 1.1's LEF (views/1.1) to release 1.2's DEF and pin order file pin for pin, and sign-off's frozen check holds the pins to release 1.1's.
+* Timing models (views/1.2): written from the new layout, one corner per session, as before, and with each input's arcs starting at its first cell (section Accuracy of release 1.2's models below). The clock-tree-path arcs below are at the slow corner with a sharp input transition.
+* ``scan_in[0]`` to ``scan_in[3]`` enter a hold delay cell that lies away from the pin, so their pins carry 0.032 to 0.095 pF at the slow corner (``scan_in[2]``: 585 ohm of wire), where every other input's first cell sits beside its pin (at most 0.008 pF on the scan inputs). The chip's driver sees that wire as load. Their paths keep 2.05 ns of setup and 0.74 ns of hold slack at slow in the flat block (view check).
 * The RTL gates the clock of 6,536 more registers, 18,612 of 23,254 in all (the ingress bank slots, the delivery queues and the merge entries' message and flags; specification, section Clocks), with ``scan_en`` on every gate's test enable as before. The ports' behaviour is unchanged, and the block has 2,392 clock gates.
 * ``scan_in[7]`` is timed on ``reg_clk`` in ``func``, the clock of the flop that it enters, so the chip constrains it from the block's functional SDC with that clock. ``rst_n`` keeps its ``set_max_delay -ignore_clock_latency`` bound.
 * In ``shift`` the block's constraints hold both resets inactive, as the tester must.
@@ -57,6 +58,35 @@ Release 1.2 is a new layout of release 1.1's function, and the chip can take it 
      - 0.744
      - 0.242 to 0.246
      - 0.703 to 0.737
+
+Accuracy of release 1.2's models
+--------------------------------
+
+The view check (``make check-liberty-views``, section Accuracy of the model below) first found the slow and typical models 15.1 and 13.3 ps pessimistic on ``scan_in[2]`` setup, and the fast one 9.8 ps optimistic on its hold, against the 10 ps bound. The cause is in the model's generation. The tool that writes the model starts each input's arcs at the port with an ideal edge and carries it through the wire to the first cell by its rule for a wire behind no driver, which adds about 1.39 Elmore delays of the wire to the slew. The block, timed with the constraints' sg13g2_buf_2 at the pin, and the one-instance top, which drives the model's pin with the same cell, take the wire's slew from the driver's waveform instead, and grow it by 3 ps. ``scan_in[2]`` has the longest input wire (585 ohm, 0.093 pF at slow, to a hold delay cell). At slow its arcs were written with 0.339 ns at the delay cell where the block has 0.309 ns, which costs 14.6 ps through the cell, and with the wire's 19.2 ps delay; the top's driver into the pin's lumped 0.095 pF is 14.7 ps faster than into the block's wire. The table points and the reference were not the cause: the setup arc read between its points lies 2.9 ps from the one computed at the pin's 0.303 ns and the clock's 0.115 ns, and the clock arrives at the model's pin within 1 ps of the block's.
+
+The models are now written with the input wires free of resistance, their capacitance kept, so each input's arcs start at its first cell with the pin's slew and the pin's capacitance is unchanged. Each input's wire delay is then measured on the extracted wire with the constraints' derates (the latest arrival at a timed load less the port's, and the earliest) and added to its setup arcs and taken from its hold arcs (``flow/views.tcl``, ``flow/port_wires.py``): 19.3 ps late and 17.4 ps early on ``scan_in[2]`` at slow. The bound stays 10 ps and every port is compared. On release 1.2's layout:
+
+.. list-table:: Largest difference between model and flat block, release 1.2 (``make check-liberty-views``)
+   :header-rows: 1
+
+   * - corner
+     - before the fix
+     - with the fix
+     - ``scan_in[2]`` setup / hold, with the fix
+   * - slow_1p08V_125C
+     - -15.1 ps, ``scan_in[2]`` setup
+     - -7.7 ps, ``bus_req_ready`` setup
+     - +0.4 / -0.8 ps
+   * - typ_1p20V_25C
+     - -13.3 ps, ``scan_in[2]`` setup
+     - -3.1 ps, ``bus_rsp_way[1]`` setup
+     - +0.3 / -0.6 ps
+   * - fast_1p32V_m40C
+     - +9.8 ps, ``scan_in[2]`` hold
+     - -2.7 ps, ``bus_req_ready`` setup
+     - -0.5 / -0.4 ps
+
+A negative difference is a model that is pessimistic. With the fix the models read the setup of ``scan_in[0]`` to ``scan_in[3]`` up to 1.6 ps more optimistic than the block, and their hold up to 2.0 ps more pessimistic; before it, the other three were up to 5.1 ps pessimistic on setup and 4.3 ps optimistic on hold. ``rst_n`` stays apart, under its path delay, as below.
 
 ``reg_clk`` now arrives nearly as late as ``clk``, because delay cells at its root bring it toward ``clk``'s mean arrival for the shift mode, where both clocks come from one source. A chip tree that balances to the clock-tree-path arcs keeps the register port's budgets as before. The spread of ``clk`` arrivals at slow, derates at 1, is 0.163 ns over the 23,183 flops, with a mean of 2.121 ns, and the SRAM clock pins lead their capture flops by 0.40 to 0.53 ns, 0.46 ns on average (``make measure`` on run 015, attempt g). The release 1.2 columns are attempt g's; attempt 33 of run 014, the first layout, had a mean of 2.313 ns and a skew of 0.681 ns at slow.
 
