@@ -117,10 +117,11 @@ signoff: cells
 # locations, as a new user's would. The log is build/releases/NAME.log.
 RELEASE_1.0 = 868ac8fbe5ded3786749ff8575d241d5697cccee
 RELEASE_1.1 = 0622b46b844474b0943dc7f9a9f23ed3c9a34f8a
+RELEASE_1.2 = a55e3ad8415b851691274c76d4848fe347e1972e
 RELEASE_ENV = HOME="$$HOME" PATH="$$PATH" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE"
 
-.PHONY: release-1.0 release-1.1
-release-1.0 release-1.1: release-%:
+.PHONY: release-1.0 release-1.1 release-1.2
+release-1.0 release-1.1 release-1.2: release-%:
 	test -n "$(RELEASE_$*)"
 	rm -rf build/releases/$*
 	mkdir -p build/releases/$*
