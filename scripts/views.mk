@@ -81,8 +81,10 @@ check-liberty-views-fault: $(VIEW_FAULT_DIR)/sla_fast_1p32V_m40C.lib $(VIEW_FAST
 # LEF PINS AGAINST THE PIN ORDER AND THE DEF
 VIEW_LEF_CHECK = python3 scripts/check_lef_pins.py --def $(VIEW_CHECK_VIEWS)/sla.def --pins $(VIEW_CHECK_VIEWS)/sla_pins.txt
 
+# The LEF checked; VIEW_CHECK_LEF=views/1.1/sla.lef holds release 1.1's LEF to this layout's pins.
+VIEW_CHECK_LEF ?= $(VIEW_CHECK_VIEWS)/sla.lef
 check-lef-pins:
-	$(VIEW_LEF_CHECK) --lef $(VIEW_CHECK_VIEWS)/sla.lef
+	$(VIEW_LEF_CHECK) --lef $(VIEW_CHECK_LEF)
 
 # Two west pins swap places, and reg_req moves from Metal2 to Metal4.
 VIEW_LEF_FAULT_SEEN := west edge, position [0-9]+: bus_(req_ready|rsp_valid) in the LEF
