@@ -9,9 +9,9 @@ The figures below are of the final layout, the one with the clock slew repair an
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of release 1.1's function, and the chip can take it in release 1.1's place: the outline, ports, pins, pin order, supply straps and feed points are release 1.1's (sign-off's frozen check against release 1.1's outline, rows, macros and pins). It is the current release (SLA releases, section Release 1.2); release 1.1 is the one before. The sections after this one give release 1.1's figures unless they say otherwise, and this section says what changes for the chip from release 1.1. The figures here are of run 015, attempt g, release 1.2's layout, from its whole sign-off (build/signoff/record12g), its timing models and ``make measure``. What changes for the chip:
+Release 1.2 is a new layout of release 1.1's function, and the chip can take it in release 1.1's place: the outline, ports, pins, pin order, supply straps and feed points are release 1.1's (sign-off's frozen check against release 1.1's outline, rows, macros and pins). It is the current release (SLA releases, section Release 1.2); release 1.1 is the one before. The sections after this one give release 1.1's figures unless they say otherwise, and this section says what changes for the chip from release 1.1. The figures here are of run 015, attempt g, release 1.2's layout, from its whole sign-off with ``--record`` (run 015) and with ``--release`` (run 016, the same figures), its timing models as run 016 writes them, and ``make measure`` (run 015). What changes for the chip:
 
-* LEF (views/1.2): the same pins and obstructions as release 1.1, and other antenna figures on the pins, since they follow the wires inside. The pin order is unchanged: ``scripts/check_lef_pins.py`` holds release 1.1's LEF (views/1.1) to release 1.2's DEF and pin order file pin for pin, and sign-off's frozen check holds the pins to release 1.1's.
+* LEF (views/1.2): the same pins and obstructions as release 1.1, and other antenna figures on the pins, since they follow the wires inside. The pin order is unchanged: ``make check-lef-pins VIEW_CHECK_LEF=views/1.1/sla.lef`` holds release 1.1's LEF to release 1.2's DEF and pin order file (PASS, 1,141 signal pins and both supply pins, run 016), apart from the antenna figures the two LEFs differ in nothing, and sign-off's frozen check holds the pins to release 1.1's.
 * Timing models (views/1.2): written from the new layout, one corner per session, as before, and with each input's arcs starting at its first cell (section Accuracy of release 1.2's models below). The clock-tree-path arcs below are at the slow corner with a sharp input transition.
 * ``scan_in[0]`` to ``scan_in[3]`` enter a hold delay cell that lies away from the pin, so their pins carry 0.032 to 0.095 pF at the slow corner (``scan_in[2]``: 585 ohm of wire), where every other input's first cell sits beside its pin (at most 0.008 pF on the scan inputs). The chip's driver sees that wire as load. Their paths keep 2.05 ns of setup and 0.74 ns of hold slack at slow in the flat block (view check).
 * The RTL gates the clock of 6,536 more registers, 18,612 of 23,254 in all (the ingress bank slots, the delivery queues and the merge entries' message and flags; specification, section Clocks), with ``scan_en`` on every gate's test enable as before. The ports' behaviour is unchanged, and the block has 2,392 clock gates.
@@ -66,7 +66,7 @@ The view check (``make check-liberty-views``, section Accuracy of the model belo
 
 The models are now written with the input wires free of resistance, their capacitance kept, so each input's arcs start at its first cell with the pin's slew and the pin's capacitance is unchanged. Each input's wire delay is then measured on the extracted wire with the constraints' derates (the latest arrival at a timed load less the port's, and the earliest) and added to its setup arcs and taken from its hold arcs (``flow/views.tcl``, ``flow/port_wires.py``): 19.3 ps late and 17.4 ps early on ``scan_in[2]`` at slow. The bound stays 10 ps and every port is compared. On release 1.2's layout:
 
-.. list-table:: Largest difference between model and flat block, release 1.2 (``make check-liberty-views``)
+.. list-table:: Largest difference between model and flat block, release 1.2 (``make check-liberty-views``: before the fix in run 015, with it in run 016)
    :header-rows: 1
 
    * - corner
@@ -87,6 +87,8 @@ The models are now written with the input wires free of resistance, their capaci
      - -0.5 / -0.4 ps
 
 A negative difference is a model that is pessimistic. With the fix the models read the setup of ``scan_in[0]`` to ``scan_in[3]`` up to 1.6 ps more optimistic than the block, and their hold up to 2.0 ps more pessimistic; before it, the other three were up to 5.1 ps pessimistic on setup and 4.3 ps optimistic on hold. ``rst_n`` stays apart, under its path delay, as below.
+
+The skew of ``clk`` over its 23,183 flops, derates at 1 and midway between early and late (``make measure``: release 1.1 in run 014, release 1.2 in run 015, attempt g), is 0.163 ns at slow, 0.132 ns at typical and 0.128 ns at fast in release 1.2, against 0.514, 0.314 and 0.207 ns in release 1.1. Sign-off, with the 5% derates, gives 0.152 ns at slow (0.536 ns in release 1.1). The 70 ``reg_clk`` flops lie within the spread of its clock-tree-path arcs above (at most 0.04 ns).
 
 ``reg_clk`` now arrives nearly as late as ``clk``, because delay cells at its root bring it toward ``clk``'s mean arrival for the shift mode, where both clocks come from one source. A chip tree that balances to the clock-tree-path arcs keeps the register port's budgets as before. The spread of ``clk`` arrivals at slow, derates at 1, is 0.163 ns over the 23,183 flops, with a mean of 2.121 ns, and the SRAM clock pins lead their capture flops by 0.40 to 0.53 ns, 0.46 ns on average (``make measure`` on run 015, attempt g). The release 1.2 columns are attempt g's; attempt 33 of run 014, the first layout, had a mean of 2.313 ns and a skew of 0.681 ns at slow.
 

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, release 1.2's layout, run 015, attempt g) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, release 1.2's layout, run 015, attempt g, which the release run of run 016 held) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,23 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.90 mm2
      - `015 <015_release_1_2_closure.rst>`_
+   * - release 1.2, commit a55e3ad (timing models from the first cell) at --release, the layout of attempt g rebuilt byte-equal
+     - r3
+     - GDS, whole sign-off at --release, SIGNOFF PASS, 32 passed; own checks exit 0
+     - +0.442
+     - 0
+     - +0.117
+     - 0
+     - 0 (main rules), LVS pass
+     - 2.90 mm2
+     - `016 <016_release_1_2.rst>`_
+   * - release 1.2 rebuilt from commit a55e3ad in build/releases/1.2 (``make release-1.2``)
+     - r3
+     - GDS, whole sign-off, SIGNOFF PASS, 31 passed (lock not applicable in the export); own checks exit 0
+     - +0.442
+     - 0
+     - +0.117
+     - 0
+     - 0 with extra rules, LVS pass
+     - 2.90 mm2
+     - `016 <016_release_1_2.rst>`_

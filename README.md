@@ -2,55 +2,52 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
-Release 1.1 (commit 0622b46) is the current release and is signed off. It is an ECO on release 1.0's layout that lets all 40 merge-buffer entries be allocated. **Release 1.2 is not released.** It lays the same function out again with release 1.1's outline and pins; its layout of run 015 passed the whole sign-off with `--record` and meets its targets on setup margin (+0.442 ns), clock insertion (2.123 ns), skew (0.152 ns) and power (227.0 mW), but misses the one on repair cells (28,161 against 16,000), so release 1.1 stays current.
+Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). It lays release 1.1's function out again with release 1.1's outline, pins and pin order, for setup margin, a shallower clock tree and less power; it misses the repair-cell target. Release 1.1 (commit 0622b46), an ECO on release 1.0's layout, is the one before; `make release-1.1` rebuilds it.
 
-![Placement of the SLA by unit](doc/layout.png)
+![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
-The picture shows the placement of release 1.0's final layout by unit, with routing hidden. Release 1.1 differs by six small cells. Bank 0's five SRAMs are in the north and bank 1's in the south, and each bank's tag pipeline lies in the channel between its two rows. The merge buffer fills the centre band and the west column, ingress sits in the south-west, and the scheduler and register interface in the north-east.
+Placement of release 1.2 by unit, routing hidden (run 015, attempt g; run 016 drew it again, byte-equal). The legend counts cells as `make measure` does. Bank 0's five SRAMs lie in the north and bank 1's in the south, each bank's tag pipeline in the band beside its SRAM row. The merge buffer fills the centre, ingress the west column, the scheduler and register interface the east, and the core and lock ports the east edge.
 
 ## Targets and results
 
-Release 1.1's figures, all from [run 013](runs/013_release_1_1.rst): the whole sign-off of the ECO configuration with `--record` (record), its `--release` run (release), and the own checks on the ECO layout (own checks).
+Release 1.2's figures: run 016's `signoff run signoff/sla.toml --release` (release; run 015's `--record` figures) and own checks, and run 015's `make measure` (measure) on the same layout.
 
-| target | specification | release 1.1 | run 013 |
+| target | specification | release 1.2 | run |
 | --- | --- | --- | --- |
-| core clock, slow_1p08V_125C | 7.8125 ns | setup +0.012 ns, hold +0.079 ns (fast), func and shift at three corners | record |
-| register-port clock | 20 ns, asynchronous | met | record |
-| scan shift | 25 MHz, eight chains | 8 chains, 23,253 shift stages, one lockup flop, shift simulation passes | own checks |
-| port budgets, port skew | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | met, skew 0.248 ns | record |
-| clock-pin slew | 150 ps | 67.1 ps at register clock pins (typical), tree pins at most 125.9 ps (slow) | record, own checks |
-| clock insertion, skew | none given | 3.190 ns, 0.536 ns | record |
-| snoops per clock | 1.0 | 1.000 | record |
-| update lines per 4 clocks per core | 1.0 | 1.000 | record |
-| idle latency, accept to first beat | at most 8 clocks | 7 | record |
-| updates absorbed without a bus retry | 40 | 40 | record |
-| ECO size | the cells that the change needs | 6 added, 3 removed, 0 moved | record |
-| outline | 7,162,000 to 7,162,700 um2 | 7,162,322 um2 | record |
-| static IR drop per rail | 3% | 0.12% (1.45 mV) at 250.9 mW | record |
-| off-list cells | 0 | 0 in netlists and GDS | own checks |
-| equivalence | proved | ECO netlists equal to the patched RTL | record |
-| size | ceiling 220,000 cells | 88,696 logic cells at MERGE_ENTRIES = 40 | record |
-| utilization | 61% at the frozen outline | 64.4% | record |
-| coverage, mutants | 90%; 85% and 70% | 99.7% / 99.3%; 96.7% / 100% | record |
-| timing models | within 10 ps | 10.0 / 4.0 / 2.3 ps | own checks |
-| hand-off views | equal to the rebuilt ones | views/1.1 equal | record |
-| DRC, LVS | clean | 0 markers with extra rules, LVS clean | record |
+| core clock, slow_1p08V_125C | 7.8125 ns, setup margin 0.39 ns | setup +0.442 ns, hold +0.117 ns (fast), func and shift at three corners | 016 release |
+| register-port clock | 20 ns, asynchronous | met | 016 release |
+| scan shift | 25 MHz, eight chains | 8 chains, shift simulation passes | 016 own checks |
+| port budgets, port skew | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | met, port skew 0.086 ns | 016 release |
+| clock insertion, skew | 2.2 ns, 0.25 ns | 2.123 ns, 0.152 ns | 016 release |
+| clock-pin slew | 150 ps | 69.5 ps at register clock pins (typical); tree pins at most 142.8 ps (slow) | 016 release, own checks |
+| tree cells | fewer than 9,185 | 6,698 | 015 measure |
+| repair and port cells | 16,000 | **28,161, missed** | 015 measure |
+| hold chains over 1 ns | only where needed | **8**, 2 needed in shift | 015 measure |
+| power at the workload | 238 mW | 227.0 mW, static drop 0.18% | 016 release |
+| snoops per clock, updates per 4 clocks | 1.0, 1.0 | 1.000, 1.000 | 016 release |
+| idle latency, burst without retry | at most 8 clocks, 40 | 7, 40 | 016 release |
+| outline | 7,162,000 to 7,162,700 um2 | 7,162,322 um2, release 1.1's pins | 016 release |
+| off-list cells, equivalence | 0, proved | 0 in netlists and GDS; proved | 016 own checks, release |
+| size, utilization | 220,000 cells; 61% | 84,497 logic cells; 63.7% | 016 release |
+| coverage, mutants | 90%; 85% and 70% | 99.7% / 99.3%; 96.7% / 100% | 016 release |
+| timing models | within 10 ps | 7.7 / 3.1 / 2.7 ps (slow / typ / fast) | 016 own checks |
+| hand-off views, DRC, LVS | equal, clean | views/1.2 equal, 0 DRC markers, LVS clean | 016 release |
+| flow against sign-off | within 30 ps | within 17.9 ps (100 worst func endpoints) | 015 |
 
-**SIGNOFF PASS**: the record run passed 31 checks and the release run 32 (`release: true`), and `make release-1.1` in a fresh clone passed again (run 014). The pending list of `sla_eco` is empty. Release 1.2's figures are in [doc/releases.rst](doc/releases.rst) and [run 015](runs/015_release_1_2_closure.rst).
+**SIGNOFF PASS**: the release run passed 32 checks (`release: true`), and `make release-1.2` rebuilt the commit in build/releases/1.2 and passed again. signoff/pending holds only the project's rows for repair cells and hold chains, which sign-off does not judge. Release 1.1's and 1.0's figures are in [doc/releases.rst](doc/releases.rst).
 
 ## Closed and open
 
-Closed: releases 1.0 and 1.1 signed off, and the targets that rebuild them from their commits (release 1.1's run once, SIGNOFF PASS); release 1.2's layout by the data flow with its floorplan check, and its setup, clock insertion, skew, power and clock-tree slew targets (run 015, attempt g); the flow reads sign-off's setup slack within 30 ps on the 100 worst functional endpoints.
+Closed: releases 1.0, 1.1 and 1.2 signed off, each rebuilt from its commit by `make release-NAME` (1.1 and 1.2 run once whole, SIGNOFF PASS); release 1.2's setup, clock insertion, skew, power and tree-slew targets; its timing models within 10 ps at all three corners, with input arcs that start at the first cell.
 
 Open, in full in [doc/releases.rst](doc/releases.rst):
 
-- Release 1.2 is not released. signoff/pending lists its misses: 28,161 repair and port cells against 16,000, and hold chains over 1 ns on the register interface, two of them asked for by the shift constraints. Its slow and typical timing models miss the views check's 10 ps (15.1 and 13.3 ps, `scan_in[2]`). No `--release` run or clean-checkout `make signoff` was made on it.
-- Release 1.2 is worse than release 1.1 in repair cells and wire length (15.37 against 11.48 m); the region changes that the wire measurement points to were not made. In shift the flow still reads up to 150 ps from sign-off. Some scan chain ends lie over 500 um from their pins, which the floorplan check does not judge.
-- SRAM clock taps rest on placement estimates (leads 0.23 to 0.58 ns). No sign-off check looks at the cell list. The flow reads up to 0.3 ns more setup slack than sign-off.
-- Not checked: metal density (fill is left to the chip) and the SRAMs' insides (black boxes in DRC and LVS). Sign-off's rtl check rests on random cycles at about 2,900 SRAM data points, which the proofs in tools/ cover with x as don't-care. `make release-1.0` was not run in the last round.
-- Mutant survivor 18 stays. The release 1.1 rule can retry a snoop with one entry free. That change had no separate review, the pipeline model runs at 2 entries only, and the burst case relies on a fixed clock offset.
-- Release 1.1 keeps its thin setup margin (+0.012 ns) and deep tree. The timing models leave out the `rst_n` path, and in release 1.1 the `scan_in[7]` path.
-- The ECO stages in eco/ have no patch and are outside CI.
+- Release 1.2: 28,161 repair and port cells against 16,000 (16,662 buffers and delay cells, 11,499 repair inverters); three attempts at measured causes failed; the next cause is the synthesized netlist (setup -1.19 ns at global route without rebuilt logic, run 015).
+- Release 1.2: 8 hold chains over 1 ns on the register interface, 2 of them needed by the shift constraints' hold from `reg_clk` to `clk`.
+- Release 1.2: 15.37 m of wire against 11.48 m in release 1.1; the region changes that the wire measurement asks for were not made.
+- Release 1.2: `scan_in[0]` to `scan_in[3]` reach hold delay cells over long wires (up to 0.095 pF at the pin), and some scan chain ends lie over 500 um from their pins. In shift the flow reads up to 141 ps less slack than sign-off, and its one extraction times the fast corner at 1.12 times the capacitance (hold met by +0.117 ns).
+- All releases: the timing models leave out the `rst_n` path, which the chip constrains from the block's SDC; mutant survivor 18. Releases 1.1 and 1.2: the retry rule had no separate review. Not checked: metal density (left to the chip) and the SRAMs' insides (black boxes). Sign-off's rtl check rests on random cycles at about 2,700 SRAM data points, which the proofs in tools/ cover with x as don't-care. At `--release` sign-off skips the kit's extra DRC rules on a block this size; run 015's record run and `make release-1.2` passed them.
+- `make release-1.0` was not run in release 1.2's rounds. The ECO stages in eco/ have no patch and are outside CI.
 
 ## Using the repository
 
@@ -68,7 +65,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 | `make measure-correlation`, `measure-skew`, `measure-wire` | the flow's slack against sign-off's, clock arrivals by stage, wire by unit pair; each has a `-fault` target |
 | `make worst-paths` | the worst paths by class at slow (setup) and fast (hold), in both modes |
 | `make signoff` | everything from a clean checkout: the flow, views and pictures, then the own checks beside the whole sign-off of `signoff/sla.toml` |
-| `make release-1.0`, `make release-1.1` | export the release's commit into build/releases/NAME and run its own `make signoff` there |
+| `make release-1.0`, `release-1.1`, `release-1.2` | export the release's commit into build/releases/NAME and run its own `make signoff` there |
 | `make eco-synth`, `make eco-patch`, `make eco-layout`, `make eco-flow` | the ECO stages, for patches in eco/patches (none now) |
 | `make model` | the two protocol models (outside CI) |
 
@@ -86,4 +83,4 @@ The own checks are the cell audit of the final and hand-off netlists and GDS (`c
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them, the review of release 1.2's layout plan among them.
 - [doc/models.rst](doc/models.rst): the protocol models.
 - [doc/releases.rst](doc/releases.rst): releases 1.2, 1.1 and 1.0, their figures, sign-off notes and open items.
-- [runs/README.rst](runs/README.rst): the runs table and records. Run 015 is release 1.2's closure (correlation, skew growth and wire measurements, attempts a to i), run 014 its first layout, 013 the release 1.1 ECO, 008 the worst paths by class and the margin that each class keeps, 009 the closure of clock slew and port timing.
+- [runs/README.rst](runs/README.rst): the runs table and records. Run 016 is release 1.2's release, 015 its closure (correlation, skew growth and wire measurements, attempts a to i), run 014 its first layout, 013 the release 1.1 ECO, 008 the worst paths by class and the margin that each class keeps, 009 the closure of clock slew and port timing.
