@@ -477,4 +477,4 @@ Open:
 * The burst case's check that entry 39 is released in the right clock around an unlock relies on a fixed clock offset that an RTL timing change could move.
 * Release 1.1, the release before, keeps its thin setup margin (+0.012 ns at the slow corner, ``scan_in[7]``) and its deep tree (sign-off clock latency 3.190 ns, skew 0.536 ns).
 * Release 1.1's slow timing model differs from the block by up to 10.0 ps (``scan_out[4]``), on the view check's 10 ps bound, and releases 1.0 and 1.1 write input arcs from the pin. Release 1.2's models keep within 7.7 ps.
-* The timing models do not represent the ``rst_n`` and ``scan_in[7]`` paths, which are timed under a maximum delay that ignores clock latency. The chip must constrain them from the block's own constraints (integration notes). In release 1.2 ``scan_in[7]`` is timed on ``reg_clk`` and only ``rst_n`` remains so.
+* The timing models do not represent the ``rst_n`` and ``scan_in[7]`` paths, which are timed under a maximum delay that ignores clock latency. The chip must constrain them from the block's own constraints (integration notes). In release 1.2 ``scan_in[7]`` is timed on ``reg_clk`` and only ``rst_n`` remains so; its models overstate the setup slack of ``rst_n`` by 1.53 ns at slow (view check of run 016).

@@ -6,7 +6,7 @@ Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--re
 
 ![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
-Placement of release 1.2 by unit, routing hidden (run 015, attempt g; run 016 drew it again, byte-equal). The legend counts cells as `make measure` does. Bank 0's five SRAMs lie in the north and bank 1's in the south, each bank's tag pipeline in the band beside its SRAM row. The merge buffer fills the centre, ingress the west column, the scheduler and register interface the east, and the core and lock ports the east edge.
+Placement of release 1.2 by unit, routing hidden (run 015, attempt g; redrawn byte-equal in run 016). The legend counts cells as `make measure` does. Bank 0's SRAMs lie in the north and bank 1's in the south, each bank's tag pipeline beside its SRAM row. The merge buffer fills the centre, ingress the west column, the scheduler and register interface the east, and the core and lock ports the east edge.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Release 1.2's figures: run 016's `signoff run signoff/sla.toml --release` (relea
 | hand-off views, DRC, LVS | equal, clean | views/1.2 equal, 0 DRC markers, LVS clean | 016 release |
 | flow against sign-off | within 30 ps | within 17.9 ps (100 worst func endpoints) | 015 |
 
-**SIGNOFF PASS**: the release run passed 32 checks (`release: true`), and `make release-1.2` rebuilt the commit in build/releases/1.2 and passed again. signoff/pending holds only the project's rows for repair cells and hold chains, which sign-off does not judge. Release 1.1's and 1.0's figures are in [doc/releases.rst](doc/releases.rst).
+**SIGNOFF PASS**: the release run passed 32 checks (`release: true`), and `make release-1.2` rebuilt the commit and passed again. signoff/pending holds only the project's rows for repair cells and hold chains, which sign-off does not judge. Releases 1.1 and 1.0: [doc/releases.rst](doc/releases.rst).
 
 ## Closed and open
 
@@ -46,8 +46,8 @@ Open, in full in [doc/releases.rst](doc/releases.rst):
 - Release 1.2: 8 hold chains over 1 ns on the register interface, 2 of them needed by the shift constraints' hold from `reg_clk` to `clk`.
 - Release 1.2: 15.37 m of wire against 11.48 m in release 1.1; the region changes that the wire measurement asks for were not made.
 - Release 1.2: `scan_in[0]` to `scan_in[3]` reach hold delay cells over long wires (up to 0.095 pF at the pin), and some scan chain ends lie over 500 um from their pins. In shift the flow reads up to 141 ps less slack than sign-off, and its one extraction times the fast corner at 1.12 times the capacitance (hold met by +0.117 ns).
-- All releases: the timing models leave out the `rst_n` path, which the chip constrains from the block's SDC; mutant survivor 18. Releases 1.1 and 1.2: the retry rule had no separate review. Not checked: metal density (left to the chip) and the SRAMs' insides (black boxes). Sign-off's rtl check rests on random cycles at about 2,700 SRAM data points, which the proofs in tools/ cover with x as don't-care. At `--release` sign-off skips the kit's extra DRC rules on a block this size; run 015's record run and `make release-1.2` passed them.
-- `make release-1.0` was not run in release 1.2's rounds. The ECO stages in eco/ have no patch and are outside CI.
+- All releases: the timing models leave out the `rst_n` path (release 1.2's slow model overstates its setup by 1.53 ns), which the chip constrains from the block's SDC; mutant survivor 18 (96.7% caught). Releases 1.1 and 1.2: the retry rule had no separate review. Not checked: metal density (left to the chip) and the SRAMs' insides (black boxes). Sign-off's rtl check rests on random cycles at about 2,700 SRAM data points, which the proofs in tools/ cover with x as don't-care. At `--release` sign-off skips the kit's extra DRC rules on a block this size; run 015's record run and `make release-1.2` passed them.
+- Release 1.0: `make release-1.0` was not run in release 1.2's rounds. All releases: the ECO stages in eco/ have no patch and are outside CI.
 
 ## Using the repository
 
@@ -55,7 +55,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that `.ci/run` calls: function checks (lock, design, bench, coverage, mutants), synthesis and its equivalence, the flow at full size to GDS, flow check, early sign-off, floorplan check and its bad input, cell audit and the equivalence of the routed netlist |
+| `make ci` | the test command that `.ci/run` calls: function checks (lock, design, bench, coverage, mutants), synthesis and its equivalence, the flow to GDS, flow check, early sign-off, floorplan check with its bad input, cell audit, equivalence of the routed netlist |
 | `make sim` | the twelve testbench runs |
 | `make synth`, `make flow` | synthesis, and the flow to GDS with the equivalence of the final netlist |
 | `make views` | hand-off views of this checkout's layout in build/views |
