@@ -126,6 +126,7 @@ Run 016 (`run 016 <../runs/016_release_1_2.rst>`_) changed neither the layout no
 * Timing models. The views check found the slow and typical models 15.1 and 13.3 ps pessimistic on ``scan_in[2]`` setup. The model writer carries an ideal edge from each input port through the port's wire with a rule that adds about 1.39 Elmore delays of the wire to the slew, where the block behind its driving cell grows the slew by 3 ps; ``scan_in[2]`` has a 585 ohm, 0.093 pF wire to a hold delay cell. The models are now written with the input wires free of resistance and each input's measured wire delay added to its check arcs. The check passes at all three corners, largest difference 7.7 / 3.1 / 2.7 ps at slow / typical / fast, and still fails on its bad input.
 * Release run. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=release`` on commit a55e3ad (2026-12-26 04:22 to 04:51 UTC): ``SIGNOFF PASS sla: 32 passed; not applicable: levels, faults``, the record check holding all 19 figures to run 015's, and ``own checks: exit 0`` with each bad-input run failing as it must. At ``--release`` sign-off leaves out the kit's extra DRC rules on a block of over 10,000 cells; the record run of run 015 and the clean-checkout run below passed them.
 * Clean checkout. ``make release-1.2`` exported commit a55e3ad into build/releases/1.2 and ran its own ``make signoff`` there: ``SIGNOFF PASS sla: 31 passed; not applicable: lock, levels, faults`` and ``own checks: exit 0`` (05:03 to 06:51 UTC, 107 min 21 s). The lock check has nothing to compare there, since the export has no locked copy beside it. The DEF, the final netlist, the LEF and the three timing models, and the placement picture came out byte-equal to this checkout's; the figures equal the release run's (setup +0.442 ns, hold +0.117 ns, power 227.0 mW, clock latency 2.123 ns, skew 0.152 ns, port skew 0.086 ns, static drop 0.18%); DRC ran the kit's extra rules (0 markers, 5,618 s); and the views check gave the same 7.7 / 3.1 / 2.7 ps.
+* CI on a clean clone of commit a08e138 passed in 19 min 11 s and rebuilt the DEF byte-equal.
 
 First layout: run 014, attempt 33
 ---------------------------------

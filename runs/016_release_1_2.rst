@@ -160,6 +160,11 @@ Clean checkout
 
 The export holds no locked copy to compare with, so lock is not applicable there; it passed in the release run. The run was not a release run, so DRC ran the kit's extra rules too (0 markers). Compared with this checkout's build: the DEF and the final netlist are byte-equal, and so are the LEF, the three timing models and the placement picture (doc/layout_1_2.png). The figures equal the release run's and the README's: setup +0.442 ns, hold +0.117 ns, power 227.0 mW, clock latency 2.123 ns, skew 0.152 ns, port skew 0.086 ns, static drop 0.18%, wire 15.37 m, 84,497 logic cells, utilization 63.7%, clock slew 69.5 ps. The views check in its own checks gave 7.7 / 3.1 / 2.7 ps, as above.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit a08e138 with an empty HOME (06:51 to 07:11 UTC) passed in 19 min 11 s, and its flow rebuilt the DEF byte-equal to attempt g's.
+
 Not run
 =======
 
