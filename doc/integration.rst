@@ -13,7 +13,7 @@ Release 1.2 is a new layout of release 1.1's function, and the chip can take it 
 
 * LEF (views/1.2): the same pins and obstructions as release 1.1, and other antenna figures on the pins, since they follow the wires inside. The pin order is unchanged: ``make check-lef-pins VIEW_CHECK_LEF=views/1.1/sla.lef`` holds release 1.1's LEF to release 1.2's DEF and pin order file (PASS, 1,141 signal pins and both supply pins, run 016), apart from the antenna figures the two LEFs differ in nothing, and sign-off's frozen check holds the pins to release 1.1's.
 * Timing models (views/1.2): written from the new layout, one corner per session, as before, and with each input's arcs starting at its first cell (section Accuracy of release 1.2's models below). The clock-tree-path arcs below are at the slow corner with a sharp input transition.
-* ``scan_in[0]`` to ``scan_in[3]`` enter a hold delay cell that lies away from the pin, so their pins carry 0.032 to 0.095 pF at the slow corner (``scan_in[2]``: 585 ohm of wire), where every other input's first cell sits beside its pin (at most 0.008 pF on the scan inputs). The chip's driver sees that wire as load. Their paths keep 2.05 ns of setup and 0.74 ns of hold slack at slow in the flat block (view check).
+* ``scan_in[0]`` to ``scan_in[3]`` enter a hold delay cell that lies away from the pin, so their pins carry 0.032 to 0.095 pF at the slow corner (``scan_in[2]``: 585 ohm of wire), where the other 551 inputs carry at most 0.019 pF (``bus_req_data[87]``) and the other scan inputs at most 0.008 pF (slow model's pin capacitance). The chip's driver sees that wire as load. Their paths keep 2.05 ns of setup and 0.74 ns of hold slack at slow in the flat block (view check).
 * The RTL gates the clock of 6,536 more registers, 18,612 of 23,254 in all (the ingress bank slots, the delivery queues and the merge entries' message and flags; specification, section Clocks), with ``scan_en`` on every gate's test enable as before. The ports' behaviour is unchanged, and the block has 2,392 clock gates.
 * ``scan_in[7]`` is timed on ``reg_clk`` in ``func``, the clock of the flop that it enters, so the chip constrains it from the block's functional SDC with that clock. ``rst_n`` keeps its ``set_max_delay -ignore_clock_latency`` bound, which the models do not carry: they overstate its setup slack by 1.53, 1.01 and 0.71 ns at slow, typical and fast (view check of run 016), so the chip constrains it from the block's functional SDC.
 * In ``shift`` the block's constraints hold both resets inactive, as the tester must.

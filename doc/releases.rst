@@ -461,7 +461,7 @@ Open:
   * repair and port cells 28,161 against 16,000 on attempt g (16,662 buffers and delay cells, 11,499 repair inverters); design repair nearer the limits, a lower price of speed and setup repair without rebuilt logic did not bring them down (run 015, attempts g to i);
   * hold chains over 1 ns on the register interface: 8 on attempt g, 2 asked for by the shift constraints' hold from ``reg_clk`` to ``clk``, 6 met without their cells and padded to the flow's hold margin.
 
-* In release 1.2 ``scan_in[0]`` to ``scan_in[3]`` reach hold delay cells over long wires (0.032 to 0.095 pF at the pin at slow), where every other input's first cell sits beside its pin. Their timing models are right (run 016), but the chip's driver sees the wire as load.
+* In release 1.2 ``scan_in[0]`` to ``scan_in[3]`` reach hold delay cells over long wires (0.032 to 0.095 pF at the pin at slow), where the other inputs carry at most 0.019 pF. Their timing models are right (run 016), but the chip's driver sees the wire as load.
 * Release 1.2 is worse than release 1.1 in repair cells and wire length (15.37 against 11.48 m). The region changes that the wire measurement points to (an issue box per tag pipeline, the lane stores beside the scheduler, the ingress box cut to its data pins) were not made (design review C6).
 * In shift the flow reads up to 150 ps from sign-off on the 20 worst endpoints, because it loads both corners for the port budgets. The flow's one extraction times the fast corner at 1.12 times the capacitance, where sign-off takes 0.88 (design review C4); hold at the fast corner met by +0.117 ns.
 * Some of release 1.2's scan chain ends lie over 500 um from their pins, which the floorplan check reports but does not judge. A stitch that met the 0.5 mm rule gave a layout that missed setup (run 014, attempt 12).
