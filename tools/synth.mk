@@ -1,5 +1,7 @@
 # SYNTHESIS WITH GATESYN
 SYNTH_DIR := build/synth
+# The synthesis tool, as scripts outside this folder call it
+SYNTH_TOOL = gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_TOP := sla
 SYNTH_SDC := constraints/sla_func.sdc
