@@ -18,6 +18,8 @@ include scripts/measure.mk
 include scripts/correlation.mk
 include scripts/skew_growth.mk
 include scripts/wire_by_connection.mk
+include scripts/measure_gap.mk
+include scripts/measure_nets.mk
 
 SIGNOFF = signoff run signoff/sla.toml
 
