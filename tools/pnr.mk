@@ -47,8 +47,8 @@ PNR_STAGES = \
   2_2_floorplan_macro:flow/macros.tcl,flow/regions.tcl,flow/region_rules.tcl \
   2_3_floorplan_tapcell:flow/rows.tcl \
   2_4_floorplan_pdn:flow/pdn.tcl \
-  3_3_place_gp:flow/regions_end.tcl,flow/lanes.tcl,flow/scan.tcl,flow/port_registers.tcl \
-  4_1_cts:flow/post_cts.tcl,flow/modes.tcl,$(PNR_SHIFT_SDC) \
+  3_3_place_gp:flow/regions_end.tcl,flow/lanes.tcl,flow/scan.tcl,flow/port_registers.tcl,flow/scan_enable.tcl \
+  4_1_cts:flow/post_cts.tcl,flow/modes.tcl,flow/repeater_pairs.tcl,$(PNR_SHIFT_SDC) \
   5_1_grt:flow/modes.tcl,flow/pre_global_route.tcl,flow/clock_routing.tcl \
   5_2_route:flow/fill.tcl,tools/pnr_route_repair.tcl
 
