@@ -16,7 +16,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # TAG SRAM VIEWS
 # The kit's SRAM Liberty gives the A_DOUT capacitance limit in farads under a unit of pF (6.4e-14), a limit
 # that no load meets. The flow reads copies with 0.064 pF; timing sign-off keeps the kit's view.
-SRAM     = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_KIT = $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_LIB = $(PROJECT_ROOT)/build/flow/lib
 SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
@@ -76,6 +76,10 @@ export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
 export DIE_AREA  = 0 0 3371.52 2124.36
 export CORE_AREA = 22.08 22.68 3349.44 2101.68
 export SRAM_HALO        = 40
+# Units are placed without regions: with them, routed wire was 1.93 m longer for the same count of repair
+# cells, mostly in the logic that joins both tag pipelines to the merge buffer, which the regions held
+# to one side (run 017, attempts f and g). The boxes stay defined for the measurements.
+export UNIT_REGIONS     = 0
 export REGION_PIN_MARGIN = 100
 # Legalisation moves a unit's cells out of its region: under 40 um as a rule, and 7 merge-buffer gates up
 # to 245 um where the lanes, placed together, crowd the rows (run 014)
@@ -106,21 +110,27 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100
-export SRAM_CLOCK_LEAD      = 0.5
+# The SRAM read path sets the worst setup slack, and routing took up to 0.2 ns of the lead that the tree
+# step left (run 017), while the SRAM input paths keep over 1 ns. The lead aims at 0.7 ns.
+export SRAM_CLOCK_LEAD      = 0.7
 export CLOCK_SLEW_TARGET    = 0.100
 # The tree step's own slew repair mends only what the builder left over this (flow/post_cts.tcl)
 export CLOCK_SLEW_REPAIR_LIMIT = 0.140
 # The clock paths' slew limit of 0.150 ns less a guard of 5 ps; the wire values already carry the slow
 # corner's capacitance (flow/modes.tcl)
 export FLOW_CLOCK_SLEW_LIMIT = 0.145
-export HOLD_SLACK_MARGIN    = 0.1
+# Hold repair keeps 0.05 ns over the constraints on every path and 0.1 ns at the SRAM inputs
+# (flow/modes.tcl). With 0.1 ns everywhere, 97% of release 1.2's 1,398 padded chains met hold at sign-off
+# without their cells (run 017).
+export HOLD_SLACK_MARGIN    = 0.05
+export SRAM_HOLD_EXTRA      = 0.05
 # Repair on the routed layout aims at the release's setup target of 0.39 ns and a guard of 0.03 ns, which
 # the flow's reading keeps from sign-off's once both take the same parasitics (make measure-correlation).
 # Repair before routing aims at the target alone: in run 014 it made the 12,960 gates that rebuilt logic
 # left outside the regions.
 export SETUP_SLACK_MARGIN   = 0.39
 export ROUTED_SETUP_MARGIN  = 0.42
-export ROUTED_HOLD_MARGIN   = 0.1
+export ROUTED_HOLD_MARGIN   = 0.05
 export ROUTED_CLOCK_SKEW    = 0.2
 # Design repair keeps 10% from the capacitance and slew limits. Run 009 took 20%, after a port cell moved to
 # its pin left 695 fF on an sg13g2_buf_8 and 2.5 ns of slew that the kit's estimate values had passed;

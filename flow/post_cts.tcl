@@ -294,7 +294,17 @@ if {$retapped > 0} {
   eval $clock_slew_repair
 }
 }
-eval $sram_retap
+
+# A moved tap stands beside its new driver, so its wire to the macro grows and the slew repair may split
+# it: two moved macros of run 017 kept 0.28 and 0.35 ns of lead, and one read path set the worst slack at
+# 0.36 ns. The check is repeated on the new delays until no tap moves, three rounds at most.
+set sram_retap_rounds {
+for {set round 1} {$round <= 3} {incr round} {
+  eval $sram_retap
+  if {$retapped == 0} break
+}
+}
+eval $sram_retap_rounds
 
 # REGISTER CLOCK INSERTION
 # In shift both clocks come from one tester source and every path between the domains is timed. The
@@ -390,6 +400,7 @@ repair_design_helper
 
 # TIMING REPAIR
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/repeater_pairs.tcl
 
 # PORT BUFFERS
 # Repair can fold an input's port buffer into the logic behind it (core0_upd_ready in one run), which
@@ -410,6 +421,6 @@ place_port_cells
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
-eval $sram_retap
+eval $sram_retap_rounds
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,10 @@
 # may enter them. The boxes come from flow/region_rules.tcl.
 source $::env(FLOW_SCRIPTS)/region_rules.tcl
 set block [ord::get_db_block]
+if {!$::env(UNIT_REGIONS)} {
+  puts "regions: none, UNIT_REGIONS is 0"
+  return
+}
 set dbu [$block getDbUnitsPerMicron]
 set regions [unit_regions $block $::env(SRAM_HALO) $::env(REGION_PIN_MARGIN)]
 

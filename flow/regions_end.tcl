@@ -30,3 +30,4 @@ puts "regions: $removed regions removed after global placement"
 source $::env(FLOW_SCRIPTS)/lanes.tcl
 source $::env(FLOW_SCRIPTS)/scan.tcl
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
+source $::env(FLOW_SCRIPTS)/scan_enable.tcl

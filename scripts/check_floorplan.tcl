@@ -189,7 +189,11 @@ if {[info exists ::env(CHECK_REGION_RULES)]} {
   set rules_file [file join [file dirname [info script]] .. flow region_rules.tcl]
 }
 set regions {}
-if {![dict exists $settings REGION_PIN_MARGIN] || ![dict exists $settings REGION_TOLERANCE]} {
+if {![dict exists $settings UNIT_REGIONS] || [dict get $settings UNIT_REGIONS] ni {0 1}} {
+  verdict 0 "flow setting UNIT_REGIONS is missing or not 0 or 1"
+} elseif {[dict get $settings UNIT_REGIONS] == 0} {
+  puts "note  the flow places without unit regions (UNIT_REGIONS = 0), so no region is judged"
+} elseif {![dict exists $settings REGION_PIN_MARGIN] || ![dict exists $settings REGION_TOLERANCE]} {
   verdict 0 "flow setting REGION_PIN_MARGIN or REGION_TOLERANCE is missing, so the unit regions can't be judged"
 } elseif {![file readable $rules_file]} {
   verdict 0 "region rules $rules_file can't be read"

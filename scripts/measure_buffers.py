@@ -19,6 +19,7 @@ PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\S+)\s*
 NAMED_CAUSES = [
     (re.compile(r"^(input|output|port_buffer)\d*$"), "port"),
     (re.compile(r"^fanout\d+$"), "fanout"),
+    (re.compile(r"^scan_en_buffer_\d+$"), "fanout"),
     (re.compile(r"^load_slew\d+$"), "slew"),
     (re.compile(r"^(wire|max_length)\d+$"), "long wire"),
     (re.compile(r"^max_cap\d+$"), "capacitance"),
