@@ -13,11 +13,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # HAND-OFF VIEWS
 # Committed copies of the views that make views writes from the final layout.
 [[rebuilt]]
-committed = "views/1.2/sla.lef"
+committed = "views/1.3/sla.lef"
 built = "build/views/sla.lef"
 
 [[rebuilt]]
-committed = "views/1.2/sla_*.lib"
+committed = "views/1.3/sla_*.lib"
 built = "build/views/sla_*.lib"
 
 # MODES
