@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. Run 017 laid release 1.2's netlist out again as a candidate for release 1.3, which passed the whole sign-off but misses two targets that its release needs, so it is not released.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,10 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - commit
      - layout
      - sign-off
+   * - 1.3 candidate (not released)
+     - this checkout
+     - run 017, attempt g
+     - SIGNOFF PASS at ``--record`` (run 017); cell area and clock-tree slew targets missed
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
@@ -25,6 +29,90 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - SIGNOFF PASS at ``--release`` (run 012)
 
 The figures below name the run that made them. The run records in the runs folder (`runs table <../runs/README.rst>`_) hold the verdict lines, the diagnosis and the before-and-after tables, which these notes do not repeat.
+
+Release 1.3 candidate
+=====================
+
+The candidate for release 1.3 is the layout of run 017, attempt g (`run 017 <../runs/017_release_1_3.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It lays release 1.2's netlist out again, with release 1.1's outline, ports, pins and pin order; the RTL, the synthesis and its netlist, the constraints and the testbench are release 1.2's. Run 017 first measured where release 1.2's 28,161 repair and port cells came from, and then changed the flow at those causes.
+
+**The candidate is not released, and release 1.2 stays current.** Attempt g passed the whole sign-off with ``--record`` (``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, build/signoff/record13, 2026-12-26 10:01 to 11:42 UTC, with own checks exit 2 from the clock-tree slew check) and meets the round's targets on setup, hold, clock insertion, skew, port skew, tree cells, power and timing models, with fewer repair cells (24,164 against 28,161) and less cell area, power and wire than release 1.2. But a release of this round must meet every timing, clock, power and sign-off target, and the candidate misses two: sign-off's cell area, 2.865 mm2 against 2.85 mm2, and the slew at every clock-tree pin, 207.8 ps against 150 ps on three pins (``make check-clock-tree``; sign-off's own clock checks, which hold the register clock pins, passed). Its views are committed in views/1.3, so that this checkout's sign-off holds them, and the integration notes still describe release 1.2.
+
+.. figure:: layout_1_3.png
+
+   Placement of the release 1.3 candidate by unit
+
+What changed
+------------
+
+* Measurement: ``make measure-gap`` splits the gap between synthesis's estimate and the placed block by path class into wire and logic and books every repair cell to a class; ``make measure-nets`` gives the fanout buffers by net class, the slew buffers by where their nets run and the hold cells by the paths they pad. On release 1.2 the gap was wire in every class over 1 ns, the ``scan_en`` tree took 5,288 cells, and 97% of the padded hold chains met hold without their cells.
+* Flow: the ``scan_en`` tree is built by place after global placement; hold repair keeps 0.05 ns, and 0.1 ns at the SRAM inputs; the SRAM clock lead aims at 0.7 ns and its check repeats until no tap moves; inverter pairs of the tree-stage repair become single buffers; the units are placed without regions (specification, sections Synthesis aim, Placement, Clock tree and Repair).
+* Synthesis keeps its settings: a floorplan or placement DEF, high effort and a doubled wire load all did worse at placement (specification, section Synthesis aim). No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target of the round
+     - candidate (run 017, attempt g)
+     - release 1.2
+   * - setup slack at slow, every mode
+     - at least +0.39 ns
+     - +0.434 ns
+     - +0.442 ns
+   * - hold slack, every corner
+     - at least 0
+     - +0.058 ns
+     - +0.117 ns
+   * - clock insertion, skew, port skew
+     - at most 2.2, 0.25, 0.5 ns
+     - 2.187, 0.226, 0.091 ns
+     - 2.123, 0.152, 0.086 ns
+   * - tree cells, slew at every tree pin and corner
+     - fewer than 9,185, at most 150 ps
+     - 6,244, **207.8 ps** (slow), 171.0 ps (typical), 144.0 ps (fast)
+     - 6,698, 142.8 ps
+   * - power at the sign-off workload
+     - at most 227.0 mW
+     - 220.1 mW
+     - 227.0 mW
+   * - cell area (sign-off)
+     - at most 2.85 mm2
+     - **2.865 mm2, missed**
+     - 2.902 mm2
+   * - repair and port cells
+     - at most 16,000
+     - **24,164, missed** (14,921 buffers and delay cells, 9,243 repair inverters)
+     - 28,161
+   * - routed wire
+     - at most 13.5 m
+     - **14.03 m, missed**
+     - 15.37 m
+   * - hold chains over 1 ns
+     - only those that a requirement asks for
+     - 36, each needed by a hold check at sign-off (31 ``reg_clk`` to ``clk`` in shift, 5 scan hops)
+     - 8
+   * - flow against sign-off, 100 worst func endpoints
+     - within 30 ps
+     - **98 within 30 ps**, two inputs at 36.5 and 50.3 ps
+     - 17.9 ps
+   * - timing models against the flat block
+     - within 10 ps
+     - 9.0 / 3.5 / 2.4 ps
+     - 7.7 / 3.1 / 2.7 ps
+   * - static IR drop, DRC, LVS, views
+     - 3%, clean, equal
+     - 0.12% (1.47 mV), DRC with the kit's extra rules clean, LVS clean, views/1.3 equal
+     - 0.18%, clean, equal
+
+Open in the candidate
+---------------------
+
+* Cell area 2.865 against 2.85 mm2. Area recovery by downsizing where slack allows was tried once and changed no cell (run 017, attempt i).
+* Clock-tree slew 207.8 ps at slow on the split buffer of bank 0's macro 2 tap wire, which the 0.7 ns lead's tap move stretched to 0.84 mm, and 188.4 ps on two ingress clock gates. The next fix is to split a tap wire by its length or to stand the tap at the macro.
+* 24,164 repair and port cells against 16,000, 14.03 m of wire against 13.5 m, and the flow's reading of two inputs (above and signoff/pending).
+* 36 hold chains over 1 ns, each needed at sign-off: ``reg_clk`` arrives 0.28 ns before ``clk`` at fast, and the core-side registers now sit beside the register interface; a finer last delay step at the ``reg_clk`` root was not tried.
+* The flow extracts the fast corner at 1.12 times the capacitance (design review C4); hold at sign-off +0.058 ns.
+* As in release 1.2, the timing models leave out the ``rst_n`` path (slow model 1.56 ns optimistic on its setup).
 
 Release 1.2
 ===========

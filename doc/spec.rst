@@ -302,7 +302,7 @@ Clocks, resets and crossings
 Clocks
 ------
 
-One ``clk`` tree runs from the north pin. The macros' clock pins are clocked ahead of the flops that capture their data (the tree is built for 0.7 ns from release 1.3, 0.5 ns before, section SRAM read path), which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included. Every pin of both trees, from the clock pins through the clock gates to the register and macro clock pins, sees at most 150 ps of slew at every corner with the corner's RC (``make check-clock-tree``). A buffer sits beside each clock pin, so the chip's driver sees one small load.
+One ``clk`` tree runs from the north pin. The macros' clock pins are clocked ahead of the flops that capture their data (the tree is built for 0.7 ns from run 017 on, 0.5 ns in release 1.2, section SRAM read path), which the read path needs (see Sizes and margins) and the macros' negative input setup allows. Fanout is at most 8 on every net, clocks included. Every pin of both trees, from the clock pins through the clock gates to the register and macro clock pins, sees at most 150 ps of slew at every corner with the corner's RC (``make check-clock-tree``). A buffer sits beside each clock pin, so the chip's driver sees one small load.
 
 Merge-entry data is written through clock gates (sg13g2_slgcp_1), one for each byte lane of an entry, enabled by the entry's write and that lane's mask bit. A lane holds eight data flops, which is exactly the fanout limit, so nothing else hangs on a lane's gate. The gate has a single drive, so its eight flops are placed together, the first tree stage behind it is kept small, and a clock buffer follows that stage where the lane's wire would break the slew limit.
 
@@ -385,7 +385,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by pl
 * Clock gates take ``scan_en`` on their test enable.
 * ``test_mode`` bypasses both reset synchronizers and holds every macro disabled (``A_MEN`` low).
 * No chain ends on the first stage of a synchronizer.
-* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates (2,392 from release 1.2) through five levels (8 to the power of 5 is 32,768) and about 3,700 buffers, all counted in the placed size. From release 1.3 the flow builds it by place after global placement (``flow/scan_enable.tcl``): the pins are split in halves along the longer side of their box until each group holds at most 8, a buffer goes to the middle of each group, and the buffers are grouped the same way up to one sg13g2_buf_16 beside the pin. In release 1.2 the placement repair built it, with 2,706 slew buffers hung straight on the port net, 5,288 cells in all (run 017).
+* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates (2,392 from release 1.2) through five levels (8 to the power of 5 is 32,768) and about 3,700 buffers, all counted in the placed size. From run 017 on the flow builds it by place after global placement (``flow/scan_enable.tcl``): the pins are split in halves along the longer side of their box until each group holds at most 8, a buffer goes to the middle of each group, and the buffers are grouped the same way up to one sg13g2_buf_16 beside the pin. In release 1.2 the placement repair built it, with 2,706 slew buffers hung straight on the port net, 5,288 cells in all (run 017).
 * The chains are stitched after the final global placement. The core flops are cut by their angle around the scan pins in the north-east corner into eight sectors of balanced size, and each chain runs out through one half of its sector and back through the other, in rings of 40 um, so it starts and ends at the flops of its sector nearest the pins. ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
 
 Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. The path into the lockup flop stays inside ``reg_clk``, and only the path out of it depends on the skew between the chip's two clock pins. On the final layout sign-off's slack check gave that path 16.7 ns of setup and 20.6 ns of hold margin at the worst corner with the pins rising together, which is the skew that each direction tolerates (the SLA integration notes, section Scan). The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
@@ -593,9 +593,9 @@ The first register behind every input pin and the last register ahead of every o
 
 Routed wire rose from 11.48 m in release 1.1 to 15.19 m in release 1.2's layout of run 014 (attempt 33). ``make measure-wire`` books every routed net to the units that it joins, through repair buffers, and compares two layouts. Most of the 3.70 m came from logic that the timing repair rebuilt (828 such gates in release 1.1, 12,960 in attempt 33), which belongs to no region: 1.07 m more inside the merge buffer, 0.46 m between the merge buffer and the read-port logic at the top level, and 0.80 m between the tag pipelines and top-level logic. The rest came from the shapes of the regions. The lock-port queue heads in the east column send each port's 34-bit line to both tag strips (0.6 m against 25 mm), the staging line formed in the west column reaches all 40 entries and four line registers (1.31 m against 0.86 m), and the read-port OR tree's last stage fans out to four quarter-height core-port boxes (0.51 m against 0.29 m). The ingress cells spread over the full west column, while its 288 data and ECC pins lie between y 219 and 481 um.
 
-Release 1.3 places the units without regions (``UNIT_REGIONS = 0`` in ``flow/config.mk``), and the boxes above stay defined only for the measurements and for a flow that turns them on. Run 017 made the region changes below and then laid the same netlist and flow out once with and once without regions (attempts f and g). The layouts had the same count of repair and port cells (24,100 and 24,164) and cell area (2.870 and 2.865 mm2), but without regions the routed wire was 14.03 m against 15.96 m. ``make measure-wire`` books 0.92 m of the difference to the top-level logic itself and 0.85 m to its nets to the two tag pipelines: that logic joins both banks' decisions to the merge buffer, and the regions, which close themselves to cells of no unit, had voted it into one unit's box, one bank's side. Without regions the placer puts it between the banks. Every port register is still moved beside its pin after global placement, so the distance rule below holds without the core-port boxes that release 1.2 had for it.
+From run 017 the flow places the units without regions (``UNIT_REGIONS = 0`` in ``flow/config.mk``), and the boxes above stay defined only for the measurements and for a flow that turns them on. Run 017 made the region changes below and then laid the same netlist and flow out once with and once without regions (attempts f and g). The layouts had the same count of repair and port cells (24,100 and 24,164) and cell area (2.870 and 2.865 mm2), but without regions the routed wire was 14.03 m against 15.96 m. ``make measure-wire`` books 0.92 m of the difference to the top-level logic itself and 0.85 m to its nets to the two tag pipelines: that logic joins both banks' decisions to the merge buffer, and the regions, which close themselves to cells of no unit, had voted it into one unit's box, one bank's side. Without regions the placer puts it between the banks. Every port register is still moved beside its pin after global placement, so the distance rule below holds without the core-port boxes that release 1.2 had for it.
 
-The repair's over-aim is acted on first (section Repair), since it made most of the rebuilt logic. Region changes that the measurement points to, each to be judged at placement by ``make measure-wire`` and ``make check-floorplan``: an issue box for each tag pipeline in the middle of its channel, the four core ports' lane stores with their input multiplexers in one box at the east end of the center band, and the ingress box cut to the data pins. A region is kept by name, so a box for part of a unit also needs the floorplan check to know its members, and the lane stores' input multiplexers carry no name of their own. These changes were not made in release 1.2 (design review C6): with the repair aimed at the target, the rebuilt gates fell to 10,993 and the wire stayed at 15.37 m (run 015, attempt g). Run 017 made three of them (attempt b): the ingress box ends at the top of the center band, the four core ports' line stores join the scheduler's box with the gates that feed only them, learnt by connection in the flow and in the floorplan check, and the core-side registers move to the register interface's box, which reaches down into core 0's band to hold them. Repair and port cells fell from 27,023 to 24,116 against the same flow with release 1.2's boxes (attempt a), but routed wire rose from 15.43 to 15.85 m. The lock ports stayed in the core-port boxes: their lines go to both tag strips, so from the east column they run as far in sum as from the center band (1.2 to 1.4 mm a port), and setup repair put 237 cells on them in release 1.2. Release 1.3 then left the regions off, as the paragraph above gives.
+The repair's over-aim is acted on first (section Repair), since it made most of the rebuilt logic. Region changes that the measurement points to, each to be judged at placement by ``make measure-wire`` and ``make check-floorplan``: an issue box for each tag pipeline in the middle of its channel, the four core ports' lane stores with their input multiplexers in one box at the east end of the center band, and the ingress box cut to the data pins. A region is kept by name, so a box for part of a unit also needs the floorplan check to know its members, and the lane stores' input multiplexers carry no name of their own. These changes were not made in release 1.2 (design review C6): with the repair aimed at the target, the rebuilt gates fell to 10,993 and the wire stayed at 15.37 m (run 015, attempt g). Run 017 made three of them (attempt b): the ingress box ends at the top of the center band, the four core ports' line stores join the scheduler's box with the gates that feed only them, learnt by connection in the flow and in the floorplan check, and the core-side registers move to the register interface's box, which reaches down into core 0's band to hold them. Repair and port cells fell from 27,023 to 24,116 against the same flow with release 1.2's boxes (attempt a), but routed wire rose from 15.43 to 15.85 m. The lock ports stayed in the core-port boxes: their lines go to both tag strips, so from the east column they run as far in sum as from the center band (1.2 to 1.4 mm a port), and setup repair put 237 cells on them in release 1.2. The flow then left the regions off, as the paragraph above gives.
 
 Pins
 ----
@@ -678,7 +678,7 @@ The release 1.2 tree is built as follows.
 * Root: the ``clk`` pin on the north edge (x 2,945.8), with a buffer beside it. The builder runs the tree from there, with clusters of at most 8 sinks within 100 um, a skew bound of 0.15 ns and its own slew aim of 0.100 ns.
 * Lanes: after global placement the eight flops of each clock gate are moved to the median of their places, in four rows of two with the gate beside them, and legalised. A lane then forms one cluster, and the builder puts one leaf buffer behind its gate, which the gate's single drive needs for the 150 ps slew limit (8 x 2.75 fF of clock pins alone give it 155 ps at slow). Before this step a lane spanned 90 um on the median and over 200 um for one lane in ten, and the builder split it into several clusters.
 * Levels: 1,512 clock gates, 11,157 ungated flops and 10 macros make 12,679 sinks above the gates, five levels at a fanout of 8 (8^5 = 32,768). The farthest register lies 4.9 mm (Manhattan) from the clock pin in the north-east corner, and a balanced tree's insertion follows that distance.
-* SRAM clock lead: the tree is built balanced, and each macro's clock pin is then moved up its branch to the net of the same polarity whose arrival is nearest the mean arrival of the flops that capture its read data less 0.7 ns (0.5 ns up to release 1.2), through a buffer beside the driver of that net, which then drives the wire to the macro (``flow/post_cts.tcl``). Every lead is checked again after each slew repair and after timing repair, and a tap whose macro leads by more than 0.05 ns off the aim is moved along its branch; the check finds the tap through any buffer that the slew repair put on its wire. A moved tap stands beside its new driver, so its wire to the macro grows, and from release 1.3 the check is repeated on the new delays until no tap moves, three rounds at most. Built by the tree builder as a latency on the macro pins, the lead held every register back by as much: the mean arrival at the registers was 3.15 ns against 2.38 ns with the taps in the same placement (run 014). The lead is reported per macro.
+* SRAM clock lead: the tree is built balanced, and each macro's clock pin is then moved up its branch to the net of the same polarity whose arrival is nearest the mean arrival of the flops that capture its read data less 0.7 ns (0.5 ns in release 1.2), through a buffer beside the driver of that net, which then drives the wire to the macro (``flow/post_cts.tcl``). Every lead is checked again after each slew repair and after timing repair, and a tap whose macro leads by more than 0.05 ns off the aim is moved along its branch; the check finds the tap through any buffer that the slew repair put on its wire. A moved tap stands beside its new driver, so its wire to the macro grows, and from run 017 on the check is repeated on the new delays until no tap moves, three rounds at most. Built by the tree builder as a latency on the macro pins, the lead held every register back by as much: the mean arrival at the registers was 3.15 ns against 2.38 ns with the taps in the same placement (run 014). The lead is reported per macro.
 * Slew repair: the tree step mends only the nets that the builder left over 0.140 ns at the flow's slow-corner wire values, and leaves the rest at the builder's own aim of 0.100 ns. A split buffer goes halfway to the load's pin. The clock paths are held to 0.145 ns in the flow, the 0.150 ns limit less 5 ps, since the wire values carry the slow corner's capacitance.
 * ``reg_clk``: delay cells at its root bring its registers to the mean arrival of ``clk``. In ``shift`` both clocks come from one source, and in release 1.1 the 0.55 ns ``reg_clk`` tree against the 3.2 ns ``clk`` tree made hold repair add up to 3.65 ns of delay on paths between the domains.
 * Cells: the builder's choice of buffers and inverters from the approved list.
@@ -711,7 +711,7 @@ Release 1.1 holds 14,987 buffers and delay cells outside the clock trees and 9,0
 * Hold: repair aims at 0.1 ns of margin at the fast corner, which the SRAM data inputs need. The measurement of release 1.1 found 34 hold chains of over 1 ns, and none answered a real requirement: the reset chains served removal checks in ``shift``, where the resets are held inactive, and the crossing chains served D-pin checks between the two trees, which the shift mode times only because the scan flop's checks have no condition on the scan enable. The shift constraints now hold both resets by case analysis, the flow's functional constraints no longer time hold between the clocks, and the matched ``reg_clk`` insertion leaves the shift-mode crossings little to repair.
 * Target: at most 16,000 repair and port cells, counted by the step that inserted them and by cause (``make measure``).
 
-Release 1.3 acts on the measurement of release 1.2's repair cells (run 017, ``make measure-gap`` and ``make measure-nets``):
+From run 017 the flow acts on the measurement of release 1.2's repair cells (run 017, ``make measure-gap`` and ``make measure-nets``):
 
 * Hold margin by class: hold repair keeps 0.05 ns over the constraints' own 0.05 ns hold uncertainty on every path, and the SRAM inputs keep 0.05 ns more through a hold uncertainty of 0.1 ns at the macros' clock pins (``flow/modes.tcl``). The SRAM inputs need it because the flow's one extraction reads their hold at the fast corner up to 54 ps more optimistic than sign-off (design review C4). Release 1.2 kept 0.1 ns on every path, and 97% of its 1,398 padded chains, all 693 on scan hops among them, met hold at sign-off in every mode without their cells.
 * ``scan_en`` tree by place (section Scan), in place of the placement repair's.
@@ -885,14 +885,14 @@ The macro's read takes 6.42 ns from ``A_CLK`` to ``A_DOUT`` at slow_1p08V_125C w
      - -6.79
    * - capture flop setup (sg13g2_sdfrbpq_2, slow)
      - -0.35
-   * - macro clocked 0.7 ns early (0.5 ns up to release 1.2)
+   * - macro clocked 0.7 ns early (0.5 ns in release 1.2)
      - +0.70
    * - left for wire and clock skew
      - 1.12
 
 Without the early macro clock only 0.42 ns would remain, and a single ECC decoder (about 1.5 ns) ahead of the flops would make the path fail. So the row is captured in flops at the macro pins with no logic between, and correction happens in the next stage. The early macro clock costs the macro's inputs as much, which the negative setup of ``A_ADDR``, ``A_DIN`` and ``A_BM`` absorbs. ``A_MEN`` and ``A_WEN`` come straight from registers and keep 7.8125 - 0.7 - 1.0 - 0.25 = 5.86 ns for clock-to-output and wire.
 
-The read path set the worst setup slack of every release 1.2 layout. The tree step leaves each lead within 0.05 ns of its aim at placement estimates, but a moved tap, and then routing, took up to 0.36 ns of it (run 017, attempts a, b and e, whose read paths ended at +0.21 to +0.36 ns). From release 1.3 the lead aims at 0.7 ns. The SRAM input paths, which lose what the read path gains, kept +1.19 ns in release 1.2.
+The read path set the worst setup slack of release 1.2 (+0.442 ns) and of run 017's first attempts. The tree step leaves each lead within 0.05 ns of its aim at placement estimates, but a moved tap, and then routing, took up to 0.36 ns of it (run 017, attempts a, b and e, whose read paths ended at +0.21 to +0.36 ns). From run 017 on the lead aims at 0.7 ns. The SRAM input paths, which lose what the read path gains, kept +1.19 ns in release 1.2.
 
 The macro's fast view is characterized at fast_1p32V_m55C while the cells' is at fast_1p32V_m40C. We time the fast corner with that pair.
 

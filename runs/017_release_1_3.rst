@@ -1,6 +1,6 @@
-=========================================
+=============================================
 017 Release 1.3: repair cells at their causes
-=========================================
+=============================================
 
 Release 1.2 (commit a55e3ad) carries 28,161 repair and port cells against the target of 16,000: 16,662 buffers and delay cells and 11,499 inverters that repair inserted, on 84,497 logic cells, with 10,993 gates that setup repair rebuilt. Its cell area is 2.902 mm2 and its routed wire 15.37 m. Run 015's attempt i had shown that without rebuilt logic the placed netlist misses the clock by 1.19 ns at global routing. This run first measures where the repair cells come from, on release 1.2's own synthesis and layout, and then acts on the causes in the flow. The function, ports, pins, pin order, outline, the locked testbench and goals stay as they were, and so do the RTL and the synthesis. All runs are of 2026-12-26, in build/flow/NAME of the main checkout at 4 threads unless given; the release layout is built at the flow's 5 threads in build/flow/main.
 
@@ -269,7 +269,156 @@ Each attempt ran this checkout's flow from release 1.2's netlist unless given, w
      - f without unit regions, since measure-wire booked f's extra wire to the top-level logic that joins both banks to the merge buffer, which the regions had voted into one box.
      - 24,164 (14,921 and 9,243), 2.865 mm2, wire 14.03 m. Sign-off: setup +0.434 ns, hold +0.058 ns, power 220.1 mW, clocks and electrical passed.
      - yes
+   * - h
+     - g with setup repair that removes no buffers (``SKIP_BUFFER_REMOVAL``), since the tree-stage repair removed 13,831 buffers in attempt e and design repair then built 2,069 fanout buffers again at global routing.
+     - 20,793 (18,939 and 1,854), but setup -0.03 ns in the flow, 2.913 mm2 and 17.02 m of wire: kept from rebuilding the trees of the long nets, the repair stacked 5,191 setup buffers on them. Not signed off.
+     - no
+   * - i
+     - g with the recovery of area and power after the global-route repair (``RECOVER_POWER``, then ``repair_timing -recover_power 100`` with the setup target as its margin), against the cell-area target.
+     - The flow's own step stopped on a power report that needs a named scene with two modes loaded; the command in a hook changed no cell (area +0.0%). Not routed.
+     - no
    * - (stopped)
      - Regions for the edge units only (ingress, core ports, register interface).
      - Stopped at placement: the vote that puts cells of no unit into the box of most of their neighbours put the units without a box into the edge boxes (44,933 cells in core port 3's 0.21 mm2).
      - no
+
+Release 1.3 candidate: attempt g
+================================
+
+Attempt g is the candidate for release 1.3: this checkout's flow (build/flow/main, 5 threads, from the committed files) rebuilt it with a DEF byte-equal to the attempt's own run at 4 threads, and its final netlist is proved equal to the RTL (``make flow``). It passed the whole sign-off with ``--record`` (``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, build/signoff/record13, 2026-12-26 10:01 to 11:42 UTC, with own checks exit 2 from the clock-tree slew check), but it is not released: it misses two targets of the round that a release must meet, the cell area (2.865 against 2.85 mm2) and the slew at every clock-tree pin (207.8 against 150 ps), so release 1.2 stays current. Against the targets of the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.3
+     - release 1.2
+     - met
+   * - repair and port cells (``make measure``)
+     - at most 16,000
+     - 24,164: 14,921 buffers and delay cells, 9,243 repair inverters
+     - 28,161
+     - no
+   * - cell area, sign-off's ``cell_area_um2``
+     - at most 2.85 mm2
+     - **2.865 mm2**
+     - 2.902 mm2
+     - no
+   * - power at the workload
+     - at most 227.0 mW
+     - 220.1 mW
+     - 227.0 mW
+     - yes
+   * - routed wire
+     - at most 13.5 m
+     - 14.03 m
+     - 15.37 m
+     - no
+   * - setup, slow, every mode
+     - at least +0.39 ns
+     - +0.434 ns
+     - +0.442 ns
+     - yes
+   * - hold, every corner and mode
+     - at least 0
+     - +0.058 ns
+     - +0.117 ns
+     - yes
+   * - clock insertion, skew, port skew
+     - at most 2.2, 0.25, 0.5 ns
+     - 2.187, 0.226, 0.091 ns
+     - 2.123, 0.152, 0.086 ns
+     - yes
+   * - tree cells, slew at every tree pin and corner
+     - fewer than 9,185, at most 150 ps
+     - 6,244; **207.8 ps** at slow, 171.0 ps at typical, 144.0 ps at fast (``make check-clock-tree``: 3 pins over the limit)
+     - 6,698, 142.8 ps
+     - no
+   * - hold chains over 1 ns
+     - only those that a requirement asks for
+     - 36, each asked for by a hold check at sign-off (below)
+     - 8
+     - yes, with more chains
+   * - flow against sign-off, 100 worst func endpoints
+     - within 30 ps
+     - 98 within 30 ps, 2 bus command inputs at 36.5 and 50.3 ps
+     - 17.9 ps
+     - no
+   * - timing models against the flat block
+     - within 10 ps at every corner
+     - 9.0 / 3.5 / 2.4 ps
+     - 7.7 / 3.1 / 2.7 ps
+     - yes
+   * - pins, pin order, outline
+     - unchanged
+     - ``make check-lef-pins VIEW_CHECK_LEF=views/1.2/sla.lef``: PASS, 1,141 signal pins
+     - 
+     - yes
+
+Figures: sign-off of the layout (``signoff run signoff/sla.toml --only parasitics,slack,clocks,electrical,power``, build/signoff/r17n, and the whole ``--record`` run below), ``make measure`` (build/measure/release_1_3, 197 s), ``make check-liberty-views`` (13 min 28 s), ``make measure-correlation`` (266 s) and ``make measure-wire``.
+
+Repair and port cells by cause: 8,714 fanout buffers (2,847 of them the ``scan_en`` tree's), 3,355 setup buffers, 1,103 port buffers, 817 slew and 266 capacitance buffers, 658 hold buffers (928 hold cells with the delay cells), 8 unknown, and 9,243 repair inverters; 7,330 rebuilt gates. Against release 1.2 the ``scan_en`` tree and the slew buffers on its port net went from 5,288 cells to 2,847, the hold cells from 1,954 to 928, the slew buffers from 3,730 to 817, the repair inverters from 11,499 to 9,243 and the rebuilt gates from 10,993 to 7,330. The setup buffers fell from 4,583 to 3,355. The target of 16,000 stays missed: the fanout limit alone asks for about 10,100 buffers on the nets that release 1.2 buffered for it, and setup repair still bridges the wire between units that the measurement found (bank to merge buffer and ingress fanout); three well-founded attempts on the layout side (b, f and g) and the four synthesis tries left it above 24,000.
+
+Hold chains over 1 ns: 31 on the ``reg_clk`` to ``clk`` paths of the register interface (``req_level`` into its synchronizer, ``local_addr``, ``local_wdata`` and ``local_we``), each needed by the shift constraints' hold at fast (-0.07 to -0.18 ns without its cells), and 5 on scan hops between ingress slot flops, needed in func and shift (-0.03 ns). The ``reg_clk`` chains are longer than release 1.2's two because the core-side registers, free of the scheduler's box, now sit beside the register interface, so the crossing paths are short, while ``reg_clk`` still arrives 0.28 ns before ``clk`` at fast: the tree step stops its delay cells at the ``reg_clk`` root once ``reg_clk`` is within 0.3 ns of ``clk``'s mean at estimates, and one more cell would overshoot by 0.3 ns. A finer last delay step is the next fix at the cause; it was not made in this run.
+
+``make measure-gap`` on the candidate (build/measure/gap_13, 109 s) books its repair cells by class as on release 1.2. Bank to merge buffer fell from 5,821 rebuilt gates and 4,078 repair inverters to 2,136 and 2,069, and its gap after design repair from 4.99 to 3.08 ns, because the logic that joins both banks now lies between them. Ingress fanout rose from 1,439 and 1,617 to 2,350 and 2,759 (gap 4.39 to 5.43 ns): the ingress, free of its column, spreads toward the merge entries, and its decide pointers' selects reach further. Scheduler to core ports went from 1,675 and 1,281 to 1,455 and 1,221.
+
+Clock-tree slew: the three pins over 150 ps are the input of the split buffer on the SRAM tap wire of bank 0's macro 2 and the clock pins of two ingress clock gates on one net. With the lead aimed at 0.7 ns, the tap check moved four taps up to nets of the center band, and a tap stands beside its new driver, so bank 0's macro 2 is clocked over a 0.84 mm wire (tap at 2,790, 1,009 um, split buffer at 2,651, 1,712 um). The tree step's slew repair, which judges the wire at the estimates, left it under its 0.140 ns limit, and routed it reads 207.8 ps at slow. Sign-off's clock checks, which hold the register clock pins, passed (61.9 ps at typical); the project's own check holds every pin of both trees. The next fix is to split a tap wire by its length, or to stand the tap at the macro.
+
+Cell area: 2.865 mm2 against 2.85 mm2 and release 1.2's 2.902 mm2. The recovery of area by downsizing cells where slack allows (``repair_timing -recover_power``) was tried on the candidate's global routing: the flow's own stage stopped on a report that needs a named scene, and the command with the setup target as its margin changed no cell.
+
+Correlation after: the flow reads sign-off's slack within 30 ps on 98 of the 100 worst functional endpoints (median -5.7 ps). The two others are bus command inputs into the ingress's ``accepted_op`` register (+36.5 and +50.3 ps, the flow optimistic, +0.5 ns at sign-off), whose first cell lies away from the pin, and where the flow, with both corners loaded, takes another reference for the port budget (16.7 ps) and books the long port wire's delay to the cell. In shift the 20 worst are within 55.2 ps.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 015, attempt g)
+     - release 1.3 (attempt g)
+   * - repair and port cells
+     - 28,161
+     - 24,164
+   * - rebuilt gates
+     - 10,993
+     - 7,330
+   * - hold cells
+     - 1,954
+     - 928
+   * - cell area
+     - 2.902 mm2
+     - 2.865 mm2
+   * - power
+     - 227.0 mW
+     - 220.1 mW
+   * - routed wire
+     - 15.37 m
+     - 14.03 m
+   * - setup, hold
+     - +0.442, +0.117 ns
+     - +0.434, +0.058 ns
+   * - clock insertion, skew, port skew
+     - 2.123, 0.152, 0.086 ns
+     - 2.187, 0.226, 0.091 ns
+   * - SRAM lead, mean at slow (``make measure``)
+     - 0.46 ns
+     - 0.63 ns
+   * - tree cells
+     - 6,698
+     - 6,244
+   * - hold chains over 1 ns
+     - 8
+     - 36
+
+Not run, or not done
+====================
+
+* The region changes were judged on one layout each (attempts b, f and g). The line-store rule of attempt b is not in the flow, which places without regions.
+* No RTL was changed: the measurement found no class whose gap is logic, so the design review of a pipeline change did not arise.
+* The reset tree (1,557 pins, 400 repair cells against a minimum of 226) was not built by place like ``scan_en``'s.
+* Inverter pairs whose first inverter drives several loads, and the pairs of the repairs after the tree step, stay as repair made them.
+* The finer ``reg_clk`` delay step and the correlation of the two bus command inputs are open (above).
+* Only setup in func at the slow corner was split by class; hold, shift and the fast corner were measured by class of hold cell only.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, release 1.2's layout, run 015, attempt g, which the release run of run 016 held) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate, run 017, attempt g; release 1.2's were those of run 015, attempt g, which the release run of run 016 held) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,33 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.90 mm2
      - `016 <016_release_1_2.rst>`_
+   * - repair cells of release 1.2 measured by path class and net class; synthesis tries S1 to S5 judged at placement
+     - r3
+     - synthesis and placement; S5 failed global route
+     - -4.36 to -6.11 at placement (S1 to S4, flow)
+     - 11,151 to 19,421 under 0.39 ns
+     -
+     -
+     -
+     - 2.78 to 2.79 mm2 at placement
+     - `017 <017_release_1_3.rst>`_
+   * - release 1.3 attempts a to i (scan_en tree, hold margin by class, region changes, SRAM lead, repeater pairs, no regions, no buffer removal, area recovery)
+     - r3
+     - GDS for a to h, partial sign-off of f and g; i not routed
+     - +0.504 (f), +0.434 (g) at sign-off; +0.21 to +0.38 (flow, a to e); -0.03 (flow, h)
+     - 0
+     - +0.058 to +0.068 (f, g)
+     - 0 after repair
+     - 0 (router)
+     - 2.865 to 2.942 mm2
+     - `017 <017_release_1_3.rst>`_
+   * - release 1.3 candidate, attempt g rebuilt byte-equal in build/flow/main
+     - r3
+     - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks exit 2 (clock-tree slew 207.8 ps)
+     - +0.434
+     - 0
+     - +0.058
+     - 0
+     - 0 with extra rules, LVS pass
+     - 2.86 mm2
+     - `017 <017_release_1_3.rst>`_
