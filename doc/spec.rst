@@ -385,7 +385,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by pl
 * Clock gates take ``scan_en`` on their test enable.
 * ``test_mode`` bypasses both reset synchronizers and holds every macro disabled (``A_MEN`` low).
 * No chain ends on the first stage of a synchronizer.
-* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates (2,392 from release 1.2) through five levels (8 to the power of 5 is 32,768) and about 3,700 buffers, all counted in the placed size. From run 017 on the flow builds it by place after global placement (``flow/scan_enable.tcl``): the pins are split in halves along the longer side of their box until each group holds at most 8, a buffer goes to the middle of each group, and the buffers are grouped the same way up to one sg13g2_buf_16 beside the pin. In release 1.2 the placement repair built it, with 2,706 slew buffers hung straight on the port net, 5,288 cells in all (run 017).
+* ``scan_en`` has its own buffer tree. At fanout 8 it reaches 23,253 flops and 1,512 clock gates (2,392 from release 1.2) through five levels (8 to the power of 5 is 32,768) and about 3,700 buffers, all counted in the placed size. From run 017 on the flow builds it by place after global placement (``flow/scan_enable.tcl``): the pins are split in halves along the longer side of their box until each group holds at most 8, a buffer goes to the middle of each group, and the buffers are grouped the same way up to one sg13g2_buf_16 beside the pin. In release 1.2 the placement repair built it, with 2,706 slew buffers hung straight on the port net, 5,288 cells in all (run 017). On the release 1.3 candidate the tree still holds 5,155 repair cells, because the later repairs rebuilt part of it (run 017, ``make measure-nets``).
 * The chains are stitched after the final global placement. The core flops are cut by their angle around the scan pins in the north-east corner into eight sectors of balanced size, and each chain runs out through one half of its sector and back through the other, in rings of 40 um, so it starts and ends at the flops of its sector nearest the pins. ``scan_out`` is also timed in ``func`` (3.9 ns on ``clk``) from the last flop's output.
 
 Chain 7 passes from the register-domain flops to core flops. In ``shift`` both clocks come from one tester source and are timed together. The scan stitch puts a lockup stage at this junction: one approved scan flop (``scan_lockup``) clocked on inverted ``reg_clk``. It captures on the falling edge, half a period after the last register-domain flop launches and half a period before the first core flop captures. The path into the lockup flop stays inside ``reg_clk``, and only the path out of it depends on the skew between the chip's two clock pins. On the final layout sign-off's slack check gave that path 16.7 ns of setup and 20.6 ns of hold margin at the worst corner with the pins rising together, which is the skew that each direction tolerates (the SLA integration notes, section Scan). The stage adds no shift cycle. Chain 7 holds one flop more than its shift length, and the balance counts that flop. Its reset pin is tied inactive, because nothing but the chain reads it.
