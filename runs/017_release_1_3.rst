@@ -360,7 +360,7 @@ Figures: sign-off of the layout (``signoff run signoff/sla.toml --only parasitic
 
 Repair and port cells by cause: 8,714 fanout buffers (2,847 of them the ``scan_en`` tree's), 3,355 setup buffers, 1,103 port buffers, 817 slew and 266 capacitance buffers, 658 hold buffers (928 hold cells with the delay cells), 8 unknown, and 9,243 repair inverters; 7,330 rebuilt gates. Against release 1.2 the hold cells went from 1,954 to 928, the slew buffers from 3,730 to 817, the repair inverters from 11,499 to 9,243 and the rebuilt gates from 10,993 to 7,330. The setup buffers fell from 4,583 to 3,355. The target of 16,000 stays missed: the fanout limit alone asks for about 10,100 buffers on the nets that release 1.2 buffered for it, and setup repair still bridges the wire between units that the measurement found (bank to merge buffer and ingress fanout); three well-founded attempts on the layout side (b, f and g) and the four synthesis tries left it above 24,000.
 
-``make measure-nets`` on the candidate (build/measure/nets_13, 40 s) shows that the ``scan_en`` tree by place saved less than planned: the tree holds 5,155 repair cells against release 1.2's 5,288 and a minimum of 3,663. Of the 3,666 buffers built after global placement 2,847 stayed, and the later repairs added 1,044 fanout buffers, 150 other buffers and 1,114 inverters to the tree; which step did so, and why, was not analysed. The slew buffers on its port net are gone (817 slew buffers in all against 3,730). Of the 567 padded hold chains, 523 meet hold at sign-off in every mode without their cells (92%, against 97% of 1,398 in release 1.2): the flow still pads ports and scan hops that its own reading puts under its margin, and the 31 ``reg_clk`` chains are all needed.
+``make measure-nets`` on the candidate (build/measure/nets_13, 40 s) shows that the ``scan_en`` tree by place saved less than planned: the tree holds 5,155 repair cells against release 1.2's 5,288 and a minimum of 3,663. Of the 3,666 buffers built after global placement 2,847 stayed, and the later repairs added 1,044 fanout buffers, 150 other buffers and 1,114 inverters to the tree. The stage netlists put the 819 removals in the tree stage (3,666 buffers named by the tree script after placement, 2,847 after the tree stage and to the end); why its repairs rework a net that sign-off's functional mode holds constant was not analysed. The slew buffers on its port net are gone (817 slew buffers in all against 3,730). Of the 567 padded hold chains, 523 meet hold at sign-off in every mode without their cells (92%, against 97% of 1,398 in release 1.2): the flow still pads ports and scan hops that its own reading puts under its margin, and the 31 ``reg_clk`` chains are all needed.
 
 Hold chains over 1 ns: 31 on the ``reg_clk`` to ``clk`` paths of the register interface (``req_level`` into its synchronizer, ``local_addr``, ``local_wdata`` and ``local_we``), each needed by the shift constraints' hold at fast (-0.07 to -0.18 ns without its cells), and 5 on scan hops between ingress slot flops, needed in func and shift (-0.03 ns). The ``reg_clk`` chains are longer than release 1.2's two because the core-side registers, free of the scheduler's box, now sit beside the register interface, so the crossing paths are short, while ``reg_clk`` still arrives 0.28 ns before ``clk`` at fast: the tree step stops its delay cells at the ``reg_clk`` root once ``reg_clk`` is within 0.3 ns of ``clk``'s mean at estimates, and one more cell would overshoot by 0.3 ns. A finer last delay step is the next fix at the cause; it was not made in this run.
 
