@@ -2,7 +2,7 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
-Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 017](runs/017_release_1_3.rst)), a new layout of release 1.2's netlist with 4,000 fewer repair cells and less area, power and wire, which passed the whole sign-off but is not released: it misses the round's targets on cell area and clock-tree pin slew. Release 1.1 (commit 0622b46) is the release before 1.2.
+Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 017](runs/017_release_1_3.rst)), a new layout of release 1.2's netlist with 4,000 fewer repair cells and less area, power and wire, which passed the whole sign-off but is not released: it misses the round's targets on cell area and clock-tree pin slew. Release 1.1 (commit 0622b46) came before 1.2.
 
 ![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
@@ -25,7 +25,7 @@ Release 1.2: run 016's `--release` sign-off, own checks and run 015's `make meas
 | routed wire | 13.5 m (round of 1.3) | 15.37 m | **14.03 m, missed** | 015, 017 measure |
 | hold chains over 1 ns | only where a check asks | **8**, 2 needed | 36, each needed | 015, 017 measure |
 | power at the workload | 238 mW | 227.0 mW, drop 0.18% | 220.1 mW, drop 0.12% | 016 release, 017 |
-| snoops and updates per clock; idle latency, burst | 1.0, 1.0; 8 clocks, 40 | 1.000, 1.000; 7, 40 | same | 016, 017 |
+| snoops, updates per clock; latency, burst | 1.0, 1.0; 8 clocks, 40 | 1.000, 1.000; 7, 40 | same | 016, 017 |
 | outline, pins | 7,162,000 to 7,162,700 um2 | 7,162,322 um2, release 1.1's pins | same | 016, 017 |
 | off-list cells, equivalence | 0, proved | 0; proved | 0; proved | 016, 017 |
 | size, utilization | 220,000 cells; 61% | 84,497 logic cells; 63.7% | 84,497; 63.1% | 016, 017 |
@@ -46,7 +46,7 @@ Open, in full in [doc/releases.rst](doc/releases.rst):
 - Candidate 1.3: cell area 2.865 against 2.85 mm2; clock-tree slew 207.8 ps on an SRAM tap wire of 0.84 mm that the 0.7 ns lead's tap move made; wire 14.03 against 13.5 m; the flow reads two bus command inputs 36.5 and 50.3 ps more optimistic than sign-off; 31 of its 36 hold chains pad `reg_clk` to `clk` in shift.
 - Release 1.2: 8 hold chains over 1 ns, 2 needed in shift; `scan_in[0]` to `scan_in[3]` reach hold delay cells over long wires; in shift the flow reads up to 141 ps less slack than sign-off; the flow extracts the fast corner at 1.12 times the capacitance.
 - All releases: the timing models leave out the `rst_n` path (1.53 ns optimistic at slow in release 1.2), which the chip constrains from the SDC; mutant survivor 18. The retry rule had no separate review. Not checked: metal density and the SRAMs' insides. Sign-off's rtl check rests on random cycles at about 2,700 SRAM data points, which the proofs in tools/ cover with x as don't-care. At `--release` sign-off skips the kit's extra DRC rules at this size; the record runs and `make release-1.2` passed them.
-- `make release-1.0` was not run since release 1.1's round; the ECO stages in eco/ have no patch.
+- `make release-1.0` was not run in the rounds of releases 1.2 and 1.3; the ECO stages in eco/ have no patch.
 
 ## Using the repository
 
