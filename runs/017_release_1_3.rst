@@ -277,6 +277,10 @@ Each attempt ran this checkout's flow from release 1.2's netlist unless given, w
      - g with the recovery of area and power after the global-route repair (``RECOVER_POWER``, then ``repair_timing -recover_power 100`` with the setup target as its margin), against the cell-area target.
      - The flow's own step stopped on a power report that needs a named scene with two modes loaded; the command in a hook changed no cell (area +0.0%). Not routed.
      - no
+   * - j
+     - g with the SRAM lead aimed at 0.6 ns, against the tap wire that the 0.7 ns lead stretched (clock-tree slew 207.8 ps).
+     - 24,044 (14,264 and 9,780), 2.869 mm2, wire 13.90 m, flow setup +0.44 ns. ``make check-clock-tree`` on its views: the tap wires within the limit, but two ingress clock gates' clock pins at 180.9 ps at slow (143.1 ps at typical), the second cause of attempt g's miss. Not signed off; it misses the same two release targets.
+     - no
    * - (stopped)
      - Regions for the edge units only (ingress, core ports, register interface).
      - Stopped at placement: the vote that puts cells of no unit into the box of most of their neighbours put the units without a box into the edge boxes (44,933 cells in core port 3's 0.21 mm2).
@@ -366,7 +370,7 @@ Hold chains over 1 ns: 31 on the ``reg_clk`` to ``clk`` paths of the register in
 
 ``make measure-gap`` on the candidate (build/measure/gap_13, 109 s) books its repair cells by class as on release 1.2. Bank to merge buffer fell from 5,821 rebuilt gates and 4,078 repair inverters to 2,136 and 2,069, and its gap after design repair from 4.99 to 3.08 ns, because the logic that joins both banks now lies between them. Ingress fanout rose from 1,439 and 1,617 to 2,350 and 2,759 (gap 4.39 to 5.43 ns): the ingress, free of its column, spreads toward the merge entries, and its decide pointers' selects reach further. Scheduler to core ports went from 1,675 and 1,281 to 1,455 and 1,221.
 
-Clock-tree slew: the three pins over 150 ps are the input of the split buffer on the SRAM tap wire of bank 0's macro 2 and the clock pins of two ingress clock gates on one net. With the lead aimed at 0.7 ns, the tap check moved four taps up to nets of the center band, and a tap stands beside its new driver, so bank 0's macro 2 is clocked over a 0.84 mm wire (tap at 2,790, 1,009 um, split buffer at 2,651, 1,712 um). The tree step's slew repair, which judges the wire at the estimates, left it under its 0.140 ns limit, and routed it reads 207.8 ps at slow. Sign-off's clock checks, which hold the register clock pins, passed (61.9 ps at typical); the project's own check holds every pin of both trees. The next fix is to split a tap wire by its length, or to stand the tap at the macro.
+Clock-tree slew: the three pins over 150 ps are the input of the split buffer on the SRAM tap wire of bank 0's macro 2 and the clock pins of two ingress clock gates on one net. With the lead aimed at 0.7 ns, the tap check moved four taps up to nets of the center band, and a tap stands beside its new driver, so bank 0's macro 2 is clocked over a 0.84 mm wire (tap at 2,790, 1,009 um, split buffer at 2,651, 1,712 um). The tree step's slew repair, which judges the wire at the estimates, left it under its 0.140 ns limit, and routed it reads 207.8 ps at slow. Sign-off's clock checks, which hold the register clock pins, passed (61.9 ps at typical); the project's own check holds every pin of both trees. The next fix is to split a tap wire by its length, or to stand the tap at the macro. Attempt j, with a lead of 0.6 ns, kept the tap wires within the limit, but the clock pins of the two ingress clock gates still read 180.9 ps at slow: the net that feeds them needs its own fix in the routed repair, which was not made.
 
 Cell area: 2.865 mm2 against 2.85 mm2 and release 1.2's 2.902 mm2. The recovery of area by downsizing cells where slack allows (``repair_timing -recover_power``) was tried on the candidate's global routing: the flow's own stage stopped on a report that needs a named scene, and the command with the setup target as its margin changed no cell.
 

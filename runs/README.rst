@@ -257,9 +257,9 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      -
      - 2.78 to 2.79 mm2 at placement
      - `017 <017_release_1_3.rst>`_
-   * - release 1.3 attempts a to i (scan_en tree, hold margin by class, region changes, SRAM lead, repeater pairs, no regions, no buffer removal, area recovery)
+   * - release 1.3 attempts a to j (scan_en tree, hold margin by class, region changes, SRAM lead, repeater pairs, no regions, no buffer removal, area recovery, lead 0.6 ns)
      - r3
-     - GDS for a to h, partial sign-off of f and g; i not routed
+     - GDS for a to h and j, partial sign-off of f and g; i not routed
      - +0.504 (f), +0.434 (g) at sign-off; +0.21 to +0.38 (flow, a to e); -0.03 (flow, h)
      - 0
      - +0.058 to +0.068 (f, g)
