@@ -296,7 +296,7 @@ Attempt g is the candidate for release 1.3: this checkout's flow (build/flow/mai
 
    * - figure
      - target
-     - release 1.3
+     - candidate
      - release 1.2
      - met
    * - repair and port cells (``make measure``)
@@ -374,7 +374,7 @@ Clock-tree slew: the three pins over 150 ps are the input of the split buffer on
 
 Cell area: 2.865 mm2 against 2.85 mm2 and release 1.2's 2.902 mm2. The recovery of area by downsizing cells where slack allows (``repair_timing -recover_power``) was tried on the candidate's global routing: the flow's own stage stopped on a report that needs a named scene, and the command with the setup target as its margin changed no cell.
 
-Correlation after: the flow reads sign-off's slack within 30 ps on 98 of the 100 worst functional endpoints (median -5.7 ps). The two others are bus command inputs into the ingress's ``accepted_op`` register (+36.5 and +50.3 ps, the flow optimistic, +0.5 ns at sign-off), whose first cell lies away from the pin, and where the flow, with both corners loaded, takes another reference for the port budget (16.7 ps) and books the long port wire's delay to the cell. In shift the 20 worst are within 55.2 ps.
+Correlation after: the flow reads sign-off's slack within 30 ps on 98 of the 100 worst functional endpoints (mean -5.7 ps). The two others are bus command inputs into the ingress's ``accepted_op`` register (+36.5 and +50.3 ps, the flow optimistic, +0.5 ns at sign-off), whose first cell lies away from the pin, and where the flow, with both corners loaded, takes another reference for the port budget (16.7 ps) and books the long port wire's delay to the cell. In shift the 20 worst are within 55.2 ps.
 
 Before and after
 ================
@@ -384,7 +384,7 @@ Before and after
 
    * - figure
      - release 1.2 (run 015, attempt g)
-     - release 1.3 (attempt g)
+     - candidate (attempt g)
    * - repair and port cells
      - 28,161
      - 24,164
