@@ -448,7 +448,7 @@ The reset values form a working slot table: one slot of 16 clocks (``SLOT_LENGTH
 
 Every core must have a budget above zero in at least one slot from 0 to ``LAST_SLOT``. A core without one never receives a message, and any snoop retried because of its pending messages is retried forever. Writing the slots before SLOT_CONFIG avoids using a slot that still holds an old value.
 
-A budget counts messages, and an update takes four beats. To keep one update line per four clocks to a core, its budgets over one pass of the table must add up to at least a quarter of the table's length in clocks. The reset values allow 15 messages in 16 clocks, well over the 4 updates that a port can carry in that time.
+A budget counts messages, and an update holds its port for four clocks, so a port starts at most one update in any four clocks. To keep one update line per four clocks to a core, give it a budget of at least (``SLOT_LENGTH`` + 4) / 4, rounded down, in every used slot, which needs a ``SLOT_LENGTH`` of 59 or less. A larger budget in one slot does not make up for a smaller one in another. For example, two slots of four clocks with budgets 2 and 0 add up to a quarter of the table but deliver one update line per eight clocks, and budgets 1 and 1 deliver one per four. The reset values allow 15 messages in 16 clocks, well over the 4 updates that a port can carry in that time.
 
 Obligations of the bus and the cores
 ====================================

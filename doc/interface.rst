@@ -63,7 +63,7 @@ Ports
    * - ``bus_rsp_way``
      - out
      - 3
-     - way that hit or was allocated, else 0
+     - way that hit or was allocated, else 0, and 0 for RETRY
    * - ``bus_rsp_victim``
      - out
      - 34
@@ -185,7 +185,7 @@ Command format
    * - 5 to 15
      - reserved, answered BAD_CMD
 
-The source agent and request id together name a snoop. The bus must not have two snoops with the same name outstanding. Only WRITE uses the size, the data and the check bytes. The bytes that a WRITE carries are those of the aligned block of 2^size bytes that holds the byte address. A WRITE with a size above 5 is answered BAD_CMD.
+The source agent and request id together name a snoop. The bus must not have two snoops with the same name outstanding. Only WRITE uses the size, the data and the check bytes. The bytes that a WRITE carries are those of the aligned block of 2^size bytes that holds the byte address. A WRITE with a size above 5 is answered BAD_CMD. A bad command goes through its bank like any snoop: the retry record retries it, its set sets bit 3 and counts in TAG_UE and TAG_CE, and its row is written back as on a retry, so it takes an armed ERR_INJECT.
 
 Error correction codes
 ======================
@@ -220,7 +220,7 @@ Each bank holds 512 sets of 8 ways. A way is 40 bits: payload bits 32:0 and chec
    * - 32:29
      - presence, bit ``n`` for core ``n``
 
-A way is valid when its state is not I. A way with a double error is fenced: it matches no address, it is never chosen as a victim, and every later row write keeps its stored codeword unchanged, so the fence stays until ``rst_n`` clears the tags. A single error is corrected, counted and written back corrected when the row is written.
+A way is valid when its state is not I. A way with a double error is fenced: it matches no address, it is never chosen as a victim, and every later row write keeps its stored codeword unchanged, so the fence stays until ``rst_n`` clears the tags, as long as ERR_INJECT names no fenced way. A single error is corrected, counted and written back corrected when the row is written.
 
 Responses
 =========
@@ -349,7 +349,7 @@ A way that becomes I keeps its tag bits but has lock 0, owner 0 and presence 0. 
 Victim choice
 -------------
 
-A read miss from a core takes the lowest-numbered way that is invalid and not fenced. If there is none, it takes the first way that is unlocked and not fenced, searching upward from the bank's replacement pointer and wrapping. The pointer then moves to the way after the one taken. Both pointers are 0 after reset. If every way is locked or fenced, the outcome is NO_VICTIM.
+A read miss from a core takes the lowest-numbered way that is invalid and not fenced. If there is none, it takes the first way that is unlocked and not fenced, searching upward from the bank's replacement pointer and wrapping. The pointer moves only when a valid way is replaced, to the way after it. Both pointers are 0 after reset. If every way is locked or fenced, the outcome is NO_VICTIM.
 
 Busy lines and retries
 ======================
@@ -423,7 +423,7 @@ Each core has its own lock port with a two-entry queue. The commands of one core
      - 2 LOCKED_OTHER
      - none
    * - lock
-     - locking would leave no way of the set unlocked and not fenced
+     - locking would leave no way of the set unlocked and not fenced (not for a lock that core ``N`` already holds, which is GRANTED)
      - 3 LAST_WAY
      - none
    * - lock
@@ -486,12 +486,12 @@ Registers are 32 bits wide at word addresses. Reads of unused addresses return 0
      - LINE_CE
      - read, write clears
      - 0
-     - corrected write-line words, 16 bits, saturating
+     - corrected words that a WRITE carries, counted at each acceptance whatever its outcome, 16 bits, saturating
    * - 0x07
      - LINE_UE
      - read, write clears
      - 0
-     - poisoned write-line words, 16 bits, saturating
+     - poisoned words that a WRITE carries, counted at each acceptance whatever its outcome, 16 bits, saturating
    * - 0x08
      - RETRIES
      - read, write clears
@@ -503,7 +503,7 @@ Registers are 32 bits wide at word addresses. Reads of unused addresses return 0
      - 0x0000_FFFF
      - bits 3:0 core 0 budget, 7:4 core 1, 11:8 core 2, 15:12 core 3
 
-While ERR_INJECT is armed, the next row write of either bank for a snoop or lock command flips the first bit of way ``way`` in the written row, and the second bit too when ``double`` is set. The bits count from 0 to 39 within the way, and a bit number of 40 or more flips nothing. The armed bit then clears. The tag clear after reset is never affected.
+While ERR_INJECT is armed, the next row write of either bank for a snoop or lock command flips the first bit of way ``way`` in the written row, and the second bit too when ``double`` is set. Equal bit numbers flip one bit. The bits count from 0 to 39 within the way, and a bit number of 40 or more flips nothing. ERR_INJECT must not name a way that is already fenced. The armed bit then clears. The tag clear after reset is never affected.
 
 Register handshake
 ------------------

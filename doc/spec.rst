@@ -291,7 +291,7 @@ Errors
 ======
 
 * A single-bit error in a tag way is corrected, counted in TAG_CE and written back corrected with the next row write.
-* A double-bit error in a tag way fences that way. It matches no address and is never a victim, and every later row write carries its stored codeword unchanged, so the fence stays until ``rst_n`` clears the tags. Writing back a re-encoded payload would turn an uncorrectable way into a valid way with a wrong tag. The response sets ``bus_rsp_status[3]`` and TAG_UE counts every snoop and lock command that found a fenced way.
+* A double-bit error in a tag way fences that way. It matches no address and is never a victim, and every later row write carries its stored codeword unchanged, so the fence stays until ``rst_n`` clears the tags, as long as ERR_INJECT names no fenced way. Writing back a re-encoded payload would turn an uncorrectable way into a valid way with a wrong tag. The response sets ``bus_rsp_status[3]`` and TAG_UE counts every snoop and lock command that found a fenced way.
 * A single-bit error in a write-line word is corrected and counted in LINE_CE.
 * A double-bit error in a write-line word poisons that word through staging and the entry until a later write covers all eight of its bytes, and LINE_UE counts it. A poisoned beat leaves with its correct check byte exclusive-ORed with ``8'h03``, which every decoder of the code reads as a double error.
 * ERR_INJECT flips one or two bits of one way in the next row write, so the testbench reaches the tag cases without forcing internal signals.
