@@ -9,8 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # scan_en is left free, so that placement and routing repair hold on the chains together with the
-# functional paths. Its setup is left to the shift constraints, where it has 30 ns of a 40 ns period
-# instead of the 3.9 ns that functional mode would give a pin it holds constant.
+# functional paths. Its setup is timed in no mode, since func holds it at 0 and shift at 1, so the
+# flow does not repair for it either. The integration notes state that its arrival is not timed.
 set_false_path -setup -from [get_ports scan_en]
 
 # test_mode only selects the reset synchronizer bypass and disables the SRAMs. Holding it at 0 keeps

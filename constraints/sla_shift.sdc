@@ -11,7 +11,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Scan shift: every flop loads its scan input, clock gates are forced open through their test
-# enable, and test_mode bypasses the reset synchronizers and holds the SRAMs disabled.
+# enable, and test_mode bypasses the reset synchronizers and holds the SRAMs disabled. Both are
+# constants here, so the budgets below time no path from them.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

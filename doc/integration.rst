@@ -372,7 +372,7 @@ Every pin of an interface takes its interface's budget, inputs and outputs alike
      - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
      - ``clk``
      - 3.9 ns (``scan_en`` and ``test_mode`` held at 0)
-     - 10 ns
+     - 10 ns (``scan_en`` and ``test_mode`` held at 1)
    * - core reset
      - ``rst_n`` in
      - ``clk``
@@ -465,7 +465,7 @@ Obligations of the bus and the cores
 Scan
 ====
 
-In ``func`` the tester or the chip holds ``scan_en`` and ``test_mode`` low. In ``shift`` it holds both high. ``scan_en`` makes every flop load its scan input and opens every clock gate through its test enable. ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flops directly and must be held high, and it holds every SRAM disabled (``A_MEN`` low). The block is timed in these two modes only. No constraint covers a capture cycle (``scan_en`` low with ``test_mode`` high).
+In ``func`` the tester or the chip holds ``scan_en`` and ``test_mode`` low. In ``shift`` it holds both high. ``scan_en`` makes every flop load its scan input and opens every clock gate through its test enable. ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flops directly and must be held high, and it holds every SRAM disabled (``A_MEN`` low). The block is timed in these two modes only. No constraint covers a capture cycle (``scan_en`` low with ``test_mode`` high). Because each mode holds ``scan_en`` constant, the arrival of a change of ``scan_en`` at the flops' scan enables and the clock gates' test enables is not timed in either mode, and the tester must let it settle before the next ``clk`` edge.
 
 Chains
 ------
