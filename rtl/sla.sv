@@ -386,6 +386,7 @@ module sla #(
   logic [ME-1:0] read_select;
   logic [IB-1:0] read_index;
   logic [3:0] read_load;
+  logic read_taken;
   logic [1:0] read_kind;
   logic [33:0] read_line;
   logic [255:0] read_data;
@@ -435,6 +436,7 @@ module sla #(
     .direct(direct),
     .queue_last(queue_last),
     .read_select(read_select),
+    .read_taken(read_taken),
     .read_kind(read_kind),
     .read_line(read_line),
     .read_data(read_data),
@@ -462,6 +464,7 @@ module sla #(
     .read_select(read_select),
     .read_index(read_index),
     .read_load(read_load),
+    .read_taken(read_taken),
     .port_allowed(port_allowed),
     .port_accept(port_accept),
     .port_start(port_start),

@@ -27,7 +27,7 @@ module sla_core_port #(
   // STATUS TO THE SCHEDULER AND MERGE BUFFER
   output logic accept,                 // read line taken at this edge
   output logic start,                  // first beat of a message leaves at this edge
-  output logic free_soon,              // two beats or fewer left in the line register
+  output logic free_soon,              // two beats or fewer left in the line register, and not held
   output logic unstarted,              // line register holds a message that has not started
   output logic empty,
   output logic done,                   // last beat was taken at the previous edge
@@ -76,6 +76,7 @@ module sla_core_port #(
   logic [63:0] beat_data;
   logic [7:0] beat_check;
   logic line_load;
+  logic held;                          // core holds a full line register
   logic [OUT_BITS-1:0] out_in;
   logic [OUT_BITS-1:0] out_store;
   logic [STORE_BITS-1:0] line_in;
@@ -193,7 +194,19 @@ module sla_core_port #(
   assign {out_index, out_last, upd_ecc, upd_mask, upd_data, upd_beat, upd_addr, upd_kind} = out_store;
 
   // STATUS
-  assign free_soon = !line_valid || line_kind != MSG_UPDATE || line_beat[1];
+  // A port that refused a read stays out of the selection until a beat moves, so a stalled core takes
+  // no reads from the ports that can use them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (move) begin
+      held <= 1'b0;
+    end else if (load_read && !accept) begin
+      held <= 1'b1;
+    end
+  end
+
+  assign free_soon = (!line_valid || line_kind != MSG_UPDATE || line_beat[1]) && !held;
   assign unstarted = line_valid && line_beat == 2'd0;
   assign empty = !line_valid;
 

@@ -45,6 +45,7 @@ module sla_merge_buf #(
 
   // READ PORT
   input  logic [MERGE_ENTRIES-1:0] read_select,
+  input  logic read_taken,             // a port took the line read in the last clock
   output logic [1:0] read_kind,
   output logic [33:0] read_line,
   output logic [255:0] read_data,
@@ -149,6 +150,7 @@ module sla_merge_buf #(
       .new_poison(new_poison),
       .new_full(new_full),
       .read_select(read_select[entry]),
+      .read_taken(read_taken),
       .done(done_entry[entry]),
       .tail(tail[entry]),
       .query_line(query),

@@ -18,6 +18,7 @@ module sla_merge_entry (
 
   // DELIVERY
   input  logic read_select,
+  input  logic read_taken,             // a port took the line read in the last clock
   input  logic [3:0] done,             // target cores that took the last beat
   input  logic [3:0] tail,             // entry is the last one queued for the core
 
@@ -40,6 +41,8 @@ module sla_merge_entry (
 
   logic [3:0] remaining;
   logic closed;
+  logic reading;                       // line was read in the last clock
+  logic close;
   logic [1:0] kind;
   logic [33:0] line;
   logic [3:0] targets;
@@ -51,20 +54,26 @@ module sla_merge_entry (
   logic tail_ok;
 
   // STATE
+  // The entry closes when a port takes its line. A read that every port refused leaves it open.
   assign write = alloc || merge;
   assign valid = |remaining;
   assign keep = remaining & ~done;
+  assign close = reading && read_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
       closed <= 1'b0;
-    end else if (alloc) begin
-      remaining <= new_targets;
-      closed <= new_closed;
+      reading <= 1'b0;
     end else begin
-      remaining <= keep;
-      closed <= closed || read_select;
+      reading <= read_select;
+      if (alloc) begin
+        remaining <= new_targets;
+        closed <= new_closed;
+      end else begin
+        remaining <= keep;
+        closed <= closed || close;
+      end
     end
   end
 
@@ -141,7 +150,7 @@ module sla_merge_entry (
   // MATCH
   assign query_hit = line == query_line;
   assign tail_ok = &(tail | ~targets);
-  assign merge_ok = valid && !closed && !read_select && kind == MSG_UPDATE && line == new_line && targets == new_targets && tail_ok;
+  assign merge_ok = valid && !closed && !close && !read_select && kind == MSG_UPDATE && line == new_line && targets == new_targets && tail_ok;
 
   // READ PORT
   assign read_kind = kind & {2{read_select}};

@@ -24,6 +24,7 @@ module sla_sched #(
   output logic [MERGE_ENTRIES-1:0] read_select,
   output logic [INDEX_BITS-1:0] read_index,
   output logic [3:0] read_load,
+  output logic read_taken,             // a port took the line read in the last clock
 
   // CORE PORTS
   output logic [3:0] port_allowed,
@@ -56,8 +57,10 @@ module sla_sched #(
   logic [3:0] pop;
   logic [3:0] eligible;
   logic [3:0] serve;
-  logic [1:0] turn;
-  logic [1:0] chosen;
+  logic [5:0] order;                   // one bit per pair of ports, set while the lower port goes first
+  logic [5:0] order_next;
+  logic [3:0][3:0] ahead_of;           // the ports that go before each port
+  logic [3:0] chosen;
   logic found;
   logic [INDEX_BITS-1:0] pick;
 
@@ -157,43 +160,74 @@ module sla_sched #(
 
   // SELECTION
   // A port takes part while its line register has two beats or fewer left, so the next line lands as the
-  // last beat leaves. A port whose core stalls refuses the line and its queue head is read again later.
+  // last beat leaves. A port whose core holds a full line register refused its last read and stays out
+  // until a beat moves.
   for (genvar core = 0; core < 4; core++) begin : g_eligible
     assign eligible[core] = queued[core] && !read_load[core] && port_free_soon[core] && credit[core];
   end
 
+  // The ports stand in the order of their last read, so every port that is passed over moves ahead of
+  // the winner. A port that takes part only in some slots is then chosen within four of them.
   always_comb begin
-    chosen = turn;
-    found = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      if (!found && eligible[2'(turn + 2'(step))]) begin
-        chosen = 2'(turn + 2'(step));
-        found = 1'b1;
+    int pair;
+    pair = 0;
+    ahead_of = '0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        ahead_of[second][first] = order[pair];
+        ahead_of[first][second] = !order[pair];
+        pair++;
       end
     end
   end
 
-  assign pick = head[chosen];
+  for (genvar core = 0; core < 4; core++) begin : g_chosen
+    assign chosen[core] = eligible[core] && !(|(eligible & ahead_of[core]));
+  end
+
+  assign found = |eligible;
+
+  always_comb begin
+    pick = '0;
+    for (int core = 0; core < 4; core++) begin
+      pick = pick | (head[core] & {INDEX_BITS{chosen[core]}});
+    end
+  end
 
   for (genvar core = 0; core < 4; core++) begin : g_serve
     assign serve[core] = eligible[core] && head[core] == pick;
   end
 
+  // Served ports go behind the others, in their own order.
+  always_comb begin
+    int pair;
+    pair = 0;
+    order_next = order;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        if (serve[first] != serve[second]) begin
+          order_next[pair] = serve[second];
+        end
+        pair++;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= '0;
+      order <= '1;
       read_load <= '0;
       read_select <= '0;
       read_index <= '0;
+      read_taken <= 1'b0;
     end else begin
       read_load <= serve;
       read_index <= pick;
+      read_taken <= |(read_load & port_accept);
       for (int entry = 0; entry < ME; entry++) begin
         read_select[entry] <= found && pick == INDEX_BITS'(entry);
       end
-      if (found) begin
-        turn <= chosen + 2'd1;
-      end
+      order <= order_next;
     end
   end
 
