@@ -60,7 +60,7 @@ Each unit is one module in its own file. The cell counts in this table are the p
      - 1,700 each
    * - scheduler
      - ``sla_sched``
-     - TDMA slot walk, budget counters and delivery order per core, one line read per clock
+     - TDMA slot walk, budget counters and delivery order per core, one line read per clock for the least recently served port with budget and room
      - 4,000
    * - core ports
      - ``sla_core_port`` x4
@@ -275,7 +275,7 @@ Ordering and hazards
 Order is fixed at issue in the bank. A lock or unlock races with snoops only up to that point, and the order of lock commands from different cores is free.
 
 * Forwards and updates reach each core in decision order. A WRITE merges into an existing entry only if that entry is an update of the same line with exactly the same targets, is not closed, and is the last message queued for every one of its targets. Otherwise it takes a new entry. Merging anywhere else would let a later write overtake earlier messages to one core.
-* The scheduler closes an entry when it first selects it, and a closed entry takes no merge. A merge granted before the close delays the entry's read until its bytes have landed, which is at most two clocks, so a stream of writes cannot starve the entry.
+* An entry closes when a port first takes its line, and a closed entry takes no merge, nor does an entry in the clock in which it is read. A read that every port refused leaves the entry open. A merge granted in the clock before a read lands its bytes at the edge at which the read starts, so the read carries them.
 * A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
 * When a bank answers RETRY it records the snoop's name (source and id), unless it already holds one. Until the recorded snoop comes back and is not retried, the bank retries every other snoop. The bus re-sends the retried snoops of a bank in the order of their responses, so the recorded one returns first. This keeps the order of all snoops to a bank across retries and stops newer snoops from starving the retried one. It replaces the earlier rule that retried later operations of the same set, which either never ended or let a younger write overtake. Lock commands are not affected by the record.
 * A decision that needs an entry goes ahead only under the free-entry rule described under Sizes and margins. Otherwise the snoop is retried.
