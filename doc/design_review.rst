@@ -21,7 +21,7 @@ First review
    * - DR1
      - A write is granted a merge into an entry at the same edge at which the scheduler reads that entry for one of its targets, so one core gets the line without the new bytes and the other core gets it with them.
      - blocker
-     - The scheduler closes an entry when it first selects it, and a closed entry takes no merge. A merge granted before the close delays the read until its bytes have landed (at most two clocks).
+     - An entry closes when a port first takes its line, and a closed entry takes no merge. No entry takes a merge in the clock in which it is read, and a merge granted in the clock before lands its bytes at the edge at which the read starts.
      - ``+test=review_cases``, pipeline model
    * - DR2
      - With a core out of budget, a write to a locked line merges into an old entry behind a later message to another line, so the core sees a flag before the data that it guards.

@@ -371,7 +371,7 @@ When a bank answers RETRY, it records the name (source and id) of that snoop, un
 Merging
 =======
 
-A WRITE with outcome UPDATE merges into an existing entry of the same line when that entry is an update, has exactly the same target cores, has not been closed, and is the last message queued for every one of its target cores. Otherwise it takes a new entry. Merging writes the new bytes over the entry's bytes and adds them to its byte mask. A word that arrives with a double error is poisoned in the entry. A later write that carries all eight bytes of that word clears the poison. The scheduler closes an entry when it first selects it for delivery, and a closed entry takes no merge.
+A WRITE with outcome UPDATE merges into an existing entry of the same line when that entry is an update, has exactly the same target cores, has not been closed, and is the last message queued for every one of its target cores. Otherwise it takes a new entry. Merging writes the new bytes over the entry's bytes and adds them to its byte mask. A word that arrives with a double error is poisoned in the entry. A later write that carries all eight bytes of that word clears the poison. An entry stays open while, for each of its targets, an earlier message to that core is still queued or is an update whose first beat has not been taken. After that it closes in the clock in which a port first takes its line, which the pins do not show, so a later WRITE may merge into it or take a new entry. A closed entry takes no merge.
 
 Core messages
 =============
@@ -400,7 +400,7 @@ The four beats of an update are sent in order and may be stretched by ``coreN_up
 Slot budgets
 ============
 
-A TDMA table of 16 slots caps the messages sent to each core per slot. Slot ``i`` lasts ``SLOT_LENGTH`` + 1 clocks, slots 0 to ``LAST_SLOT`` are used in turn, and at the start of each slot every core's budget is loaded from its field in ``SLOT[i]``. A message to a core may start only while that core's budget is above zero, and its first beat uses one unit. A budget of 0 sends nothing to that core in that slot. The table must give every core a budget above zero in at least one used slot, or messages to that core, and any snoop retried because of them, wait forever.
+A TDMA table of 16 slots caps the messages sent to each core per slot. Slot ``i`` lasts ``SLOT_LENGTH`` + 1 clocks, slots 0 to ``LAST_SLOT`` are used in turn, and at the start of each slot every core's budget is loaded from its field in ``SLOT[i]``. A message to a core may start only while that core's budget is above zero, and its first beat uses one unit. A budget of 0 sends nothing to that core in that slot. The budget is a cap: queued one-beat messages to a core start at most one every two clocks, and a slot's budget is not always used up. The table must give every core a budget above zero in at least one used slot, or messages to that core, and any snoop retried because of them, wait forever.
 
 Queued lines are read for the cores one per clock. Each read goes to the core served least recently among those with budget and room for a line, and a core that refused a line while holding ``coreN_upd_ready`` low has no room until it takes a beat. A core that keeps ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the table plus eight clocks, however long the other cores hold their ports. A period is (``LAST_SLOT`` + 1) x (``SLOT_LENGTH`` + 1) clocks, and one of the six covers a table write that lands mid-slot.
 
