@@ -456,7 +456,7 @@ Obligations of the bus and the cores
 * A snoop is named by its source agent and request id, and the bus must never have two snoops with the same name outstanding.
 * A sender keeps valid and the payload stable until the transfer, and never waits for ready before raising valid.
 * The bus must take every response. ``bus_rsp_valid`` has no ready.
-* The bus must re-send every snoop answered RETRY, and it must re-send the retried snoops of each bank in the order of their responses. The bank retries every other snoop until the first retried one comes back, so a bus that re-sends in another order only collects more retries and loses its own order.
+* The bus must re-send every snoop answered RETRY, and it must re-send the retried snoops of each bank in the order of their responses. The bank retries every snoop but the oldest retried one until that one comes back, so a bus that re-sends in another order only collects more retries.
 * A core that receives NO_VICTIM for a read must not keep the line.
 * The cores must take their messages eventually (``coreN_upd_ready``), because retried snoops and unlock completions wait for delivery.
 * A core must always take ``coreN_lk_done``, which has no ready.

@@ -366,7 +366,7 @@ A snoop is also answered RETRY when it needs a merge-buffer entry and all 40 (``
 
 A RETRY may therefore come while an entry is still free for the snoop's own write. It does so only when the message of the response at t - 1 merged, or when the last beat of an entry was taken at t - 3 or t - 2. With every target core holding ``coreN_upd_ready`` low, 40 updates to different lines are accepted before the first RETRY, whether they follow each other on the link or not.
 
-When a bank answers RETRY, it records the name (source and id) of that snoop, unless it already holds one. Until a snoop with the recorded name reaches the decision again and is not retried, the bank answers RETRY to every other snoop. The bus must re-send every retried snoop of a bank in the order of their responses, so the first one to return is the recorded one, and it must send no new snoop to that bank while a retried one still waits to be re-sent. The message model showed that a new write sent ahead of an older retried one to the same line is otherwise decided first and leaves the older data. This keeps the order of all snoops to a bank across retries, and it stops a stream of newer writes from starving a retried request on a busy line. Lock commands are not affected by the record.
+When a bank answers RETRY, it lists the name (source and id) of that snoop behind the names that it lists already, unless the name is listed. While names are listed, the bank answers RETRY to every snoop but the one with the oldest listed name, and that name leaves the list when its snoop reaches the decision again and is not retried. The bus must re-send every retried snoop of a bank in the order of their responses, and it must send no new snoop to that bank while a retried one that it has sampled still waits to be re-sent. A snoop that the bus presents before it samples a RETRY is allowed. All snoops to a bank are then decided in the order in which the bus first sent them, and a stream of newer writes cannot starve a retried request on a busy line. A bus that keeps these rules never has more than five retried snoops of one bank waiting, which is what each bank can list. Lock commands are not affected by the list.
 
 Merging
 =======
@@ -466,7 +466,7 @@ Registers are 32 bits wide at word addresses. Reads of unused addresses return 0
      - STATUS
      - read
      -
-     - bit 0 tag clear done, bit 1 bank 0 retry record held, bit 2 bank 1 retry record held
+     - bit 0 tag clear done, bit 1 bank 0 retry list not empty, bit 2 bank 1 retry list not empty
    * - 0x03
      - ERR_INJECT
      - read, write

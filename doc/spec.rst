@@ -184,7 +184,7 @@ Every unit runs on ``clk`` with the synchronized core reset, except ``sla_reg_if
      - static between writes
    * - tag pipes, ingress
      - registers
-     - error, retry and injection events, fence and retry-record status
+     - error, retry and injection events, fence and retry-list status
      - one pulse per event
 
 At most one bank's decision is valid in any clock. The messages of one decision enter every target core's queue in a fixed order, the line's message first and then the victim invalidation.
@@ -277,7 +277,8 @@ Order is fixed at issue in the bank. A lock or unlock races with snoops only up 
 * Forwards and updates reach each core in decision order. A WRITE merges into an existing entry only if that entry is an update of the same line with exactly the same targets, is not closed, and is the last message queued for every one of its targets. Otherwise it takes a new entry. Merging anywhere else would let a later write overtake earlier messages to one core.
 * The scheduler closes an entry when it first selects it, and a closed entry takes no merge. A merge granted before the close delays the entry's read until its bytes have landed, which is at most two clocks, so a stream of writes cannot starve the entry.
 * A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
-* When a bank answers RETRY it records the snoop's name (source and id), unless it already holds one. Until the recorded snoop comes back and is not retried, the bank retries every other snoop. The bus re-sends the retried snoops of a bank in the order of their responses, so the recorded one returns first. This keeps the order of all snoops to a bank across retries and stops newer snoops from starving the retried one. It replaces the earlier rule that retried later operations of the same set, which either never ended or let a younger write overtake. Lock commands are not affected by the record.
+* When a bank answers RETRY it adds the snoop's name (source and id) to the back of its retry list, unless the name is listed already. While names are listed, the bank retries every snoop but the one of the oldest name, and that name leaves the list when its snoop comes back and is not retried. A snoop retried again keeps its place. All snoops to a bank are therefore decided in the order in which the bus first sent them, including those that the bus sent before it could see a RETRY, and newer snoops cannot starve a retried one. Lock commands are not affected by the list.
+* Each bank lists five names. A bus that keeps the retry rules of the SLA interface sends a new snoop to a bank only when no RETRY that it has sampled waits to be re-sent. At that clock every listed snoop is still in the block or its RETRY is on the way. The ingress holds at most four snoops of the bank between acceptance and decision, and at most one RETRY of the bank has left the ingress without being sampled, because a snoop leaves the ingress one edge after its decision, the bus samples the RETRY one edge later, and the bank decides every other clock. When that RETRY exists the ingress holds at most three, since the edge at which it left took in at most one snoop. With the new snoop, at most five are waiting. A push into a full list is an assertion failure in simulation.
 * A decision that needs an entry goes ahead only under the free-entry rule described under Sizes and margins. Otherwise the snoop is retried.
 * A read miss from a core that replaces a valid way reports MISS_REPLACE with the victim's line address, and queues a SNOOP_INVALIDATE for every core in the victim's presence. Without it those cores would keep a line that the tags no longer track.
 * An unlock clears the lock at issue. Its ``done`` waits until every message for the line queued before it has reached all its targets. The pipe hands the lock port the set of entries to wait for, and the port watches ``entry_release``.

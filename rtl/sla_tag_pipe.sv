@@ -96,8 +96,6 @@ module sla_tag_pipe
   logic a3_valid;
   op_t a3_op;
   logic [ROW_BITS-1:0] written_row;
-  logic record_valid;
-  logic [10:0] record_name;
 
   // TAG CLEAR
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,7 +228,6 @@ module sla_tag_pipe
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_free;
   logic [WAYS-1:0] way_replaceable;
-  logic record_match;
   logic [3:0] source_bit;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_compare
@@ -249,7 +246,19 @@ module sla_tag_pipe
     assign way_replaceable[w] = !double_error[w] && !corrected_way[w].lock;
   end
 
-  assign record_match = record_valid && !a2_op.lock && (record_name == {a2_op.source, a2_op.id});
+  // RETRY LIST
+  // The names of the snoops retried and not yet passed, oldest first, in the order in which
+  // the bus first sent them. A rule-keeping bus has at most RETRY_NAMES of them in one bank:
+  // it sends a new snoop only while none that it has seen retried waits, and then at most
+  // four snoops of the bank are in the ingress and one RETRY is on its way to the bus.
+  localparam int RETRY_NAMES = 5;
+  logic [RETRY_NAMES-1:0] retry_listed;       // filled from name 0 up
+  logic [RETRY_NAMES-1:0][10:0] retry_name;
+  logic [RETRY_NAMES-1:0] name_match;
+
+  for (genvar k = 0; k < RETRY_NAMES; k++) begin : g_name_match
+    assign name_match[k] = retry_listed[k] && (retry_name[k] == {a2_op.source, a2_op.id});
+  end
 
   for (genvar n = 0; n < CORES; n++) begin : g_source_bit
     assign source_bit[n] = (a2_op.source == 3'(n));
@@ -264,6 +273,7 @@ module sla_tag_pipe
   logic [WAYS-1:0] a3_free;
   logic [WAYS-1:0] a3_replaceable;
   logic a3_record_block;
+  logic a3_listed;
   logic [3:0] a3_source_bit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,7 +291,8 @@ module sla_tag_pipe
     a3_hit <= way_hit;
     a3_free <= way_free;
     a3_replaceable <= way_replaceable;
-    a3_record_block <= record_valid && !record_match && !a2_op.lock;
+    a3_record_block <= retry_listed[0] && !name_match[0] && !a2_op.lock;
+    a3_listed <= |name_match;
     a3_source_bit <= source_bit;
     for (int w = 0; w < WAYS; w++) begin
       a3_way[w] <= corrected_way[w];
@@ -505,27 +516,46 @@ module sla_tag_pipe
     end
   end
 
-  // REPLACEMENT POINTER AND RETRY RECORD
-  // While the record is held every other snoop is retried, so a snoop that passes is the recorded one.
+  // REPLACEMENT POINTER AND RETRY LIST
+  // Every snoop but the oldest listed one is retried, so a snoop that passes with names listed is
+  // the oldest. A retried snoop not yet listed goes to the back, one listed keeps its place.
+  logic list_pop;
+  logic list_push;
+  logic [RETRY_NAMES-1:0] list_tail;
+
+  assign list_pop = a3_valid && !a3_op.lock && !retry && retry_listed[0];
+  assign list_push = a3_valid && !a3_op.lock && retry && !a3_listed;
+  assign list_tail = {retry_listed[RETRY_NAMES-2:0], 1'b1} & ~retry_listed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replace_pointer <= 3'd0;
-      record_valid <= 1'b0;
-      record_name <= 11'd0;
-    end else if (a3_valid && !a3_op.lock) begin
-      if (allocate && victim_replace && !retry) begin
+      retry_listed <= '0;
+    end else begin
+      if (a3_valid && !a3_op.lock && allocate && victim_replace && !retry) begin
         replace_pointer <= victim_index + 3'd1;
       end
-      if (retry && !record_valid) begin
-        record_valid <= 1'b1;
-        record_name <= {a3_op.source, a3_op.id};
-      end else if (!retry) begin
-        record_valid <= 1'b0;
+      if (list_pop) begin
+        retry_listed <= retry_listed >> 1;
+      end else if (list_push) begin
+        retry_listed <= retry_listed | list_tail;
       end
     end
   end
 
-  assign fence_held = record_valid;
+  always_ff @(posedge clk) begin
+    if (list_pop) begin
+      retry_name <= retry_name >> 11;
+    end else if (list_push) begin
+      for (int k = 0; k < RETRY_NAMES; k++) begin
+        if (list_tail[k]) begin
+          retry_name[k] <= {a3_op.source, a3_op.id};
+        end
+      end
+    end
+  end
+
+  assign fence_held = retry_listed[0];
 
   // RESPONSE AND DECISION (a4)
   logic [MERGE_ENTRIES-1:0] wait_entries;
@@ -583,6 +613,7 @@ module sla_tag_pipe
       assert (!(issue && a3_valid));
       assert (!(a1_valid && a2_valid));
       assert (!a3_valid || ((a3_hit & (a3_hit - 8'd1)) == 8'd0));
+      assert (!list_push || !retry_listed[RETRY_NAMES-1]);
     end
   end
 
