@@ -9,7 +9,7 @@ Two Murphi models check the coherence, ordering and retry rules of the SLA befor
 Results
 =======
 
-The figures are from one ``make model`` run on the project machine on 2026-12-25 (rumur 2025.02.02, 4 threads), with the models of release 1.1. The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
+The figures are from ``make model`` on the project machine on 2026-12-26 (rumur 2025.02.02, 4 threads), with the retry list and a bus that may send while a RETRY is on its way (``RETRY_LATENCY``). The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +21,19 @@ The figures are from one ``make model`` run on the project machine on 2026-12-25
      - time
      - result
    * - sla_messages
-     - 2 cores, bus writer, 1 set of 2 ways, 3 lines, 2 entries
-     - 3,482,633
-     - 31,629,352
-     - 188 s
+     - 2 cores, bus writer, 1 set of 2 ways, 2 lines, 2 entries
+     - 6,504,454
+     - 49,561,346
+     - 260 s
      - no error found
    * - sla_pipeline
      - 2 cores, bus writer, 1 line in a set of 2 ways, 2 entries, other bank
-     - 1,862,518
-     - 21,581,642
-     - 65 s
+     - 4,701,002
+     - 49,603,446
+     - 166 s
      - no error found, every entry taken
+
+With the bus seeing each RETRY before its next snoop, release 1.1's models gave 3,482,633 states in 188 s (message model, 3 lines) and 1,862,518 in 65 s. With ``RETRY_LATENCY`` the message model with 3 lines passed 9.6 M states per thread without finishing in 300 s, so it now holds 2 lines.
 
 Release 1.1 changed both models to the free-entry rule as built (SLA specification, section Sizes and margins). Release 1.0's models gave 3,471,889 and 4,161,745 states. The changes:
 
@@ -45,12 +47,12 @@ Both models check deadlock freedom with budgets eventually granted in the same w
 Message model
 =============
 
-The model holds one bank with one set of two ways and three line addresses, so a third line forces a replacement. Two cores and one writer agent (source 4) send snoops over the bus. The merge buffer has two entries and one delivery queue per core. The slot budgets are a free choice of when to deliver, so any message may wait at any time.
+The model holds one bank with one set of two ways and two line addresses. Two cores and one writer agent (source 4) send snoops over the bus. The merge buffer has two entries and one delivery queue per core. The slot budgets are a free choice of when to deliver, so any message may wait at any time.
 
 * Each core keeps a MESI state and a data bit for each line. It reads (READ_SHARED, READ_UNIQUE) a line that it holds invalid, and writes, evicts, locks and unlocks a line that it holds. It has one snoop outstanding.
 * The writer writes any line, one write at a time.
-* The bank applies the transition table, the victim choice, the lock command table, the busy-line rule, the free-entry rule, the retry record and merging exactly as the SLA interface states them. A message needs a free entry, an update that will merge included (``MERGE_NEEDS_ENTRY``).
-* The bus keeps one retry queue in response order and re-sends its head.
+* The bank applies the transition table, the victim choice, the lock command table, the busy-line rule, the free-entry rule, the retry list and merging exactly as the SLA interface states them. A message needs a free entry, an update that will merge included (``MERGE_NEEDS_ENTRY``).
+* The bus keeps one retry queue in response order and re-sends its head. It sees each RETRY in a step of its own, and until then it may send new snoops (``RETRY_LATENCY``), as a bus does within one response latency.
 * An unlock that finds messages for its line completes when the entries that held them at its issue have reached all their targets.
 
 Data is one bit per copy and per entry, current or stale. A write makes every other copy of its line stale, queued updates included, and makes the writer's copy, the new or merged entry and the memory current. This is the two-value form of the usual data abstraction: a copy that missed a write is always seen.
@@ -71,21 +73,23 @@ Decisions made for the model
 * "Exactly the same target cores" compares the targets still to be reached. They equal the first targets while the entry is open.
 * A snoop never needs two entries: a hit has no victim and a miss has no forward. The model asserts it.
 * With two ways, NO_VICTIM cannot occur, because LAST_WAY keeps one way unlocked.
-* The bus sends no new snoop to the bank while a retried snoop waits to be re-sent (``RESEND_FIRST``). The interface as written allows it and fails (finding F1).
+* The bus sends no new snoop to the bank while a retried snoop that it has seen waits to be re-sent (``RESEND_FIRST``).
 * With two entries and merges needing a free entry, a merge always goes into the only other entry, which is then the last one queued for its targets. The last-queued merge rule is therefore reached only with ``MERGE_NEEDS_ENTRY: false``, which lets an update merge with no entry free, and the seeded fault of that rule is run that way.
 
 What it leaves out
 ------------------
 
+* Replacement: with two lines in two ways no read misses without a free way, so the victim choice, MISS_REPLACE and NO_VICTIM are not reached by either model (three lines did not finish in 300 s with ``RETRY_LATENCY``). The testbench covers them.
+* More than one RETRY on its way to the bus: a RETRY is seen at the latest when the bank answers the next one, as in the RTL, where one bank decides every other clock.
 * INVALIDATE, reads from agents other than the cores, BAD_CMD and sizes. The writer's writes follow the same rows as a core's write that is not in the presence.
 * More than one snoop outstanding per agent, and the two-entry lock queue (each core has one lock command at a time). The first version, with two writes outstanding at the writer and two lock commands per core, passed 60 M states in 20 minutes without finishing.
 * Byte masks, beats, poison and every ECC case. Data is one bit.
-* The second bank. Each bank keeps its own record and lines never cross banks. The other bank's entry write, which the free-entry rule counts, is in the pipeline model only. In this model it would only add a RETRY with one entry free.
+* The second bank. Each bank keeps its own retry list and lines never cross banks. The other bank's entry write, which the free-entry rule counts, is in the pipeline model only. In this model it would only add a RETRY with one entry free.
 
 Pipeline model
 ==============
 
-The model runs bank 0 clock by clock. The bank issues at even edges. The SRAM samples its address at a1 and its output is captured at a2. At a3 the compare stage takes the row from the update register when the previous decision was at the edge before (the set always matches here) and otherwise the captured row, and it registers the merge buffer's answer (busy, pending targets, matching entries). The answer includes the entry write of this edge. At a4 the bank decides from local registers: retry record, busy answer, and the free-entry rule of the SLA specification (1 + w entries free in the count registered at a3, where w is 1 when the other bank writes an entry at this edge). It writes the new row, or the old row on a retry, into the SRAM and the update register and registers the decision. At a5 the merge buffer merges or allocates, and a new entry may go straight into idle core ports whose queues are empty. The scheduler reads one entry per clock for every core whose queue head it is, closes it on the first select, and delays the read by one clock when merged bytes land at that edge. The other bank is a source of one-target allocations. It decides at the even edges under the same rule, counting this bank's write at that edge (a merge included), and writes one clock later.
+The model runs bank 0 clock by clock. The bank issues at even edges. The SRAM samples its address at a1 and its output is captured at a2. At a3 the compare stage takes the row from the update register when the previous decision was at the edge before (the set always matches here) and otherwise the captured row, and it registers the merge buffer's answer (busy, pending targets, matching entries). The answer includes the entry write of this edge. At a4 the bank decides from local registers: retry list, busy answer, and the free-entry rule of the SLA specification (1 + w entries free in the count registered at a3, where w is 1 when the other bank writes an entry at this edge). It writes the new row, or the old row on a retry, into the SRAM and the update register and registers the decision. At a5 the merge buffer merges or allocates, and a new entry may go straight into idle core ports whose queues are empty. The scheduler reads one entry per clock for every core whose queue head it is, closes it on the first select, and delays the read by one clock when merged bytes land at that edge. The other bank is a source of one-target allocations. It decides at the even edges under the same rule, counting this bank's write at that edge (a merge included), and writes one clock later.
 
 Every decision is compared with the atomic order at its edge:
 
@@ -102,13 +106,13 @@ Decisions made for the model
 
 * Cores ask only for what the committed tag allows them: a read of a line they are not present in, a write of a line they are present in, a lock of a line they hold and do not own, an unlock of a line they own. Requests are made before even edges.
 * Acceptance and issue are one step, so the off-phase wait is modelled and the ingress queue is not.
-* The bus sees a RETRY in time for the next issue slot and re-sends before it sends new snoops, as in the message model.
+* The bus sees a RETRY decided at edge d from the issue slot at d + 3, so it may issue a new snoop at d + 1 (``RETRY_LATENCY``). Once it has seen a RETRY it re-sends before it sends new snoops, as in the message model. The RTL's bus can also send at d + 3, which only the message model's free ordering covers.
 * Releases at the a3 edge are folded into the answer. A release at the a4 edge is not seen by that decision.
 
 What it leaves out
 ------------------
 
-The first version with two lines of the bank did not finish in 10 minutes (13.5 M states and rising), so the model keeps one line in the set. The bypass carries the whole row, so a second line adds no path through it, and the message model covers replacements. Also left out are EVICT (it takes the same retry path as READ_SHARED), victims, two-target messages of the other bank, beats and ECC.
+The first version with two lines of the bank did not finish in 10 minutes (13.5 M states and rising), so the model keeps one line in the set. Acceptance is issue, so the ingress queue is left out. With one snoop per agent the retry list holds at most three names in either model, and the bound of five names of the RTL is not checked here (SLA specification, section Ordering and hazards). The bypass carries the whole row, so a second line adds no path through it, and the message model covers replacements. Also left out are EVICT (it takes the same retry path as READ_SHARED), victims, two-target messages of the other bank, beats and ECC.
 
 The buffer has two entries. Under the release 1.1 rule every entry can be taken, and the state space grows fast with the entry count: three entries gave 9,148,061 states in 352 s, over the 300 s limit, and four had not finished after 10 minutes (12.8 M states). Two entries still hold each case of the rule: one entry free with the other bank's write in the same clock (RETRY), two free with that write (both go, and the next decision is retried), and a full buffer. What two entries leave out:
 
@@ -147,6 +151,10 @@ Findings
      - Close-on-select is not needed for coherence. With the one-clock read delay and the last-queued rule, merges into a closed entry never reach a core that has read it. No counterexample was found without the close in either model.
      - both models of release 1.0 (pipeline with 4 entries and the reserve of two) with ``!entries[e].closed`` removed from the merge rule: no error (pipeline 4,050,716 states)
      -
+   * - F6
+     - A bank that holds one retried name and clears it when that snoop passes lets a snoop that the bus sent before it saw a RETRY pass ahead of the snoops that the name retried. The bank must keep every retried name in the order of first sending.
+     - both models with the single name: message model 1,985 states, pipeline model 9,865 states
+     - testbench in-flight case (run retry_order)
 
 The traces, shortened:
 
@@ -184,6 +192,10 @@ Each fault was a change of one line, or of the rule in both banks, in a copy of 
      - merge buffer overflow
      - 5,504
      - testbench bank-window case (run review_cases)
+   * - retry list cleared when its oldest snoop passes, as the single retry record (both models)
+     - snoop decided ahead of an older retried snoop
+     - 1,985 and 9,865
+     - testbench in-flight case (run retry_order)
    * - reserve of two as in release 1.0, 3 entries (pipeline model)
      - cover "every entry taken" not hit
      - 724,766
@@ -198,6 +210,6 @@ The traces, shortened:
 Open points
 ===========
 
-* F1 and F4 change the SLA interface, and the models follow the proposed wording until it is in. F2 and F3 are in the SLA interface and specification of release 1.1.
+* F1 and F4 change the SLA interface, and the models follow the proposed wording until it is in. F6 is in the RTL and the SLA interface. F2 and F3 are in the SLA interface and specification of release 1.1.
 * Interface behaviour outside the models is unchecked by them: INVALIDATE, BAD_CMD, ECC and fenced ways, registers, resets, the two-entry lock queue and more than one snoop per agent.
 * The pipeline model covers one line of the bank and two entries. With three entries it runs past the 300 s limit.

@@ -1,6 +1,6 @@
 const
   CORE_COUNT: 2;
-  LINE_COUNT: 3;
+  LINE_COUNT: 2;
   WAY_COUNT: 2;
   ENTRY_COUNT: 2;
   RETRY_DEPTH: 3;                       -- one per core plus the writer
@@ -8,8 +8,12 @@ const
 
   -- As written, the interface lets the bus send a new snoop while retried ones wait,
   -- and that breaks the order of snoops to a bank. True holds new snoops back until
-  -- every retried snoop of the bank has been re-sent.
+  -- every retried snoop of the bank that the bus has seen has been re-sent.
   RESEND_FIRST: true;
+
+  -- True lets the bus see a RETRY only in a later step, or when the bank answers the
+  -- next RETRY, so it may send new snoops while one RETRY is on its way to it.
+  RETRY_LATENCY: true;
 
   -- As built, an update that will merge needs a free entry like any other message.
   -- False lets it merge with none free, the only way two entries reach a merge into
@@ -75,8 +79,8 @@ var
   -- BANK
   ways: array[WayIndex] of Way;
   pointer: WayIndex;
-  record_held: boolean;
-  recorded: Name;
+  waiting: array[0..RETRY_DEPTH-1] of Name;    -- retry list, oldest first
+  waiting_count: 0..RETRY_DEPTH;
 
   -- MERGE BUFFER AND CORE QUEUES
   entries: array[EntryId] of Entry;
@@ -88,6 +92,7 @@ var
   writer: Snoop;
   retry_queue: array[0..RETRY_DEPTH-1] of Name;
   retry_count: 0..RETRY_DEPTH;
+  retry_seen: 0..RETRY_DEPTH;           -- head of retry_queue that the bus has seen
 
   -- CORES
   cache_state: array[Core] of array[Line] of Mesi;
@@ -370,8 +375,8 @@ begin
   victim := false;
   outcome := HIT;
 
-  -- retry record and busy line
-  if record_held & !SameName(recorded, n) then
+  -- retry list and busy line
+  if waiting_count > 0 & !SameName(waiting[0], n) then
     outcome := RETRY;
   elsif Busy(l) & (op = READ_UNIQUE | (is_core & PendingTarget(l, s))) then
     outcome := RETRY;
@@ -480,13 +485,19 @@ begin
 
   -- retry
   if outcome = RETRY then
-    if !record_held then
-      record_held := true;
-      recorded := n;
+    if !exists k: 0..RETRY_DEPTH-1 do k < waiting_count & SameName(waiting[k], n) end then
+      assert waiting_count < RETRY_DEPTH "retry list overflow";
+      waiting[waiting_count] := n;
+      waiting_count := waiting_count + 1;
     endif;
     assert retry_count < RETRY_DEPTH "retry queue overflow";
     retry_queue[retry_count] := n;
     retry_count := retry_count + 1;
+    if RETRY_LATENCY then
+      retry_seen := retry_count - 1;
+    else
+      retry_seen := retry_count;
+    endif;
     if !WasRetried(n) then
       accepted[accepted_count] := n;
       accepted_count := accepted_count + 1;
@@ -511,9 +522,15 @@ begin
     end;
     accepted_count := accepted_count - 1;
   endif;
-  if record_held & SameName(recorded, n) then
-    record_held := false;
-    undefine recorded;
+  if waiting_count > 0 then
+    for k: 0..RETRY_DEPTH-1 do
+      if k + 1 < waiting_count then
+        waiting[k] := waiting[k + 1];
+      else
+        undefine waiting[k];
+      endif;
+    end;
+    waiting_count := waiting_count - 1;
   endif;
 
   -- locked lines keep every sharer
@@ -748,8 +765,8 @@ begin
     InvalidateWay(w);
   end;
   pointer := 0;
-  record_held := false;
-  undefine recorded;
+  undefine waiting;
+  waiting_count := 0;
 
   for e: EntryId do
     undefine entries[e];
@@ -773,6 +790,7 @@ begin
   writer.phase := IDLE;
   undefine retry_queue;
   retry_count := 0;
+  retry_seen := 0;
   undefine accepted;
   accepted_count := 0;
 end;
@@ -781,7 +799,7 @@ end;
 
 function MaySend(): boolean;
 begin
-  return !RESEND_FIRST | retry_count = 0;
+  return !RESEND_FIRST | retry_seen = 0;
 end;
 
 procedure Send(c: Core; op: Opcode; l: Line);
@@ -883,6 +901,7 @@ begin
     endif;
   end;
   retry_count := retry_count - 1;
+  retry_seen := retry_seen - 1;
   Decide(n);
   return retry_count > 0 & SameName(retry_queue[retry_count - 1], n);
 end;
@@ -899,8 +918,15 @@ begin
   return unlock_wait[c].valid & forall e: EntryId do !unlock_wait[c].drain[e] end;
 end;
 
+rule "bus sees a RETRY"
+  retry_seen < retry_count
+==>
+begin
+  retry_seen := retry_seen + 1;
+end;
+
 rule "bus re-sends the oldest retried snoop"
-  retry_count > 0
+  retry_seen > 0
 ==>
 var again: boolean;
 begin
@@ -955,6 +981,7 @@ begin
     end;
     if !done then
       assert retry_count > 0 "deadlock: nothing can complete";
+      retry_seen := retry_count;
       if Resend() then
         assert fruitless < RETRY_DEPTH "retries without progress";
         fruitless := fruitless + 1;

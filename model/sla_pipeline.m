@@ -12,6 +12,10 @@ const
   STRICT_BUSY: false;
   STRICT_SPACE: false;
 
+  -- True lets the bus see a RETRY decided at edge d from the issue slot at d + 3, so it
+  -- may send a new snoop at d + 1, before it has seen the RETRY.
+  RETRY_LATENCY: true;
+
 type
   Core: scalarset(CORE_COUNT);
   Line: scalarset(LINE_COUNT);
@@ -102,8 +106,8 @@ var
   update_valid: boolean;
   update_row: Row;
   decision: Decision;                   -- a4 to a5
-  record_held: boolean;
-  recorded: Name;
+  waiting: array[0..RETRY_DEPTH-1] of Name;    -- retry list, oldest first
+  waiting_count: 0..RETRY_DEPTH;
 
   -- MERGE BUFFER AND SCHEDULER
   entries: array[EntryId] of Entry;
@@ -117,6 +121,7 @@ var
   writer: AgentState;
   retry_queue: array[0..RETRY_DEPTH-1] of Name;
   retry_count: 0..RETRY_DEPTH;
+  retry_unseen: boolean;                -- RETRY of the last decision not yet seen
   lock_port: array[Core] of LockPort;
 
   -- REFERENCE
@@ -512,6 +517,7 @@ end;
 
 procedure Edge(issue_kind: 0..4; issue_core: Core; read_core: Core; read_mode: 0..2; direct: boolean);
 var even: boolean;
+    fresh_retry: boolean;
     merge_into: EntryId;
     merging: boolean;
     write_new: boolean;
@@ -533,6 +539,7 @@ var even: boolean;
     other_write: 0..1;
 begin
   even := clock_phase = 0;
+  fresh_retry := false;
   old_free := free_count;
 
   -- The other bank writes at this edge what it decided at the edge before, which the
@@ -608,7 +615,7 @@ begin
     retry := false;
     busy_retry := false;
     if !op.lock_command then
-      if record_held & !SameName(recorded, op.name) then
+      if waiting_count > 0 & !SameName(waiting[0], op.name) then
         retry := true;
       elsif answer_busy & (op.opcode = READ_UNIQUE | (op.name.agent = FROM_CORE & answer_targets[op.name.core])) then
         retry := true;
@@ -631,7 +638,7 @@ begin
     if !op.lock_command then
       reference_retry := Busy(op.line) & (op.opcode = READ_UNIQUE | (op.name.agent = FROM_CORE & PendingTarget(op.line, op.name.core)));
       assert !reference_retry | retry "busy line missed by the decision";
-      if retry & !(record_held & !SameName(recorded, op.name)) & !reference_retry then
+      if retry & !(waiting_count > 0 & !SameName(waiting[0], op.name)) & !reference_retry then
         assert !(STRICT_BUSY & busy_retry) "RETRY for a line that is no longer busy";
         assert !(STRICT_SPACE & !busy_retry
                  & (needed = 0
@@ -643,13 +650,15 @@ begin
 
     if retry then
       n := op.name;
-      if !record_held then
-        record_held := true;
-        recorded := n;
+      if !exists k: 0..RETRY_DEPTH-1 do k < waiting_count & SameName(waiting[k], n) end then
+        assert waiting_count < RETRY_DEPTH "retry list overflow";
+        waiting[waiting_count] := n;
+        waiting_count := waiting_count + 1;
       endif;
       assert retry_count < RETRY_DEPTH "retry queue overflow";
       retry_queue[retry_count] := n;
       retry_count := retry_count + 1;
+      fresh_retry := RETRY_LATENCY;
       if !WasRetried(n) then
         accepted[accepted_count] := n;
         accepted_count := accepted_count + 1;
@@ -684,9 +693,15 @@ begin
           end;
           accepted_count := accepted_count - 1;
         endif;
-        if record_held & SameName(recorded, n) then
-          record_held := false;
-          undefine recorded;
+        if waiting_count > 0 then
+          for k: 0..RETRY_DEPTH-1 do
+            if k + 1 < waiting_count then
+              waiting[k] := waiting[k + 1];
+            else
+              undefine waiting[k];
+            endif;
+          end;
+          waiting_count := waiting_count - 1;
         endif;
         SetPhase(n, IDLE);
       endif;
@@ -801,6 +816,10 @@ begin
     endif;
   end;
 
+  if !even then
+    retry_unseen := fresh_retry;
+  endif;
+
   free_count := FreeEntries();
   clock_phase := 1 - clock_phase;
 end;
@@ -816,6 +835,15 @@ begin
        & (forall e: EntryId do !entries[e].valid end);
 end;
 
+-- Retried snoops that the bus has seen, at the head of the queue.
+function RetrySeen(): 0..RETRY_DEPTH;
+begin
+  if retry_unseen then
+    return retry_count - 1;
+  endif;
+  return retry_count;
+end;
+
 function CanIssue(kind: 0..4; c: Core): boolean;
 begin
   if clock_phase != 0 then
@@ -825,11 +853,11 @@ begin
   case 0:
     return true;
   case 1:
-    return retry_count > 0;
+    return RetrySeen() > 0;
   case 2:
-    return retry_count = 0 & core_agent[c].phase = PENDING;
+    return RetrySeen() = 0 & core_agent[c].phase = PENDING;
   case 3:
-    return retry_count = 0 & writer.phase = PENDING;
+    return RetrySeen() = 0 & writer.phase = PENDING;
   case 4:
     return lock_port[c].phase = PENDING;
   endswitch;
@@ -859,8 +887,8 @@ begin
   undefine update_row;
   undefine decision;
   decision.valid := false;
-  record_held := false;
-  undefine recorded;
+  undefine waiting;
+  waiting_count := 0;
 
   for e: EntryId do
     undefine entries[e];
@@ -882,6 +910,7 @@ begin
   writer.phase := IDLE;
   undefine retry_queue;
   retry_count := 0;
+  retry_unseen := false;
   undefine accepted;
   accepted_count := 0;
 end;
@@ -1009,7 +1038,7 @@ begin
 
     kind := 0;
     if clock_phase = 0 then
-      if retry_count > 0 then
+      if RetrySeen() > 0 then
         kind := 1;
       elsif writer.phase = PENDING then
         kind := 3;
