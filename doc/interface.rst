@@ -185,7 +185,7 @@ Command format
    * - 5 to 15
      - reserved, answered BAD_CMD
 
-The source agent and request id together name a snoop. The bus must not have two snoops with the same name outstanding. Only WRITE uses the size, the data and the check bytes. The bytes that a WRITE carries are those of the aligned block of 2^size bytes that holds the byte address. A WRITE with a size above 5 is answered BAD_CMD. A bad command goes through its bank like any snoop: the retry record retries it, its set sets bit 3 and counts in TAG_UE and TAG_CE, and its row is written back as on a retry, so it takes an armed ERR_INJECT.
+The source agent and request id together name a snoop. The bus must not have two snoops with the same name outstanding. Only WRITE uses the size, the data and the check bytes. The bytes that a WRITE carries are those of the aligned block of 2^size bytes that holds the byte address. A WRITE with a size above 5 is answered BAD_CMD. A bad command goes through its bank like any snoop: the retry list retries it, its set sets bit 3 and counts in TAG_UE and TAG_CE, and its row is written back as on a retry, so it takes an armed ERR_INJECT.
 
 Error correction codes
 ======================
@@ -354,7 +354,7 @@ A read miss from a core takes the lowest-numbered way that is invalid and not fe
 Busy lines and retries
 ======================
 
-A line is busy while the merge buffer holds an undelivered message (forward or update) for it. The pending targets of a line are the cores that such messages still have to reach. A snoop to a busy line is answered RETRY when:
+A line is busy while the merge buffer holds an undelivered message (forward or update) for it. The pending targets of a line are the cores that such messages still have to reach. For the snoop whose response is sampled at t, a message keeps its line busy, and its core a pending target, until its last beat to that core has been taken at t - 4 or before. A snoop to a busy line is answered RETRY when:
 
 * it is READ_UNIQUE or INVALIDATE, from any source, or
 * its source is a core among the pending targets (READ_SHARED, WRITE, EVICT).

@@ -210,6 +210,7 @@ The traces, shortened:
 Open points
 ===========
 
-* F1 and F4 change the SLA interface, and the models follow the proposed wording until it is in. F6 is in the RTL and the SLA interface. F2 and F3 are in the SLA interface and specification of release 1.1.
+* F1, F4 and F6 are in the SLA interface (Busy lines and retries), and F6 is in the RTL too. F2 and F3 are in the SLA interface and specification of release 1.1.
+* The pipeline model closes an entry when the scheduler first selects it. The RTL closes it later, when a port takes its line, which lies between that and the run of F5 without any close.
 * Interface behaviour outside the models is unchecked by them: INVALIDATE, BAD_CMD, ECC and fenced ways, registers, resets, the two-entry lock queue and more than one snoop per agent.
 * The pipeline model covers one line of the bank and two entries. With three entries it runs past the 300 s limit.
