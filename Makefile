@@ -63,8 +63,8 @@ flow: synth pnr-final
 	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
 
 # CONTINUOUS INTEGRATION
-# Function checks of the RTL and testbench, synthesis and its equivalence, the flow at full size to GDS,
-# flow check, early sign-off, floorplan check, cell audit and the equivalence of the routed netlist.
+# Function checks of the RTL and testbench, the RTL's reset crossings, synthesis and its equivalence, the flow at
+# full size to GDS, flow check, early sign-off, floorplan check, cell audit and the equivalence of the routed netlist.
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -73,6 +73,7 @@ signoff-early: build/flow/placed.def
 
 ci: cells
 	$(MAKE) signoff-function
+	$(MAKE) reset-crossings reset-crossings-fault
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) pnr-final
@@ -88,7 +89,7 @@ ci: cells
 # own checks beside the whole sign-off. The own checks write their output to build/checks/own_checks.log.
 own-checks: check-audit check-audit-views check-audit-fault flow-check flow-check-fault check-floorplan \
   check-floorplan-fails checks checks-fault check-clock-tree check-clock-tree-fault check-views check-views-fault \
-  pictures-fault
+  pictures-fault reset-crossings reset-crossings-fault
 
 # Feed points of the static-drop analysis, regenerated from the final DEF (committed with the generator).
 signoff/sla.sources.toml: build/flow/sla.def scripts/power_sources.py

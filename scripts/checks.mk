@@ -84,3 +84,23 @@ check-layers-fault:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_gds_layers.py tests/cases/gds_layers_topmetal2.txt,\
 	  $(CHECKS_DIR)/layers_fault.log,3 shapes on TopMetal2)
 	@grep -q '1 TM2.bR spacings' $(CHECKS_DIR)/layers_fault.log || { echo "$@: TM2.bR not measured"; exit 1; }
+
+# RESET CROSSINGS
+# Registers and outputs that take data from a register cleared asynchronously by the other domain's reset,
+# found in the RTL in functional mode. Only the first stages of the two-flop synchronizers may do so.
+RESET_CROSSINGS = python3 scripts/reset_crossings.py --reset rst_n=clk --reset reg_rst_n=reg_clk --low test_mode
+RESET_CROSSINGS_LIBERTY := --liberty $(CHECK_CELL_LIB) --liberty $(CHECK_SRAM_LIB)
+RESET_CROSSINGS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RESET_CROSSINGS_ALLOWED := u_regs.u_req_sync.sync_stage1 u_reg_if.u_ack_sync.sync_stage1 u_reg_reset_core.sync_stage1 \
+  u_core_reset_reg.sync_stage1
+
+.PHONY: reset-crossings reset-crossings-fault
+reset-crossings:
+	$(RESET_CROSSINGS) --top sla --low scan_en --define FUNCTIONAL $(RESET_CROSSINGS_LIBERTY) --files $(RESET_CROSSINGS_RTL) \
+	  $(addprefix --allow ,$(RESET_CROSSINGS_ALLOWED)) --out $(CHECKS_DIR)/reset_crossings
+
+# A slot-table register loaded by a strobe that the register-port reset clears inside a core clock cycle
+reset-crossings-fault:
+	$(call expect_failure,$(RESET_CROSSINGS) --top reset_crossing_write --files tests/cases/reset_crossing_write.sv \
+	  --allow req_stage1 --out $(CHECKS_DIR)/reset_crossings_fault,$(CHECKS_DIR)/reset_crossings_fault.log,\
+	  ^RESET CROSSING budget +<- captured +cleared by reg_rst_n +FAIL)
