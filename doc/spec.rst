@@ -319,23 +319,23 @@ The function is unchanged: each register loads in exactly the cycles it loaded b
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain. Each reset also reaches the other domain's handshake flops through a reset synchronizer of that domain, so it clears them at once and releases them two edges after the pin. Control flops have an asynchronous reset, and data flops go without one. A data flop still lands on a scan flop with a reset pin, which is tied inactive, and those tie cells are shared up to the fanout limit rather than placed one per pin.
+Both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain. Each domain's synchronized reset also reaches the other domain as a level through a two-flop synchronizer (``sla_sync``), which clears the other side's handshake flops at that side's own clock edges. No flop is cleared asynchronously by the other domain's reset, so a register write is applied whole or not at all and ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges. ``make reset-crossings`` lists every register and output that takes data from a register cleared asynchronously by the other domain's reset, and fails unless each is the first stage of a synchronizer. Control flops have an asynchronous reset, and data flops go without one. A data flop still lands on a scan flop with a reset pin, which is tied inactive, and those tie cells are shared up to the fanout limit rather than placed one per pin.
 
 The minimum length of either reset is 100 ns. Both sides of the register handshake must be idle, with every synchronizer stage between them flushed, before either side is released. We count the worst case, a reset that has to be sampled in the slower domain, so the length does not depend on how each copy is built.
 
-* A reset that is asserted just after a ``reg_clk`` edge is sampled at the latest one period later (20 ns).
-* It then passes the two synchronizer stages (40 ns).
+* A reset that is asserted just after a ``reg_clk`` edge is sampled by the first synchronizer stage at the latest one period later, and a stage that goes metastable may take one more period (40 ns).
+* It then passes the second synchronizer stage (20 ns).
 * The handshake flops that it clears take the cleared value at the next edge (20 ns).
 * A cleared request or acknowledge level crosses back through the core domain's two-stage synchronizer (2 x 7.8125 = 15.6 ns).
 
-That is 4 x 20 + 15.6 = 95.6 ns, which we round to 100 ns. The testbench applies each reset at exactly 100 ns, alone and together. ``test_mode`` bypasses both reset synchronizers, so in ``shift`` the resets act directly and must be held inactive by the tester. The shift constraints hold both inactive by case analysis.
+That is 4 x 20 + 15.6 = 95.6 ns, which we round to 100 ns. The copy of ``reg_rst_n`` reaches the core side's handshake flops within 3 x 7.8125 ns, well inside that. The testbench applies each reset at exactly 100 ns, alone and together. ``test_mode`` bypasses both reset synchronizers, so in ``shift`` the resets act directly and must be held inactive by the tester. The shift constraints hold both inactive by case analysis.
 
 What each reset clears, and the outcome of an access in flight, are given in the SLA interface, Reset and start-up.
 
 Crossings
 ---------
 
-The register port crosses with a four-phase level handshake that is idle at 0 on both sides. Only the request and acknowledge levels pass through two-flop synchronizers (``sla_sync``), and each reset reaches the other domain through a reset synchronizer. All other crossing bits are held stable while a synchronized level says that they are valid.
+The register port crosses with a four-phase level handshake that is idle at 0 on both sides. Only the request and acknowledge levels and the two reset copies pass through two-flop synchronizers (``sla_sync``). All other crossing bits are held stable while a synchronized level says that they are valid.
 
 .. list-table::
    :header-rows: 1
@@ -353,13 +353,13 @@ The register port crosses with a four-phase level handshake that is idle at 0 on
      - ``reg_clk``
      - two-flop synchronizer
    * - ``reg_rst_n`` copy (1)
-     - pin
+     - ``reg_clk`` reset synchronizer
      - ``clk``
-     - reset synchronizer, clears the core side's handshake flops
+     - two-flop synchronizer, clears the core side's handshake flops at a ``clk`` edge
    * - ``rst_n`` copy (1)
-     - pin
+     - ``clk`` reset synchronizer
      - ``reg_clk``
-     - reset synchronizer, clears the register side's handshake flops, so ``reg_ack`` drops at once
+     - two-flop synchronizer, clears the register side's handshake flops at a ``reg_clk`` edge
    * - ``reg_we``, ``reg_addr``, ``reg_wdata`` (41)
      - ``reg_clk``
      - ``clk``

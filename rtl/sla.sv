@@ -118,8 +118,8 @@ module sla #(
   // RESETS
   logic core_rst_n;                    // rst_n released on clk
   logic reg_side_rst_n;                // reg_rst_n released on reg_clk
-  logic core_rst_reg_n;                // rst_n released on reg_clk
-  logic reg_rst_core_n;                // reg_rst_n released on clk
+  logic core_rst_reg_n;                // core reset seen on reg_clk
+  logic reg_rst_core_n;                // register-port reset seen on clk
 
   sla_reset_sync u_core_reset (
     .clk(clk),
@@ -135,20 +135,22 @@ module sla #(
     .rst_out_n(reg_side_rst_n)
   );
 
-  sla_reset_sync u_core_reset_reg (
+  // Each domain takes the other's synchronized reset as a level through a two-flop synchronizer, so the
+  // handshake flops see it only at their own clock edges and a register write is never cut inside a cycle.
+  // The source is the other synchronizer, not the pin, because the reg_rst_n pin's budget on reg_clk
+  // leaves no time for a crossing bound into clk.
+  sla_sync u_core_reset_reg (
     .clk(reg_clk),
-    .rst_in_n(rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_rst_reg_n)
+    .rst_n(reg_side_rst_n),
+    .data_in(core_rst_n),
+    .data_out(core_rst_reg_n)
   );
 
-  // Taken from the register-side synchronizer, not the pin, because the pin's budget on reg_clk
-  // leaves no time for a crossing bound into clk. Assertion still passes through asynchronously.
-  sla_reset_sync u_reg_reset_core (
+  sla_sync u_reg_reset_core (
     .clk(clk),
-    .rst_in_n(reg_side_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(reg_rst_core_n)
+    .rst_n(core_rst_n),
+    .data_in(reg_side_rst_n),
+    .data_out(reg_rst_core_n)
   );
 
   // BANK PHASE

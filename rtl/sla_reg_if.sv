@@ -2,7 +2,7 @@
 module sla_reg_if (
   input  logic reg_clk,
   input  logic reg_rst_n,              // register-port reset, synchronized
-  input  logic core_rst_n,             // core reset, synchronized to reg_clk
+  input  logic core_rst_n,             // core reset, synchronized to reg_clk as a level
 
   // REGISTER PORT PINS
   input  logic reg_req,
@@ -21,31 +21,31 @@ module sla_reg_if (
   input  logic [31:0] access_rdata
 );
 
-  // HANDSHAKE RESET
-  // Either reset clears this side, so no access is invented or repeated after one side alone resets.
-  logic handshake_rst_n;
-
-  assign handshake_rst_n = reg_rst_n & core_rst_n;
-
   // ACKNOWLEDGE LEVEL
   logic ack_seen;
 
   sla_sync u_ack_sync (
     .clk(reg_clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(reg_rst_n),
     .data_in(ack_level),
     .data_out(ack_seen)
   );
 
   // HANDSHAKE
+  // Either reset clears this side, so no access is invented or repeated after one side alone resets.
+  // The core reset clears it only at a reg_clk edge, so reg_ack and reg_rdata change only at those edges.
   logic start;
   logic finish;
 
-  assign start = reg_req && !req_level && !reg_ack && !ack_seen;
+  assign start = reg_req && !req_level && !reg_ack && !ack_seen && core_rst_n;
   assign finish = req_level && ack_seen;
 
-  always_ff @(posedge reg_clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      req_level <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else if (!core_rst_n) begin
       req_level <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;

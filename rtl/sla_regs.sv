@@ -2,7 +2,7 @@
 module sla_regs (
   input  logic clk,
   input  logic rst_n,
-  input  logic peer_rst_n,             // register-port reset, synchronized to clk
+  input  logic peer_rst_n,             // register-port reset, synchronized to clk as a level
 
   // CROSSING FROM THE REGISTER PORT
   input  logic req_level,
@@ -41,16 +41,14 @@ module sla_regs (
 
   // HANDSHAKE
   // Either reset clears this side, so no access is invented or repeated after one side alone resets.
-  logic handshake_rst_n;
+  // The register-port reset clears it only at a clk edge, so a write is applied whole or not at all.
   logic req_seen;
   logic access;
   logic write;
 
-  assign handshake_rst_n = rst_n & peer_rst_n;
-
   sla_sync u_req_sync (
     .clk(clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(rst_n),
     .data_in(req_level),
     .data_out(req_seen)
   );
@@ -65,12 +63,12 @@ module sla_regs (
   logic [31:0] local_wdata;            // reserved fields of ERR_INJECT unused
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign capture = req_seen && !ack_level && !captured && accept_enable;
+  assign capture = req_seen && !ack_level && !captured && accept_enable && peer_rst_n;
   assign access = captured;
   assign write = access && local_we;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       captured <= 1'b0;
     end else begin
       captured <= capture;
@@ -85,8 +83,10 @@ module sla_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_level <= 1'b0;
+    end else if (!peer_rst_n) begin
       ack_level <= 1'b0;
     end else if (access) begin
       ack_level <= 1'b1;

@@ -55,10 +55,10 @@ modes = ["func"]
 reason = "resets are asserted asynchronously and released through two-flop reset synchronizers in each domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reg_reset.sync_stage2"]
+scheme = "synchroniser"
+from = ["u_reg_reset.sync_stage2", "u_core_reset.sync_stage2"]
 modes = ["func"]
-reason = "the clk-side copy of reg_rst_n is taken from the register-side synchronizer, asserts asynchronously and is released by its own two-flop synchronizer"
+reason = "each domain's synchronized reset reaches the other domain as a level through a two-flop synchronizer, which clears the handshake flops there at a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
