@@ -1,5 +1,109 @@
 source $::env(FLOW_SCRIPTS)/modes.tcl
 
+# CLOCK WIRES ACROSS MACROS
+# Clock wires can't cross an SRAM: the macro blocks Metal1 to Metal4 and its grid takes Metal5 above it.
+# The placement estimates draw the wire straight over it, so a leaf that the tree builder spread across a
+# macro row was routed 1.1 mm round it for 0.3 mm apart and read 188 ps at two clock gates (run 017,
+# attempt g). A wire counts as blocked when both of its L-shaped routes cross a macro, taken 1 um inside
+# its outline so that a pin on the edge stays free.
+set block [ord::get_db_block]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [expr {[$box xMin] + 1000}] [expr {[$box yMin] + 1000}] \
+    [expr {[$box xMax] - 1000}] [expr {[$box yMax] - 1000}]]
+}
+proc segment_crosses_macro {x1 y1 x2 y2} {
+  set xa [expr {min($x1, $x2)}]
+  set xb [expr {max($x1, $x2)}]
+  set ya [expr {min($y1, $y2)}]
+  set yb [expr {max($y1, $y2)}]
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$xa < $bx2 && $xb > $bx1 && $ya < $by2 && $yb > $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc wire_blocked {x1 y1 x2 y2} {
+  set first [expr {[segment_crosses_macro $x1 $y1 $x2 $y1] || [segment_crosses_macro $x2 $y1 $x2 $y2]}]
+  set second [expr {[segment_crosses_macro $x1 $y1 $x1 $y2] || [segment_crosses_macro $x1 $y2 $x2 $y2]}]
+  expr {$first && $second}
+}
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc driver_blocked {driver iterm} {
+  lassign [[$driver getInst] getLocation] x1 y1
+  lassign [pin_location $iterm] x2 y2
+  wire_blocked $x1 $y1 $x2 $y2
+}
+
+# CLOCK LEAVES ACROSS MACROS
+# A sink whose leaf wire is blocked moves to the nearest leaf of the same clock that reaches it without a
+# macro in the way, has fewer than eight loads and arrives within 0.1 ns of its own leaf. The routed
+# repair evens out what skew is left.
+estimate_parasitics -placement
+proc leaf_key {net} {
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> key]} {
+    return {}
+  }
+  return $key
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [leaf_key $net] eq {} || [$net getFirstOutput] eq "NULL"} continue
+  lappend leaves $net
+}
+set moved_sinks 0
+set blocked_sinks 0
+set empty_leaves {}
+foreach net $leaves {
+  set driver [$net getFirstOutput]
+  set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![driver_blocked $driver $iterm]} continue
+    incr blocked_sinks
+    lassign [pin_location $iterm] x y
+    set best {}
+    set best_distance 1e12
+    foreach other $leaves {
+      if {$other eq $net || [leaf_key $other] ne [leaf_key $net] || $other in $empty_leaves} continue
+      set other_driver [$other getFirstOutput]
+      set loads [llength [lmap load [$other getITerms] {if {![$load isInputSignal]} continue; set load}]]
+      if {$loads >= 8} continue
+      lassign [[$other_driver getInst] getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance >= $best_distance || [wire_blocked $ox $oy $x $y]} continue
+      if {abs([get_property [get_pins [$other_driver getName]] arrival_max_rise] - $arrival) > 0.1} continue
+      set best $other
+      set best_distance $distance
+    }
+    if {$best eq {}} {
+      puts "Clock sink [$iterm getName] left on [$net getName] across a macro"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+    if {[llength [$net getITerms]] == 1} {
+      lappend empty_leaves $net
+      break
+    }
+    puts [format "Clock sink %s moved from %s to %s, %.0f um from its driver" [$iterm getName] [$net getName] \
+      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+foreach net $empty_leaves {
+  puts "Clock leaf [$net getName] left without loads and removed"
+  odb::dbInst_destroy [[$net getFirstOutput] getInst]
+  odb::dbNet_destroy $net
+}
+puts "Clock sinks across macros: $blocked_sinks, moved $moved_sinks"
+
 # SRAM CLOCK TAPS
 # The macros' clock pins must lead the flops that capture their read data by SRAM_CLOCK_LEAD. Built by the
 # tree builder as a latency on the pins, that lead held every register back by as much, so the tree is built
@@ -22,6 +126,9 @@ proc sram_capture_mean {inst} {
   }
   expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}
 }
+# A tap whose wire to the macro would be blocked counts as 0.15 ns further from its aim, so a free net
+# near the aim is taken first.
+set ::tap_blocked_penalty 0.15
 proc tap_beside_driver {buffer net} {
   set driver [$net getFirstOutput]
   lassign [[$driver getInst] getLocation] x y
@@ -45,9 +152,10 @@ foreach inst $srams {
     if {$driver eq "NULL"} break
     set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
     set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
-    if {!$inverted && $loads < 8 && abs($arrival - $target) < $best_error} {
+    set error [expr {abs($arrival - $target) + ([driver_blocked $driver $clock_pin] ? $::tap_blocked_penalty : 0)}]
+    if {!$inverted && $loads < 8 && $error < $best_error} {
       set best $net
-      set best_error [expr {abs($arrival - $target)}]
+      set best_error $error
     }
     set cell [[[$driver getInst] getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
@@ -155,15 +263,74 @@ proc split_clock_net {net driver} {
     set load_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name clock_split_buffer
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    set split_x [expr {($driver_x + $load_x) / 2}]
+    set split_y [expr {($driver_y + $load_y) / 2}]
+    # A halfway point that leaves either half blocked by a macro gives way to a free corner of it
+    if {[wire_blocked $driver_x $driver_y $split_x $split_y] || [wire_blocked $split_x $split_y $load_x $load_y]} {
+      set waypoint [corner_waypoint $driver_x $driver_y $load_x $load_y $::corner_halo [$::block getCoreArea]]
+      if {$waypoint ne {}} {
+        lassign $waypoint split_x split_y
+      }
+    }
+    $buffer setLocation $split_x $split_y
     $buffer setPlacementStatus PLACED
     [$iterm getNet] setSigType CLOCK
     incr split
   }
   return $split
 }
+# A blocked wire gets a buffer beside the corner of the macro round which the router will take it, so that
+# both halves can be drawn free. With the leaves moved alone, a tree wire of 0.4 mm drawn round a macro
+# read 220 ps (run 018, attempt 1).
+set ::corner_halo [expr {round(($::env(SRAM_HALO) + 5) * [$block getDbUnitsPerMicron])}]
+set halo $::corner_halo
+set core_box [$block getCoreArea]
+proc corner_waypoint {x1 y1 x2 y2 halo core} {
+  set best {}
+  set best_length 1e12
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    foreach x [list [expr {$bx1 - $halo}] [expr {$bx2 + $halo}]] {
+      foreach y [list [expr {$by1 - $halo}] [expr {$by2 + $halo}]] {
+        if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+        set length [expr {abs($x - $x1) + abs($y - $y1) + abs($x2 - $x) + abs($y2 - $y)}]
+        if {$length >= $best_length || [wire_blocked $x1 $y1 $x $y] || [wire_blocked $x $y $x2 $y2]} continue
+        set best [list $x $y]
+        set best_length $length
+      }
+    }
+  }
+  return $best
+}
+set route_round_macros {
+set waypoints 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x1 y1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![driver_blocked $driver $iterm]} continue
+    lassign [pin_location $iterm] x2 y2
+    set waypoint [corner_waypoint $x1 $y1 $x2 $y2 $halo $core_box]
+    if {$waypoint eq {}} {
+      puts "Clock wire to [$iterm getName] blocked by a macro, no free corner"
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$iterm getName]] -buffer_name clock_corner_buffer
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    $buffer setLocation {*}$waypoint
+    $buffer setPlacementStatus PLACED
+    [$iterm getNet] setSigType CLOCK
+    incr waypoints
+  }
+}
+puts "Clock wires led round macros: $waypoints"
+}
+
 # The repair runs again after the taps are checked below, so it is kept as a script of this scope.
 set clock_slew_repair {
+eval $route_round_macros
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -240,7 +407,7 @@ foreach inst $srams {
   set clock_pin [$inst findITerm A_CLK]
   set tap_driver [[$clock_pin getNet] getFirstOutput]
   # The slew repair may have split the tap's wire to the macro
-  while {$tap_driver ne "NULL" && [string match clock_s*_buffer* [[$tap_driver getInst] getName]]} {
+  while {$tap_driver ne "NULL" && [regexp {^clock_(slew|split|corner)_buffer} [[$tap_driver getInst] getName]]} {
     set tap_driver [[[[$tap_driver getInst] findITerm A] getNet] getFirstOutput]
   }
   if {$tap_driver eq "NULL" || ![string match sram_clock_tap_* [[$tap_driver getInst] getName]]} continue
@@ -260,9 +427,10 @@ foreach inst $srams {
     if {$driver eq "NULL"} break
     set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
     set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
-    if {!$inverted && ($net eq $current || $loads < 8) && abs($arrival - $target) < $best_error} {
+    set error [expr {abs($arrival - $target) + ([driver_blocked $driver $clock_pin] ? $::tap_blocked_penalty : 0)}]
+    if {!$inverted && ($net eq $current || $loads < 8) && $error < $best_error} {
       set best $net
-      set best_error [expr {abs($arrival - $target)}]
+      set best_error $error
     }
     set cell [[[$driver getInst] getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
