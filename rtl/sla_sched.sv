@@ -57,9 +57,8 @@ module sla_sched #(
   logic [3:0] pop;
   logic [3:0] eligible;
   logic [3:0] serve;
-  logic [5:0] order;                   // one bit per pair of ports, set while the lower port goes first
-  logic [5:0] order_next;
-  logic [3:0][3:0] ahead_of;           // the ports that go before each port
+  logic [1:0] turn;
+  logic [1:0] turn_next;
   logic [3:0] chosen;
   logic found;
   logic [INDEX_BITS-1:0] pick;
@@ -166,23 +165,16 @@ module sla_sched #(
     assign eligible[core] = queued[core] && !read_load[core] && port_free_soon[core] && credit[core];
   end
 
-  // The ports stand in the order of their last read, so every port that is passed over moves ahead of
-  // the winner. A port that takes part only in some slots is then chosen within four of them.
+  // Round robin from the port after the one chosen last. Ports whose cores stall stay out, so they take
+  // no turns from the ports that can use them.
   always_comb begin
-    int pair;
-    pair = 0;
-    ahead_of = '0;
-    for (int first = 0; first < 4; first++) begin
-      for (int second = first + 1; second < 4; second++) begin
-        ahead_of[second][first] = order[pair];
-        ahead_of[first][second] = !order[pair];
-        pair++;
+    chosen = '0;
+    for (int step = 3; step >= 0; step--) begin
+      if (eligible[2'(turn + 2'(step))]) begin
+        chosen = '0;
+        chosen[2'(turn + 2'(step))] = 1'b1;
       end
     end
-  end
-
-  for (genvar core = 0; core < 4; core++) begin : g_chosen
-    assign chosen[core] = eligible[core] && !(|(eligible & ahead_of[core]));
   end
 
   assign found = |eligible;
@@ -198,24 +190,16 @@ module sla_sched #(
     assign serve[core] = eligible[core] && head[core] == pick;
   end
 
-  // Served ports go behind the others, in their own order.
   always_comb begin
-    int pair;
-    pair = 0;
-    order_next = order;
-    for (int first = 0; first < 4; first++) begin
-      for (int second = first + 1; second < 4; second++) begin
-        if (serve[first] != serve[second]) begin
-          order_next[pair] = serve[second];
-        end
-        pair++;
-      end
+    turn_next = turn;
+    for (int core = 0; core < 4; core++) begin
+      if (chosen[core]) turn_next = 2'(core + 1);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      order <= '1;
+      turn <= '0;
       read_load <= '0;
       read_select <= '0;
       read_index <= '0;
@@ -227,7 +211,7 @@ module sla_sched #(
       for (int entry = 0; entry < ME; entry++) begin
         read_select[entry] <= found && pick == INDEX_BITS'(entry);
       end
-      order <= order_next;
+      turn <= turn_next;
     end
   end
 
