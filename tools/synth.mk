@@ -64,29 +64,47 @@ $(SYNTH_DIR)/audit.txt: $(SYNTH_DIR)/$(SYNTH_TOP).v scripts/audit_cells.py build
 # EQUIVALENCE WITH EQCHECK
 # A netlist of the flow is checked with EQ_NETLIST and EQ_NAME set. Once the chains are stitched,
 # EQ_SCAN_STITCHED=1 takes scan_out off both designs, since only the netlist drives it then.
+# With EQ_GOLDEN set to a netlist, that netlist is the golden in place of the RTL and the synthesis hints
+# are left out: the routed netlist is proved equal to synthesis's, which the synth run proves equal to the
+# RTL. Proved against the RTL in one step, the routed netlist of the function fixes ended without an
+# answer after 900 s, with and without both resets named, where each of the two steps takes about a
+# minute (run 018).
 # eqcheck refuses paths through links, and build/ is one, so it runs in the real folder.
 EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQ_NAME ?= synth
 EQ_SCAN_STITCHED ?= 0
 EQ_WALL_S ?= 900
 EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_GOLDEN ?=
 EQ_DIR = $(SYNTH_DIR)/equivalence/$(EQ_NAME)
 
 .PHONY: equivalence
-equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).mapped.v tools/eqcheck/sla.yaml.in
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).mapped.v tools/eqcheck/sla.yaml.in $(EQ_GOLDEN)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
+ifeq ($(EQ_GOLDEN),)
 	gatesyn ref --top $(SYNTH_TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix -I ,$(RTL_INCLUDES)) \
 	  $(if $(filter 1,$(EQ_SCAN_STITCHED)),--remove-port scan_out) --findings $(EQ_DIR)/in/ref.findings \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	grep -v '^wire ' $(EQ_DIR)/in/ref.findings | cut -d' ' -f1 | sort | uniq -c
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
+	sed -e 's#@TOP@#$(SYNTH_TOP)#' -e 's#@CELL_LIB@#$(CELL_LIB_SLOW)#' -e 's#@SRAM_LIB@#$(SRAM_LIB_SLOW)#' \
+	  -e 's#@THREADS@#$(SYNTH_THREADS)#' -e 's#@WALL_S@#$(EQ_WALL_S)#' tools/eqcheck/sla.yaml.in > $(EQ_DIR)/job.yaml
+else
+ifeq ($(EQ_SCAN_STITCHED),1)
+	python3 tools/eqcheck/remove_ports.py --netlist $(EQ_GOLDEN) --top $(SYNTH_TOP) --port scan_out --out $(EQ_DIR)/in/ref.v
+else
+	cp $(EQ_GOLDEN) $(EQ_DIR)/in/ref.v
+endif
+	: > $(EQ_DIR)/in/ref.v.boxes
+	sed -e 's#@TOP@#$(SYNTH_TOP)#' -e 's#@CELL_LIB@#$(CELL_LIB_SLOW)#' -e 's#@SRAM_LIB@#$(SRAM_LIB_SLOW)#' \
+	  -e 's#@THREADS@#$(SYNTH_THREADS)#' -e 's#@WALL_S@#$(EQ_WALL_S)#' -e '/^hints:/d' tools/eqcheck/sla.yaml.in \
+	  > $(EQ_DIR)/job.yaml
+endif
 ifeq ($(EQ_SCAN_STITCHED),1)
 	python3 tools/eqcheck/remove_ports.py --netlist $(EQ_NETLIST) --top $(SYNTH_TOP) --port scan_out --out $(EQ_DIR)/in/net.v
 else
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 endif
-	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	sed -e 's#@TOP@#$(SYNTH_TOP)#' -e 's#@CELL_LIB@#$(CELL_LIB_SLOW)#' -e 's#@SRAM_LIB@#$(SRAM_LIB_SLOW)#' \
-	  -e 's#@THREADS@#$(SYNTH_THREADS)#' -e 's#@WALL_S@#$(EQ_WALL_S)#' tools/eqcheck/sla.yaml.in > $(EQ_DIR)/job.yaml
 	(cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); status=$$?; \
 	  grep -h 'Verdict' $(EQ_DIR)/eqcheck.log || tail -5 $(EQ_DIR)/eqcheck.out; exit $$status
