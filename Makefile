@@ -60,7 +60,7 @@ test: sim
 # LAYOUT
 # The full flow to GDS, then the final netlist proved against the RTL.
 flow: synth pnr-final
-	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1 EQ_GOLDEN=build/synth/sla.v
 
 # CONTINUOUS INTEGRATION
 # Function checks of the RTL and testbench, the RTL's reset crossings, synthesis and its equivalence, the flow at
@@ -82,7 +82,7 @@ ci: cells
 	$(MAKE) check-floorplan check-floorplan-fails
 	$(MAKE) check-audit-fault
 	$(MAKE) check-audit
-	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1
+	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1 EQ_GOLDEN=build/synth/sla.v
 
 # SIGN-OFF
 # Rebuilds everything from the checkout, writes the hand-off views and pictures, and then runs the project's
