@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate, run 017, attempt g; release 1.2's were those of run 015, attempt g, which the release run of run 016 held) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 018 with the function fixes; run 017's candidate and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,23 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.86 mm2
      - `017 <017_release_1_3.rst>`_
+   * - release 1.3 attempts 1 to 5 (clock wires round the SRAMs; 1 and 2 on r3; 3 to 5 on r4 with the function fixes and the least-recently-served scheduler)
+     - r3, r4
+     - GDS; partial sign-off of 3 (crossings, parasitics, slack, clocks, electrical passed); routed netlist of 3 not proved equal to the RTL
+     - +0.419 (3, sign-off); +0.44 to +0.49 (flow)
+     - 0
+     - +0.049 (3)
+     - 0 after repair
+     - 0 (router)
+     - not measured
+     - `018 <018_function_fixes.rst>`_
+   * - release 1.3 candidate with the function fixes (r4, round-robin scheduler), attempt 6 in build/flow/main, rebuilt byte-equal by CI
+     - r4
+     - GDS, whole sign-off with --record, SIGNOFF FAIL on the goal clock_skew_ns (0.400 ns), 30 passed; own checks exit 2 (timing model 14.7 ps)
+     - +0.476
+     - 0
+     - +0.052
+     - 0
+     - 0 with extra rules, LVS pass
+     - 2.87 mm2
+     - `018 <018_function_fixes.rst>`_
