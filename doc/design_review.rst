@@ -319,3 +319,36 @@ The plan and the flow were changed as follows before the first routed layout of 
 * C7: the rule doubles the spacing only, on Metal2 to Metal5, and covers the tap nets; no clock layer range is set.
 * C8: the clock paths are held to 0.145 ns and both comments say why.
 
+Function fixes of run 018
+=========================
+
+The three function changes of run 018 (the retry list, the scheduler's selection and entry close, and the register-handshake resets; SLA interface, sections Busy lines and retries, Merging, Slot budgets, Register handshake and Reset and start-up) were reviewed after they were built, by a reviewer who had no part in them and read the requirements, the documents and the RTL. The reviewer reproduced N1 and N2 in a small bench of its own on the register RTL and worked N3 by hand. No case was found against the retry list: its bound of five names, the order of retried-again snoops, lock and bad commands, and a reset in the middle held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 10 25 15
+
+   * - case
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - N1
+     - ``reg_rst_n`` alone asserts one clock after the core side applied an ERR_INJECT write, before the register side saw the acknowledge. A master that is not reset keeps ``reg_req`` high, and after the release the block takes the held level as a new access and applies the write again.
+     - medium
+     - fixed in the documents
+     - The block cannot tell a held request from a new one. The master is reset with ``reg_rst_n``, or drops ``reg_req`` while ``reg_rst_n`` is low (SLA interface, Reset and start-up; integration notes, Obligations of the bus and the cores).
+     - none: the testbench's master follows the rule
+   * - N2
+     - A SLOT[3] write is acknowledged and the master is slow to drop ``reg_req``. ``rst_n`` alone clears ``reg_ack`` at the third ``reg_clk`` edge while ``reg_req`` is still high, the held request starts SLOT[3] again after the reset, the master's next write (SLOT[4]) waits behind it and takes its acknowledge. SLOT[3] is applied twice and SLOT[4] is lost.
+     - medium
+     - open
+     - Let the ``reg_clk`` copy of ``rst_n`` clear only the request level, so that ``reg_ack`` falls with ``reg_req`` as in the handshake and ``reg_rdata`` holds while ``reg_ack`` is high. An RTL change, so it needs a new layout, which this round did not make.
+     - to come: reset_core with a slow master and a read-back of both slots
+   * - N3
+     - Core k holds ``upd_ready`` low with a one-beat forward presented and not taken. An update for k alone is loaded straight into k's empty line register, which closes its entry at once, so a second write to the line takes a new entry and k gets two updates. The interface said the entry stays open while an earlier message to that core is undelivered. No data is wrong.
+     - low
+     - fixed in the documents
+     - The SLA interface (Merging) states the rule as the RTL keeps it: an entry stays open while, for each of its targets, an earlier message to that core has a beat not yet presented on ``coreN_upd_valid``.
+     - none: merges are optional in the reference model

@@ -470,6 +470,7 @@ Obligations of the bus and the cores
 * A core that receives NO_VICTIM for a read must not keep the line.
 * The cores must take their messages eventually (``coreN_upd_ready``), because retried snoops and unlock completions wait for delivery.
 * A core must always take ``coreN_lk_done``, which has no ready.
+* The register master is reset with ``reg_rst_n``, or drops ``reg_req`` while ``reg_rst_n`` is low. A request held through that reset is taken for a new one, and a write would be applied twice.
 * A core must treat a beat whose check byte decodes as a double error as poisoned data, not correct it.
 
 Scan

@@ -371,7 +371,7 @@ When a bank answers RETRY, it lists the name (source and id) of that snoop behin
 Merging
 =======
 
-A WRITE with outcome UPDATE merges into an existing entry of the same line when that entry is an update, has exactly the same target cores, has not been closed, and is the last message queued for every one of its target cores. Otherwise it takes a new entry. Merging writes the new bytes over the entry's bytes and adds them to its byte mask. A word that arrives with a double error is poisoned in the entry. A later write that carries all eight bytes of that word clears the poison. An entry stays open while, for each of its targets, an earlier message to that core is still queued or is an update whose first beat has not been taken. After that it closes in the clock in which a port first takes its line, which the pins do not show, so a later WRITE may merge into it or take a new entry. A closed entry takes no merge.
+A WRITE with outcome UPDATE merges into an existing entry of the same line when that entry is an update, has exactly the same target cores, has not been closed, and is the last message queued for every one of its target cores. Otherwise it takes a new entry. Merging writes the new bytes over the entry's bytes and adds them to its byte mask. A word that arrives with a double error is poisoned in the entry. A later write that carries all eight bytes of that word clears the poison. An entry stays open while, for each of its targets, an earlier message to that core has a beat not yet presented on ``coreN_upd_valid``. After that it closes in the clock in which a port first takes its line, which the pins do not show, so a later WRITE may merge into it or take a new entry. A closed entry takes no merge.
 
 Core messages
 =============
@@ -518,7 +518,7 @@ Reset and start-up
 Both resets are asserted asynchronously and released synchronously inside the block. Each must be held low for at least 100 ns, which covers four ``reg_clk`` periods and the reset synchronizers of both domains.
 
 * ``rst_n`` alone clears the whole core domain: tags, merge buffer, scheduler, slot table and slot configuration, error counters, lock queues and the core side of the register handshake. Snoops, lock commands and messages in flight are dropped without a response. After release the block writes every tag row to all-invalid, both banks together, which takes 512 clocks. ``bus_req_ready`` and every ``coreN_lk_ready`` stay low from the assertion of ``rst_n`` until that clear is done. The register side of the handshake learns of the reset through a two-flop synchronizer on ``reg_clk``. It clears ``reg_ack`` and ``reg_rdata`` at the third rising edge of ``reg_clk`` after ``rst_n`` asserts (the fourth where the assertion falls close to an edge), and ``reg_ack`` then stays low until the clear is done. Before that edge ``reg_ack`` can still rise or stay high only for an access that the core domain finished before the reset: a write that the reset has since undone, or a read with its value from before the reset. Any other register access in flight when ``rst_n`` asserts is carried out after the clear, once.
-* ``reg_rst_n`` alone clears the register side of the handshake. The core side of the handshake is also cleared, at a ``clk`` edge, through a copy of ``reg_rst_n`` synchronized to ``clk``, so no access is repeated or invented and a register write is applied whole or not at all. An access in flight when ``reg_rst_n`` asserts is carried out at most once. After release ``reg_ack`` is low until a new ``reg_req``.
+* ``reg_rst_n`` alone clears the register side of the handshake. The core side of the handshake is also cleared, at a ``clk`` edge, through a copy of ``reg_rst_n`` synchronized to ``clk``, so no access is repeated or invented and a register write is applied whole or not at all. An access in flight when ``reg_rst_n`` asserts is carried out at most once, provided that the master is reset with ``reg_rst_n`` or drops ``reg_req`` while it is low, since the block takes a request held through the reset for a new one. After release ``reg_ack`` is low until a new ``reg_req``.
 * The first cycle after the clear is done (for ``rst_n``) or after release (for ``reg_rst_n``), a transfer can be accepted.
 
 Latency and throughput
