@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. Run 017 laid release 1.2's netlist out again as a candidate for release 1.3, which passed the whole sign-off but misses two targets that its release needs, so it is not released.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (run 018) mends four faults of release 1.2's function and lays the block out again. Its whole sign-off fails on the clock-skew goal, so it is not released.
 
 .. list-table::
    :header-rows: 1
@@ -13,8 +13,8 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - sign-off
    * - 1.3 candidate (not released)
      - this checkout
-     - run 017, attempt g
-     - SIGNOFF PASS at ``--record`` (run 017); cell area and clock-tree slew targets missed
+     - run 018, with the function fixes
+     - SIGNOFF FAIL at ``--record`` on the clock-skew goal (run 018); cell area, wire and timing-model targets missed
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
@@ -33,86 +33,82 @@ The figures below name the run that made them. The run records in the runs folde
 Release 1.3 candidate
 =====================
 
-The candidate for release 1.3 is the layout of run 017, attempt g (`run 017 <../runs/017_release_1_3.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It lays release 1.2's netlist out again, with release 1.1's outline, ports, pins and pin order; the RTL, the synthesis and its netlist, the constraints and the testbench are release 1.2's. Run 017 first measured where release 1.2's 28,161 repair and port cells came from, and then changed the flow at those causes.
+The candidate for release 1.3 is the layout of run 018 (`run 018 <../runs/018_function_fixes.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends four faults of release 1.2's function and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
 
-**The candidate is not released, and release 1.2 stays current.** Attempt g passed the whole sign-off with ``--record`` (``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, build/signoff/record13, 2026-12-26 10:01 to 11:42 UTC, with own checks exit 2 from the clock-tree slew check) and meets the round's targets on setup, hold, clock insertion, skew, port skew, tree cells, power and timing models, with fewer repair cells (24,164 against 28,161) and less cell area, power and wire than release 1.2. But a release of this round must meet every timing, clock, power and sign-off target, and the candidate misses two: sign-off's cell area, 2.865 mm2 against 2.85 mm2, and the slew at every clock-tree pin, 207.8 ps against 150 ps on three pins (``make check-clock-tree``; sign-off's own clock checks, which hold the register clock pins, passed). Its views are committed in views/1.3, so that this checkout's sign-off holds them, and the integration notes still describe release 1.2.
+**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 018's layout with ``--record`` (build/signoff/record18) ended ``SIGNOFF FAIL sla (not signed off): 30 passed; failed: goals``: the spread of clock arrival at the registers is 0.400 ns against the 0.25 ns goal. Every other check passed, DRC with the kit's extra rules and LVS among them. The own checks exit 2 on the slow timing model, which is 14.7 ps pessimistic on the hold of two inputs against a bound of 10 ps. The cell area (2.866 against 2.85 mm2) and the wire (14.01 against 13.5 m) also miss the round's targets. Run 017's candidate, a layout of release 1.2's netlist, passed the whole sign-off but missed the slew at every clock-tree pin (207.8 ps) and the cell area; run 018 keeps its flow and fixes the slew. The views of run 018's layout are in views/1.3.
 
 .. figure:: layout_1_3.png
 
-   Placement of the release 1.3 candidate by unit
+   Placement of the release 1.3 candidate by unit (run 018)
 
 What changed
 ------------
 
-* Measurement: ``make measure-gap`` splits the gap between synthesis's estimate and the placed block by path class into wire and logic and books every repair cell to a class; ``make measure-nets`` gives the fanout buffers by net class, the slew buffers by where their nets run and the hold cells by the paths they pad. On release 1.2 the gap was wire in every class over 1 ns, the ``scan_en`` tree took 5,288 cells, and 97% of the padded hold chains met hold without their cells.
-* Flow: the ``scan_en`` tree is built by place after global placement; hold repair keeps 0.05 ns, and 0.1 ns at the SRAM inputs; the SRAM clock lead aims at 0.7 ns and its check repeats until no tap moves; inverter pairs of the tree-stage repair become single buffers; the units are placed without regions (specification, sections Synthesis aim, Placement, Clock tree and Repair).
-* Synthesis keeps its settings: a floorplan or placement DEF, high effort and a doubled wire load all did worse at placement (specification, section Synthesis aim). No RTL changed.
+* Retries: each bank lists up to five retried snoop names and decides a bank's snoops in the order of first sending, so a snoop that the bus presented before it sampled a RETRY no longer passes older retried ones (SLA interface, Busy lines and retries).
+* Delivery: a port that refused a line read is held out of the selection until a beat moves, the read goes round robin from the port after the one chosen last, and an entry closes only when a port takes its line (SLA interface, Slot budgets and Merging).
+* Register handshake: each domain's reset reaches the other's handshake flops through a two-flop synchronizer and clears them at that domain's clock edge, so ``reg_rst_n`` alone applies a write whole or not at all and ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges (SLA interface, Register handshake and Reset and start-up).
+* Constraints: the flow's comment on ``scan_en`` claimed that shift times its setup. Neither mode does, and the integration notes say so.
+* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
+* Documents: eleven places of the SLA interface and the integration notes where a reader had to guess now give the rule.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target of the round
-     - candidate (run 017, attempt g)
+     - candidate (run 018)
      - release 1.2
-   * - setup slack at slow, every mode
-     - at least +0.39 ns
-     - +0.434 ns
-     - +0.442 ns
-   * - hold slack, every corner
-     - at least 0
-     - +0.058 ns
-     - +0.117 ns
+   * - setup, hold, every mode and corner
+     - +0.39 ns, 0
+     - +0.476, +0.052 ns
+     - +0.442, +0.117 ns
    * - clock insertion, skew, port skew
-     - at most 2.2, 0.25, 0.5 ns
-     - 2.187, 0.226, 0.091 ns
+     - 2.2, 0.25, 0.5 ns
+     - 2.189, **0.400**, 0.132 ns
      - 2.123, 0.152, 0.086 ns
    * - tree cells, slew at every tree pin and corner
-     - fewer than 9,185, at most 150 ps
-     - 6,244, **207.8 ps** (slow), 171.0 ps (typical), 144.0 ps (fast)
+     - fewer than 9,185, 150 ps
+     - 6,559, 141.6 ps
      - 6,698, 142.8 ps
-   * - power at the sign-off workload
-     - at most 227.0 mW
-     - 220.1 mW
-     - 227.0 mW
-   * - cell area (sign-off)
-     - at most 2.85 mm2
-     - **2.865 mm2, missed**
-     - 2.902 mm2
+   * - power at the workload, IR drop
+     - 227.0 mW, 3%
+     - 225.0 mW, 0.16%
+     - 227.0 mW, 0.18%
+   * - cell area, routed wire
+     - 2.85 mm2, 13.5 m
+     - **2.866 mm2, 14.01 m**
+     - 2.902 mm2, 15.37 m
    * - repair and port cells
-     - at most 16,000
-     - **24,164, missed** (14,921 buffers and delay cells, 9,243 repair inverters)
+     - 16,000
+     - **21,618**
      - 28,161
-   * - routed wire
-     - at most 13.5 m
-     - **14.03 m, missed**
-     - 15.37 m
-   * - hold chains over 1 ns
-     - only those that a requirement asks for
-     - 36, each needed by a hold check at sign-off (31 ``reg_clk`` to ``clk`` in shift, 5 scan hops)
-     - 8
-   * - flow against sign-off, 100 worst func endpoints
-     - within 30 ps
-     - **98 within 30 ps**, two inputs at 36.5 and 50.3 ps
-     - 17.9 ps
    * - timing models against the flat block
-     - within 10 ps
-     - 9.0 / 3.5 / 2.4 ps
+     - 10 ps
+     - **14.7** / 8.0 / 3.7 ps
      - 7.7 / 3.1 / 2.7 ps
-   * - static IR drop, DRC, LVS, views
-     - 3%, clean, equal
-     - 0.12% (1.47 mV), DRC with the kit's extra rules clean, LVS clean, views/1.3 equal
-     - 0.18%, clean, equal
+   * - snoops, update lines per clock; idle latency; burst
+     - 1.0, 1.0; 8 clocks; 40
+     - 1.000, 1.000; 7; 40
+     - same
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 99.7% / 99.3%; 96.7% / 100%
+     - 99.7% / 99.3%; 96.7% / 100%
+   * - DRC, LVS, views
+     - clean, equal
+     - 0 markers with the extra rules, clean, views/1.3 equal
+     - clean, equal
+
 
 Open in the candidate
 ---------------------
 
-* Cell area 2.865 against 2.85 mm2. Area recovery by downsizing where slack allows was tried once and changed no cell (run 017, attempt i).
-* Clock-tree slew 207.8 ps at slow on the split buffer of bank 0's macro 2 tap wire, which the 0.7 ns lead's tap move stretched to 0.84 mm, and 188.4 ps on two ingress clock gates. The next fix is to split a tap wire by its length or to stand the tap at the macro.
-* 24,164 repair and port cells against 16,000, 14.03 m of wire against 13.5 m, and the flow's reading of two inputs (above and signoff/pending).
-* 36 hold chains over 1 ns, each needed at sign-off: ``reg_clk`` arrives 0.28 ns before ``clk`` at fast, and the core-side registers now sit beside the register interface; a finer last delay step at the ``reg_clk`` root was not tried.
-* The flow extracts the fast corner at 1.12 times the capacitance (design review C4); hold at sign-off +0.058 ns.
-* As in release 1.2, the timing models leave out the ``rst_n`` path (slow model 1.56 ns optimistic on its setup).
+* Clock skew 0.400 against 0.25 ns, the failed goal: the corner buffers delay their branches, and the routed tree repair reads the SRAM taps' lead as skew.
+* The slow timing model, 14.7 ps pessimistic on two input holds.
+* The review's case N2 (design review, section Function fixes of run 018): ``rst_n`` alone, with a master slow to drop ``reg_req`` after an acknowledge, repeats that write and loses the next. It needs an RTL change and a new layout.
+* The round robin of the line reads gives no bound against cores that take lines in the same clocks. A least-recently-served order that does could not be proved equal to its netlist (run 018).
+* The routed netlist is proved equal to synthesis's netlist, and that to the RTL. The proof in one step ends without an answer.
+* Cell area, wire and repair cells, as above and in signoff/pending.
 
 Release 1.2
 ===========
