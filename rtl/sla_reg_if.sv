@@ -32,8 +32,9 @@ module sla_reg_if (
   );
 
   // HANDSHAKE
-  // Either reset clears this side, so no access is invented or repeated after one side alone resets.
-  // The core reset clears it only at a reg_clk edge, so reg_ack and reg_rdata change only at those edges.
+  // Either reset clears the request level, so no access is invented or repeated after one side alone resets.
+  // The core reset leaves reg_ack to fall with reg_req and keeps reg_rdata, because a master still holding reg_req
+  // of an acknowledged access would otherwise start it again.
   logic start;
   logic finish;
 
@@ -47,8 +48,7 @@ module sla_reg_if (
       reg_rdata <= '0;
     end else if (!core_rst_n) begin
       req_level <= 1'b0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
+      reg_ack <= reg_ack && reg_req;
     end else begin
       if (start) begin
         req_level <= 1'b1;
