@@ -343,9 +343,9 @@ The three function changes of run 018 (the retry list, the scheduler's selection
    * - N2
      - A SLOT[3] write is acknowledged and the master is slow to drop ``reg_req``. ``rst_n`` alone clears ``reg_ack`` at the third ``reg_clk`` edge while ``reg_req`` is still high, the held request starts SLOT[3] again after the reset, the master's next write (SLOT[4]) waits behind it and takes its acknowledge. SLOT[3] is applied twice and SLOT[4] is lost.
      - medium
-     - open
-     - Let the ``reg_clk`` copy of ``rst_n`` clear only the request level, so that ``reg_ack`` falls with ``reg_req`` as in the handshake and ``reg_rdata`` holds while ``reg_ack`` is high. An RTL change, so it needs a new layout, which this round did not make.
-     - to come: reset_core with a slow master and a read-back of both slots
+     - fixed
+     - The ``reg_clk`` copy of ``rst_n`` clears only the request level. ``reg_ack`` falls only after ``reg_req`` falls, as in the handshake, and ``reg_rdata`` holds, so an acknowledged access is never started again (SLA interface, Register handshake and Reset and start-up). An RTL change, so it needs a new layout.
+     - ``+test=reset_core``, case of a SLOT[3] write held through ``rst_n`` (read-back of SLOT[3] and SLOT[4], one acknowledge per request)
    * - N3
      - Core k holds ``upd_ready`` low with a one-beat forward presented and not taken. An update for k alone is loaded straight into k's empty line register, which closes its entry at once, so a second write to the line takes a new entry and k gets two updates. The interface said the entry stays open while an earlier message to that core is undelivered. No data is wrong.
      - low

@@ -510,14 +510,14 @@ While ERR_INJECT is armed, the next row write of either bank for a snoop or lock
 Register handshake
 ------------------
 
-The register port uses a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid while ``reg_ack`` is high. The master then drops ``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` changes only in the clock in which ``reg_ack`` rises, and holds its value between accesses. Either reset clears it to zero. ``reg_ack`` and ``reg_rdata`` change only at rising edges of ``reg_clk``, except that the assertion of ``reg_rst_n`` clears them at once. The master must not raise ``reg_req`` again before ``reg_ack`` is low. Each access crosses into the core domain and back, so it takes a few clocks of each domain.
+The register port uses a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid while ``reg_ack`` is high. The master then drops ``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` changes only in the clock in which ``reg_ack`` rises, and holds its value between accesses. ``reg_rst_n`` clears it to zero. ``reg_ack`` and ``reg_rdata`` change only at rising edges of ``reg_clk``, except that the assertion of ``reg_rst_n`` clears them at once. The master must not raise ``reg_req`` again before ``reg_ack`` is low. Each access crosses into the core domain and back, so it takes a few clocks of each domain.
 
 Reset and start-up
 ==================
 
 Both resets are asserted asynchronously and released synchronously inside the block. Each must be held low for at least 100 ns, which covers four ``reg_clk`` periods and the reset synchronizers of both domains.
 
-* ``rst_n`` alone clears the whole core domain: tags, merge buffer, scheduler, slot table and slot configuration, error counters, lock queues and the core side of the register handshake. Snoops, lock commands and messages in flight are dropped without a response. After release the block writes every tag row to all-invalid, both banks together, which takes 512 clocks. ``bus_req_ready`` and every ``coreN_lk_ready`` stay low from the assertion of ``rst_n`` until that clear is done. The register side of the handshake learns of the reset through a two-flop synchronizer on ``reg_clk``. It clears ``reg_ack`` and ``reg_rdata`` at the third rising edge of ``reg_clk`` after ``rst_n`` asserts (the fourth where the assertion falls close to an edge), and ``reg_ack`` then stays low until the clear is done. Before that edge ``reg_ack`` can still rise or stay high only for an access that the core domain finished before the reset: a write that the reset has since undone, or a read with its value from before the reset. Any other register access in flight when ``rst_n`` asserts is carried out after the clear, once.
+* ``rst_n`` alone clears the whole core domain: tags, merge buffer, scheduler, slot table and slot configuration, error counters, lock queues and the core side of the register handshake. Snoops, lock commands and messages in flight are dropped without a response. After release the block writes every tag row to all-invalid, both banks together, which takes 512 clocks. ``bus_req_ready`` and every ``coreN_lk_ready`` stay low from the assertion of ``rst_n`` until that clear is done. The register side of the handshake learns of the reset through a two-flop synchronizer on ``reg_clk`` and withdraws its request to the core domain at the third rising edge of ``reg_clk`` after ``rst_n`` asserts (the fourth where the assertion falls close to an edge). From that edge until the clear is done ``reg_ack`` does not rise. Before that edge ``reg_ack`` can still rise only for an access that the core domain finished before the reset: a write that the reset has since undone, or a read with its value from before the reset. ``rst_n`` clears neither ``reg_ack`` nor ``reg_rdata``, so an acknowledged access ends as in the handshake, with ``reg_ack`` falling after ``reg_req`` falls, and it is not carried out again. Any other register access in flight when ``rst_n`` asserts is carried out after the clear, once.
 * ``reg_rst_n`` alone clears the register side of the handshake. The core side of the handshake is also cleared, at a ``clk`` edge, through a copy of ``reg_rst_n`` synchronized to ``clk``, so no access is repeated or invented and a register write is applied whole or not at all. An access in flight when ``reg_rst_n`` asserts is carried out at most once, provided that the master is reset with ``reg_rst_n`` or drops ``reg_req`` while it is low, since the block takes a request held through the reset for a new one. After release ``reg_ack`` is low until a new ``reg_req``.
 * The first cycle after the clear is done (for ``rst_n``) or after release (for ``reg_rst_n``), a transfer can be accepted.
 

@@ -374,7 +374,7 @@ The register port crosses with a four-phase level handshake that is idle at 0 on
      - own domain
      - reset synchronizer
 
-The core side takes no request until the tag clear is done, so ``reg_ack`` stays low through the clear, and a request that the master still holds is carried out once afterwards.
+The core side takes no request until the tag clear is done, so ``reg_ack`` does not rise during the clear. A request that the master still holds is carried out once afterwards, unless it was acknowledged before, in which case ``reg_ack`` stays high until ``reg_req`` falls.
 
 Every crossing path gets ``set_max_delay`` of one ``clk`` period (7.8125 ns) with ``set_false_path -hold``. The held data and its level are launched at the same edge, and the receiver reads the data no earlier than one full receiving period after the first synchronizer stage could have caught the level. A path bounded at 7.8125 ns has therefore settled before it is read in either direction. No other signal crosses, because the slot table, budgets, counters and injection controls all live in the core domain.
 
