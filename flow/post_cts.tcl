@@ -129,6 +129,18 @@ proc sram_capture_mean {inst} {
 # A tap whose wire to the macro would be blocked counts as 0.15 ns further from its aim, so a free net
 # near the aim is taken first.
 set ::tap_blocked_penalty 0.15
+# A tap's wire runs from the tapped net's driver to the macro. A net whose driver lies farther from the
+# macro's clock pin than 1.8 mm is not taken: the check after the slew repair counts the tap's present
+# delay, long wire included, so it aimed ever earlier. One macro of run 018's candidate was tapped at the
+# clock root 2.5 mm away, and one of run 019 (attempt 1) lagged its flops by 0.18 ns behind eight split
+# buffers. A reach of 1 mm left the macro in the core's corner with 0.1 ns of its 0.7 ns lead, and its
+# read path set the worst setup slack, 0.374 ns (attempt 4).
+set ::sram_tap_reach 1800
+proc tap_within_reach {driver clock_pin} {
+  lassign [[$driver getInst] getLocation] x1 y1
+  lassign [pin_location $clock_pin] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2) <= $::sram_tap_reach * [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 proc tap_beside_driver {buffer net} {
   set driver [$net getFirstOutput]
   lassign [[$driver getInst] getLocation] x y
@@ -153,7 +165,7 @@ foreach inst $srams {
     set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
     set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
     set error [expr {abs($arrival - $target) + ([driver_blocked $driver $clock_pin] ? $::tap_blocked_penalty : 0)}]
-    if {!$inverted && $loads < 8 && $error < $best_error} {
+    if {!$inverted && $loads < 8 && $error < $best_error && [tap_within_reach $driver $clock_pin]} {
       set best $net
       set best_error $error
     }
@@ -270,6 +282,12 @@ proc split_clock_net {net driver} {
       set waypoint [corner_waypoint $driver_x $driver_y $load_x $load_y $::corner_halo [$::block getCoreArea]]
       if {$waypoint ne {}} {
         lassign $waypoint split_x split_y
+        # A load that already stands at that corner (a corner buffer) is split halfway to the corner
+        # instead: split at the corner itself, one net of run 019 (attempt 1) took eight buffers there.
+        if {abs($split_x - $load_x) + abs($split_y - $load_y) < 20 * [$::block getDbUnitsPerMicron]} {
+          set split_x [expr {($driver_x + $split_x) / 2}]
+          set split_y [expr {($driver_y + $split_y) / 2}]
+        }
       }
     }
     $buffer setLocation $split_x $split_y
@@ -302,6 +320,205 @@ proc corner_waypoint {x1 y1 x2 y2 halo core} {
   }
   return $best
 }
+# A corner buffer adds a buffer's delay to its branch against the rest of the tree: the branches behind the
+# 14 corner buffers of run 018 reached their registers up to 0.3 ns after the others, and the skew at
+# sign-off was 0.400 ns. Yet where the wire round the macro was long, the corner brought its branch back
+# to the others: one branch of run 018 sat in the middle of the tree with its corner buffer, and 0.15 ns
+# early without it (run 019, attempt 2). So each corner's branch is measured, as the mean estimated
+# arrival at its registers against the median of all registers of its clock. A branch later than that by
+# more than 0.05 ns has its corner cell made an inverter, and the next stage gives up a stage to keep the
+# polarity: a buffer there becomes an inverter of its size, and an inverter whose loads are all buffers
+# turns those into inverters. The branch then has as many stages as before the corner, with its wire cut
+# in two. A branch still after the median loses up to two buffers that each drive a single tree cell, and
+# then has its tree cells below size 8 taken a size up. The estimates draw the wire round a macro as two
+# straight legs: a branch estimated 0.046 ns late reached its registers 0.19 ns after the median at
+# sign-off (run 019, attempt 3). A corner that leads to a macro's clock pin stays a buffer, since the SRAM
+# tap check sets that branch's delay.
+set ::paired_corners {}
+set ::corner_late 0.05
+proc clock_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+proc clock_depth {inst} {
+  set depth 0
+  while {[set net [clock_input_net $inst]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    incr depth
+  }
+  return $depth
+}
+proc clock_loads {inst} {
+  set loads {}
+  set net [clock_output_net $inst]
+  if {$net eq "NULL"} { return {} }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return $loads
+}
+# A buffer and an inverter have pins of other names, so the cell is built anew in its place.
+proc replace_clock_cell {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set input [clock_input_net $inst]
+  set output [clock_output_net $inst]
+  odb::dbInst_destroy $inst
+  set cell [odb::dbInst_create $::block $master $name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$cell findITerm [$mterm getName]] connect $input
+    } else {
+      [$cell findITerm [$mterm getName]] connect $output
+    }
+  }
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+}
+# Registers' clock pins below a clock cell, through clock gates
+proc clock_subtree_pins {inst} {
+  set pins {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    set net [clock_output_net $cell]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]] || [string match sg13g2_*lgcp_* [$master getName]]} {
+        lappend queue $load
+      } else {
+        lappend pins [$iterm getName]
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+  expr {[llength $pins] ? $sum / [llength $pins] : 0.0}
+}
+proc register_median {clock} {
+  set arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e20} { lappend arrivals $value }
+  }
+  set arrivals [lsort -real $arrivals]
+  lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+proc pair_corner_buffers {} {
+  set corners {}
+  foreach inst [$::block getInsts] {
+    if {![string match clock_corner_buffer* [$inst getName]] || [dict exists $::paired_corners [$inst getName]]} continue
+    lappend corners [list [clock_depth $inst] [$inst getName]]
+  }
+  if {![llength $corners]} return
+  estimate_parasitics -placement
+  set median [register_median [get_clocks clk]]
+  set paired 0
+  set removed 0
+  set upsized 0
+  foreach entry [lsort -integer -index 0 $corners] {
+    if {[dict exists $::paired_corners [lindex $entry 1]]} continue
+    set corner [$::block findInst [lindex $entry 1]]
+    dict set ::paired_corners [$corner getName] 1
+    set loads [clock_loads $corner]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock]} continue
+    set pins [clock_subtree_pins $corner]
+    if {![llength $pins]} continue
+    set late [expr {[mean_arrival $pins] - $median}]
+    if {$late <= $::corner_late} {
+      puts [format "Clock corner %s kept: its %d registers %+.3f ns from the median" [$corner getName] [llength $pins] $late]
+      continue
+    }
+    set next [lindex $loads 0]
+    set swaps {}
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [[$next getMaster] getName] -> size]} {
+      lappend swaps [$next getName] sg13g2_inv_$size
+    } elseif {[regexp {^sg13g2_inv_[0-9]+$} [[$next getMaster] getName]]} {
+      foreach load [clock_loads $next] {
+        if {![regexp {^sg13g2_buf_([0-9]+)$} [[$load getMaster] getName] -> size]} {
+          set swaps {}
+          break
+        }
+        lappend swaps [$load getName] sg13g2_inv_$size
+      }
+    }
+    set name [$corner getName]
+    if {[llength $swaps]} {
+      foreach {inst_name master} $swaps {
+        dict set ::paired_corners $inst_name 1
+        replace_clock_cell [$::block findInst $inst_name] $master
+      }
+      replace_clock_cell $corner sg13g2_inv_8
+      incr paired
+      estimate_parasitics -placement
+    }
+    # Still late: a buffer of the branch that drives a single tree cell gives up its stage, nearest the
+    # corner first, twice at most
+    set corner [$::block findInst $name]
+    for {set removal 0} {$removal < 2 && [mean_arrival $pins] - $median > 0} {incr removal} {
+      set queue [clock_loads $corner]
+      set found {}
+      while {[llength $queue] && $found eq {}} {
+        set queue [lassign $queue cell]
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$cell getMaster] getName]]} continue
+        set below [clock_loads $cell]
+        if {[string match sg13g2_buf_* [[$cell getMaster] getName]] && [llength $below] == 1 &&
+            [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[lindex $below 0] getMaster] getName]]} {
+          set found $cell
+        }
+        lappend queue {*}$below
+      }
+      if {$found eq {}} break
+      set input [clock_input_net $found]
+      set output [clock_output_net $found]
+      set load_pin [lindex [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0]
+      $load_pin disconnect
+      odb::dbInst_destroy $found
+      odb::dbNet_destroy $output
+      $load_pin connect $input
+      incr removed
+      estimate_parasitics -placement
+    }
+    # Still late: the branch's small tree cells a size up
+    set after [expr {[mean_arrival $pins] - $median}]
+    if {$after > 0} {
+      set queue [clock_loads $corner]
+      while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} continue
+        if {$size < 8} {
+          $cell swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$size * 2}]]
+          incr upsized
+        }
+        lappend queue {*}[clock_loads $cell]
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "Clock corner %s: its %d registers %+.3f ns from the median, %+.3f ns after" $name [llength $pins] \
+      $late [expr {[mean_arrival $pins] - $median}]]
+  }
+  puts "Clock corners made inverters with their next stage: $paired; single-load buffers removed: $removed; tree cells taken a size up: $upsized"
+}
 set route_round_macros {
 set waypoints 0
 foreach net [$block getNets] {
@@ -326,6 +543,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock wires led round macros: $waypoints"
+pair_corner_buffers
 }
 
 # The repair runs again after the taps are checked below, so it is kept as a script of this scope.
@@ -428,7 +646,7 @@ foreach inst $srams {
     set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
     set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
     set error [expr {abs($arrival - $target) + ([driver_blocked $driver $clock_pin] ? $::tap_blocked_penalty : 0)}]
-    if {!$inverted && ($net eq $current || $loads < 8) && $error < $best_error} {
+    if {!$inverted && ($net eq $current || ($loads < 8 && [tap_within_reach $driver $clock_pin])) && $error < $best_error} {
       set best $net
       set best_error $error
     }
