@@ -329,7 +329,9 @@ proc corner_waypoint {x1 y1 x2 y2 halo core} {
 # more than 0.05 ns has its corner cell made an inverter, and the next stage gives up a stage to keep the
 # polarity: a buffer there becomes an inverter of its size, and an inverter whose loads are all buffers
 # turns those into inverters. The branch then has as many stages as before the corner, with its wire cut
-# in two. A branch still after the median loses up to two buffers that each drive a single tree cell, and
+# in two. The corner inverter (size 8, 4 or 2) and the inverters after it (their size, a half or a
+# quarter) take the sizes that bring the branch nearest the median: with size 8 and the sizes kept, one
+# branch of run 019, attempt 5 came 0.08 ns early at sign-off. A branch still after the median loses up to two buffers that each drive a single tree cell, and
 # then has its tree cells below size 8 taken a size up. The estimates draw the wire round a macro as two
 # straight legs: a branch estimated 0.046 ns late reached its registers 0.19 ns after the median at
 # sign-off (run 019, attempt 3). A corner that leads to a macro's clock pin stays a buffer, since the SRAM
@@ -469,6 +471,34 @@ proc pair_corner_buffers {} {
       }
       replace_clock_cell $corner sg13g2_inv_8
       incr paired
+      # The sizes of the corner inverter and of the stage after it that bring the branch nearest the median
+      set corner [$::block findInst $name]
+      set next_cells {}
+      foreach {inst_name master} $swaps {
+        regexp {_([0-9]+)$} $master -> size
+        lappend next_cells [$::block findInst $inst_name] $size
+      }
+      set best {8 1}
+      set best_offset 1e9
+      foreach corner_size {8 4 2} {
+        foreach divisor {1 2 4} {
+          $corner swapMaster [[ord::get_db] findMaster sg13g2_inv_$corner_size]
+          foreach {cell size} $next_cells {
+            $cell swapMaster [[ord::get_db] findMaster sg13g2_inv_[expr {max(2, $size / $divisor)}]]
+          }
+          estimate_parasitics -placement
+          set offset [expr {abs([mean_arrival $pins] - $median)}]
+          if {$offset < $best_offset} {
+            set best [list $corner_size $divisor]
+            set best_offset $offset
+          }
+        }
+      }
+      lassign $best corner_size divisor
+      $corner swapMaster [[ord::get_db] findMaster sg13g2_inv_$corner_size]
+      foreach {cell size} $next_cells {
+        $cell swapMaster [[ord::get_db] findMaster sg13g2_inv_[expr {max(2, $size / $divisor)}]]
+      }
       estimate_parasitics -placement
     }
     # Still late: a buffer of the branch that drives a single tree cell gives up its stage, nearest the
