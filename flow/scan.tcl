@@ -55,27 +55,42 @@ proc scan_is_tie {inst} {
   expr {$inputs == 0 && $outputs == 1}
 }
 
-# A flop that samples another clock's register or a constant is the first stage of a synchronizer
+# A flop that samples another clock's register, or a constant through buffers and inverters, is the first
+# stage of a synchronizer. The search goes back through every input of the logic before the flop, up to
+# 32 cells: the core reset's copy on reg_clk samples the core reset behind six inverters and the
+# test-mode reset mux, where a search along single-input cells stopped and took it for no crossing (run
+# 019, attempt 6, whose chain 7 then ended on that synchronizer's first stage, so that its lockup stage
+# took the first stage's output, and sign-off's crossing check failed).
 proc scan_samples_across {flop domain} {
-  set net [[$flop findITerm D] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  # Each entry: a net, and whether it reaches the flop through buffers and inverters alone
+  set queue [list [list [[$flop findITerm D] getNet] 1]]
+  set seen {}
+  while {[llength $queue] && [dict size $seen] < 32} {
+    set queue [lassign $queue entry]
+    lassign $entry net direct
+    if {$net eq "NULL"} continue
     set driver [scan_driver $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
+    if {$driver eq "NULL"} continue
     set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
     if {[scan_is_tie $inst]} {
-      return 1
+      if {$direct} {
+        return 1
+      }
+      continue
     }
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL"} {
-      return [expr {[scan_clock_port $clock] ne $domain}]
+      if {[scan_clock_port $clock] ne $domain} {
+        return 1
+      }
+      continue
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [llength [$inst getITerms]] > 4} {
-      return 0
+    set inputs [lmap iterm [$inst getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    foreach iterm $inputs {
+      lappend queue [list [$iterm getNet] [expr {$direct && [llength $inputs] == 1}]]
     }
-    set net [$input getNet]
   }
   return 0
 }
