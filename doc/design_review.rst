@@ -56,7 +56,7 @@ First review
    * - DR8
      - After one side of the register port resets alone, the toggle handshake is out of step and repeats the last write or invents an access.
      - major
-     - A four-phase level handshake idle at 0, each reset also clears the other side's handshake flops, and ``reg_ack`` stays low while the core domain is in reset or clearing tags.
+     - A four-phase level handshake idle at 0. Each reset also withdraws the other side's request level at that side's clock edge; ``reg_rst_n`` clears ``reg_ack``, while under ``rst_n`` alone ``reg_ack`` falls only with ``reg_req``, and no new access is acknowledged while the core domain is in reset or clearing tags (run 019).
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``, ``+test=registers``
    * - DR9
      - With all eight ways of a set locked, a read miss to that set has no victim and is retried forever while the core that holds the locks waits for that read.
@@ -344,7 +344,7 @@ The three function changes of run 018 (the retry list, the scheduler's selection
      - A SLOT[3] write is acknowledged and the master is slow to drop ``reg_req``. ``rst_n`` alone clears ``reg_ack`` at the third ``reg_clk`` edge while ``reg_req`` is still high, the held request starts SLOT[3] again after the reset, the master's next write (SLOT[4]) waits behind it and takes its acknowledge. SLOT[3] is applied twice and SLOT[4] is lost.
      - medium
      - fixed
-     - The ``reg_clk`` copy of ``rst_n`` clears only the request level. ``reg_ack`` falls only after ``reg_req`` falls, as in the handshake, and ``reg_rdata`` holds, so an acknowledged access is never started again (SLA interface, Register handshake and Reset and start-up). An RTL change, so it needs a new layout.
+     - The ``reg_clk`` copy of ``rst_n`` clears only the request level. ``reg_ack`` falls only after ``reg_req`` falls, as in the handshake, and ``reg_rdata`` holds, so an acknowledged access is never started again (SLA interface, Register handshake and Reset and start-up). Laid out in run 019.
      - ``+test=reset_core``, case of a SLOT[3] write held through ``rst_n`` (read-back of SLOT[3] and SLOT[4], one acknowledge per request)
    * - N3
      - Core k holds ``upd_ready`` low with a one-beat forward presented and not taken. An update for k alone is loaded straight into k's empty line register, which closes its entry at once, so a second write to the line takes a new entry and k gets two updates. The interface said the entry stays open while an earlier message to that core is undelivered. No data is wrong.
