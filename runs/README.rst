@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 018 with the function fixes; run 017's candidate and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 019, attempt 7; run 018's and run 017's candidates and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +297,23 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.87 mm2
      - `018 <018_function_fixes.rst>`_
+   * - release 1.3 attempts 1 to 6 of run 019 (clock branches round the SRAMs; 1 to 4 on r4, 5 and 6 on r5 with review case N2 mended)
+     - r4, r5
+     - GDS (1 stopped at global route); sign-off's slack check of 2 to 6; whole sign-off of 6 stopped in DRC with crossings failed (a scan chain ending on a synchronizer's first stage)
+     - +0.374 (4); +0.631 (5); +0.489 (6)
+     - 0
+     - +0.058 (4); +0.032 (5); +0.056 (6)
+     - 0 after repair
+     - 0 (router)
+     - not measured
+     - `019 <019_clock_skew_and_n2.rst>`_
+   * - release 1.3 candidate (r5), attempt 7 in build/flow/main, rebuilt byte-equal by CI
+     - r5
+     - GDS, sign-off's slack check passed; whole sign-off with --record not ended in this session; own checks exit 0
+     - +0.517
+     - 0
+     - +0.046
+     - 0
+     - not read
+     - not read
+     - `019 <019_clock_skew_and_n2.rst>`_
