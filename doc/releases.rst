@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (run 018) mends four faults of release 1.2's function and lays the block out again. Its whole sign-off fails on the clock-skew goal, so it is not released.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 and 019) mends five faults of release 1.2's function and lays the block out again. Its whole sign-off did not end in this session, so it has no verdict and is not released.
 
 .. list-table::
    :header-rows: 1
@@ -13,8 +13,8 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - sign-off
    * - 1.3 candidate (not released)
      - this checkout
-     - run 018, with the function fixes
-     - SIGNOFF FAIL at ``--record`` on the clock-skew goal (run 018); cell area, wire and timing-model targets missed
+     - run 019, attempt 7, with the function fixes
+     - no verdict: the whole sign-off did not end (run 019)
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
@@ -33,22 +33,22 @@ The figures below name the run that made them. The run records in the runs folde
 Release 1.3 candidate
 =====================
 
-The candidate for release 1.3 is the layout of run 018 (`run 018 <../runs/018_function_fixes.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends four faults of release 1.2's function and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
+The candidate for release 1.3 is the layout of run 019, attempt 7 (`run 019 <../runs/019_clock_skew_and_n2.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends five faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019) and lays the block out again with the flow of run 017, a tree step that keeps clock wires off the SRAMs and evens out the branches it leads round them. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
 
-**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 018's layout with ``--record`` (build/signoff/record18) ended ``SIGNOFF FAIL sla (not signed off): 30 passed; failed: goals``: the spread of clock arrival at the registers is 0.400 ns against the 0.25 ns goal. Every other check passed, DRC with the kit's extra rules and LVS among them. The own checks exit 2 on the slow timing model, which is 14.7 ps pessimistic on the hold of two inputs against a bound of 10 ps. The cell area (2.866 against 2.85 mm2) and the wire (14.01 against 13.5 m) also miss the round's targets. Run 017's candidate, a layout of release 1.2's netlist, passed the whole sign-off but missed the slew at every clock-tree pin (207.8 ps) and the cell area; run 018 keeps its flow and fixes the slew. The views of run 018's layout are in views/1.3.
+**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 019's layout with ``--record`` did not end in this session: one run was stopped by the machine's memory limit, and the last was still running. The figures below are sign-off's timing (``--only slack``) and the own checks, which exit 0; area, wire, power, DRC and LVS of this layout are not read. The layout of run 018 failed its whole sign-off on the clock-skew goal (0.400 ns) and its own checks on the slow timing model (14.7 ps); run 019 meets both on its layout. The views of run 019's layout are in views/1.3.
 
 .. figure:: layout_1_3.png
 
-   Placement of the release 1.3 candidate by unit (run 018)
+   Placement of the release 1.3 candidate by unit (run 019, attempt 7)
 
 What changed
 ------------
 
 * Retries: each bank lists up to five retried snoop names and decides a bank's snoops in the order of first sending, so a snoop that the bus presented before it sampled a RETRY no longer passes older retried ones (SLA interface, Busy lines and retries).
 * Delivery: a port that refused a line read is held out of the selection until a beat moves, the read goes round robin from the port after the one chosen last, and an entry closes only when a port takes its line (SLA interface, Slot budgets and Merging).
-* Register handshake: each domain's reset reaches the other's handshake flops through a two-flop synchronizer and clears them at that domain's clock edge, so ``reg_rst_n`` alone applies a write whole or not at all and ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges (SLA interface, Register handshake and Reset and start-up).
+* Register handshake: each domain's reset reaches the other's handshake flops through a two-flop synchronizer and withdraws the request level at that domain's clock edge, so ``reg_rst_n`` alone applies a write whole or not at all and ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges. ``rst_n`` alone leaves ``reg_ack`` to fall with ``reg_req`` and keeps ``reg_rdata``, so a write acknowledged before it is not started again and the next one is not lost (review case N2, run 019; SLA interface, Register handshake and Reset and start-up).
 * Constraints: the flow's comment on ``scan_en`` claimed that shift times its setup. Neither mode does, and the integration notes say so.
-* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
+* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps, and evens out the branches that it leads round them, which brings the spread of clock arrival within 0.25 ns (run 019). Scan stitching no longer ends the register-port chain on a synchronizer's first stage. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
 * Documents: eleven places of the SLA interface and the integration notes where a reader had to guess now give the rule.
 
 .. list-table::
@@ -56,35 +56,35 @@ What changed
 
    * - figure
      - target of the round
-     - candidate (run 018)
+     - candidate (run 019)
      - release 1.2
    * - setup, hold, every mode and corner
      - +0.39 ns, 0
-     - +0.476, +0.052 ns
+     - +0.517, +0.046 ns
      - +0.442, +0.117 ns
    * - clock insertion, skew, port skew
      - 2.2, 0.25, 0.5 ns
-     - 2.189, **0.400**, 0.132 ns
+     - 2.152, 0.244 ns, port skew not read
      - 2.123, 0.152, 0.086 ns
    * - tree cells, slew at every tree pin and corner
      - fewer than 9,185, 150 ps
-     - 6,559, 141.6 ps
+     - 6,359, 134.6 ps
      - 6,698, 142.8 ps
    * - power at the workload, IR drop
-     - 227.0 mW, 3%
-     - 225.0 mW, 0.16%
+     - 238 mW, 3%
+     - not read
      - 227.0 mW, 0.18%
    * - cell area, routed wire
      - 2.85 mm2, 13.5 m
-     - **2.866 mm2, 14.01 m**
+     - not read
      - 2.902 mm2, 15.37 m
    * - repair and port cells
      - 16,000
-     - **21,618**
+     - **20,769**
      - 28,161
    * - timing models against the flat block
      - 10 ps
-     - **14.7** / 8.0 / 3.7 ps
+     - 8.4 / 3.3 / 2.1 ps
      - 7.7 / 3.1 / 2.7 ps
    * - snoops, update lines per clock; idle latency; burst
      - 1.0, 1.0; 8 clocks; 40
@@ -92,20 +92,19 @@ What changed
      - same
    * - coverage, mutants
      - 90%; 85% and 70%
-     - 99.7% / 99.3%; 96.7% / 100%
+     - not read
      - 99.7% / 99.3%; 96.7% / 100%
    * - DRC, LVS, views
      - clean, equal
-     - 0 markers with the extra rules, clean, views/1.3 equal
-     - clean, equal
-
+     - not read; views/1.3 equal
+     - 0 markers, clean, equal
 
 Open in the candidate
 ---------------------
 
-* Clock skew 0.400 against 0.25 ns, the failed goal: the corner buffers delay their branches, and the routed tree repair reads the SRAM taps' lead as skew.
-* The slow timing model, 14.7 ps pessimistic on two input holds.
-* The review's case N2 (design review, section Function fixes of run 018): ``rst_n`` alone, with a master slow to drop ``reg_req`` after an acknowledge, repeats that write and loses the next. It needs an RTL change and a new layout.
+* The whole sign-off of this layout did not end in this session; the clock-skew goal is met by 6 ps (0.244 ns, sign-off's timing) on this layout only. The tree step evens out the branches that it leads round the SRAMs; the rest of the tree is the builder's, and the routed tree repair still reads the SRAM taps' lead as skew and undoes its rounds, so another netlist or placement can miss the goal again.
+* The slow timing model missed its 10 ps bound on run 018's layout (14.7 ps, pessimistic, on two input holds) and passes on run 019's (8.4 ps); the cause of the miss was not found.
+* Hold chains over 1 ns and the flow's correlation with sign-off were not measured on run 019's layout (``make measure``).
 * The round robin of the line reads gives no bound against cores that take lines in the same clocks. A least-recently-served order that does could not be proved equal to its netlist (run 018).
 * The routed netlist is proved equal to synthesis's netlist, and that to the RTL. The proof in one step ends without an answer.
 * Cell area, wire and repair cells, as above and in signoff/pending.
