@@ -85,9 +85,13 @@ Attempt 6 went into a whole sign-off, which failed the crossing check: the regis
 Candidate
 =========
 
-The candidate is attempt 7, this checkout's flow in build/flow/main at 5 threads. The routed netlist is proved equal to synthesis's netlist, and synthesis's netlist to the RTL (EQUIVALENT). CI on a clean clone of commit dc81073 with an empty HOME passed in 32 min (beside a sign-off and the own checks) and rebuilt the candidate's DEF byte-equal; the commits after it change only documents, the run record and signoff/pending.
+The candidate is attempt 7, this checkout's flow in build/flow/main at 5 threads. The routed netlist is proved equal to synthesis's netlist, and synthesis's netlist to the RTL (EQUIVALENT). CI on a clean clone of commit dc81073 with an empty HOME passed in 32 min (beside the own checks and a first whole sign-off) and rebuilt the candidate's DEF byte-equal; the commits after it change only documents, the run record, signoff/pending and runs/signoff.csv. That first whole sign-off had passed 21 checks, crossings among them, when the machine's memory limit stopped it at 04:49 UTC. The whole sign-off with ``--record``, run again alone (build/signoff/record19, 2026-12-27 05:43 to 08:10 UTC, DRC with the kit's extra rules 8,677 s), ended:
 
-The whole sign-off with ``--record`` did not end in this session. The first run on this layout (build/signoff/record19, from 04:24 UTC) had passed 21 checks, crossings among them, when the machine's memory limit stopped its main process at 04:49, while CI and the own checks ran beside it; its DRC went on and was stopped by hand. A second run, alone, started at 05:43. Sign-off's timing alone (``signoff run signoff/sla.toml --only slack``, build/signoff/slack019b) passed: setup +0.517 ns and hold +0.046 ns over both modes and three corners. The figures of the table that need the whole run are not read.
+::
+
+   PASS  drc          3 of 3 items passed, 8677 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record
 
 The own checks (``make own-checks-log``, build/checks/own_checks.log) exit 0: the clock-tree slew check passes at every corner and mode (134.6 ps at slow), the timing models are within 8.4, 3.3 and 2.1 ps of the flat block at slow, typical and fast (bound 10 ps; run 018's slow model was 14.7 ps off, for a cause that was not found), the reset-crossing listing, LEF pins, scan shift, four-state run, audits, flow and floorplan checks pass, and each bad-input run fails as it must.
 
@@ -102,33 +106,45 @@ The own checks (``make own-checks-log``, build/checks/own_checks.log) exit 0: th
      - +0.39 ns, 0
      - +0.517, +0.046 ns
      - +0.476, +0.052 ns
-   * - clock insertion, skew (sign-off's timing)
-     - 2.2, 0.25 ns
-     - 2.152, 0.244 ns
-     - 2.189, **0.400** ns
+   * - clock insertion, skew, port skew (sign-off)
+     - 2.2, 0.25, 0.5 ns
+     - 2.152, 0.244, 0.102 ns
+     - 2.189, **0.400**, 0.132 ns
    * - slew at every tree pin (own check)
      - 150 ps
      - 134.6 ps
      - 141.6 ps
+   * - cell area, wire (sign-off)
+     - 2.85 mm2, 13.5 m
+     - 2.839 mm2, **13.95 m**
+     - **2.866 mm2**, **14.01 m**
+   * - power at the workload, IR drop
+     - 238 mW, 3%
+     - 223.1 mW, 0.14%
+     - 225.0 mW, 0.16%
+   * - synthesized cells, logic cells, utilization
+     - 220,000; 61%
+     - 100,666; 84,235; 62.7%
+     - 100,701; 84,260; 63.1%
    * - repair and port cells, tree cells (picture legend)
      - 16,000; 9,185
      - **20,769**; 6,359
      - **21,618**; 6,559
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 99.7% / 99.3%; 96.7% / 100%
+     - 99.7% / 99.3%; 96.7% / 100%
    * - timing models against the block (own check)
      - 10 ps
      - 8.4 / 3.3 / 2.1 ps
      - **14.7** / 8.0 / 3.7 ps
-   * - cell area, wire, power, DRC, LVS, coverage, mutants
-     - 2.85 mm2, 13.5 m, 238 mW, clean, 90%, 85%
-     - not read
-     - 2.866 mm2, 14.01 m, 225.0 mW, clean, 99.7%, 96.7%
 
-The one mutant that survived in the stopped run (number 17, a macro's read enable during a write) is the one of run 011, numbered 18 before run 018; the row that the write cycle reads out is replaced by the next read before any stage uses it.
+The one mutant that survives (number 17, a macro's read enable during a write) is the one of run 011, numbered 18 before run 018; the row that the write cycle reads out is replaced by the next read before any stage uses it.
 
 Not run, or not done
 ====================
 
-* The whole sign-off of attempt 7 did not end in this session, so the candidate has no verdict; no ``--release`` run and no ``make release-1.3``.
+* No ``--release`` run and no ``make release-1.3``: the candidate misses the round's wire and repair-cell targets (signoff/pending), so it is not released.
 * ``make measure`` was not run on this layout: hold chains over 1 ns and the flow's correlation with sign-off are not measured on the layouts of runs 018 and 019.
 * The skew goal is met by 6 ps on this layout only. The tree step evens out the corner branches alone; the latest registers of attempts 5 and 6 sat under a small trunk buffer of the tree builder's, which no step touches, and the routed tree repair still undoes its rounds because it reads the SRAM taps' lead as skew.
 * The cause of the slow timing model's 14.7 ps on run 018's layout was not found; the check passes on this layout.

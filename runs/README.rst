@@ -309,11 +309,11 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - `019 <019_clock_skew_and_n2.rst>`_
    * - release 1.3 candidate (r5), attempt 7 in build/flow/main, rebuilt byte-equal by CI
      - r5
-     - GDS, sign-off's slack check passed; whole sign-off with --record not ended in this session; own checks exit 0
+     - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks exit 0
      - +0.517
      - 0
      - +0.046
      - 0
-     - not read
-     - not read
+     - 0 with extra rules, LVS pass
+     - 2.84 mm2
      - `019 <019_clock_skew_and_n2.rst>`_
