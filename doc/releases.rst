@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 and 019) mends five faults of release 1.2's function and lays the block out again. Its whole sign-off did not end in this session, so it has no verdict and is not released.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 and 019) mends five faults of release 1.2's function and lays the block out again. Its whole sign-off ends SIGNOFF PASS; it misses the round's wire and repair-cell targets and has had no ``--release`` run, so it is not released.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
    * - 1.3 candidate (not released)
      - this checkout
      - run 019, attempt 7, with the function fixes
-     - no verdict: the whole sign-off did not end (run 019)
+     - SIGNOFF PASS at ``--record`` (run 019); wire and repair-cell targets missed
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
@@ -35,7 +35,7 @@ Release 1.3 candidate
 
 The candidate for release 1.3 is the layout of run 019, attempt 7 (`run 019 <../runs/019_clock_skew_and_n2.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends five faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019) and lays the block out again with the flow of run 017, a tree step that keeps clock wires off the SRAMs and evens out the branches it leads round them. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
 
-**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 019's layout with ``--record`` did not end in this session: one run was stopped by the machine's memory limit, and the last was still running. The figures below are sign-off's timing (``--only slack``) and the own checks, which exit 0; area, wire, power, DRC and LVS of this layout are not read. The layout of run 018 failed its whole sign-off on the clock-skew goal (0.400 ns) and its own checks on the slow timing model (14.7 ps); run 019 meets both on its layout. The views of run 019's layout are in views/1.3.
+**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 019's layout with ``--record`` (build/signoff/record19) ended ``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, DRC with the kit's extra rules and LVS among the checks. The own checks exit 0. The cell area, 2.839 mm2, meets the round's 2.85 mm2; the wire (13.95 against 13.5 m) and the repair cells miss their targets, and no ``--release`` run was made. The layout of run 018 failed its whole sign-off on the clock-skew goal (0.400 ns) and its own checks on the slow timing model (14.7 ps); run 019 meets both on its layout. The views of run 019's layout are in views/1.3.
 
 .. figure:: layout_1_3.png
 
@@ -64,7 +64,7 @@ What changed
      - +0.442, +0.117 ns
    * - clock insertion, skew, port skew
      - 2.2, 0.25, 0.5 ns
-     - 2.152, 0.244 ns, port skew not read
+     - 2.152, 0.244, 0.102 ns
      - 2.123, 0.152, 0.086 ns
    * - tree cells, slew at every tree pin and corner
      - fewer than 9,185, 150 ps
@@ -72,11 +72,11 @@ What changed
      - 6,698, 142.8 ps
    * - power at the workload, IR drop
      - 238 mW, 3%
-     - not read
+     - 223.1 mW, 0.14%
      - 227.0 mW, 0.18%
    * - cell area, routed wire
      - 2.85 mm2, 13.5 m
-     - not read
+     - 2.839 mm2, **13.95 m**
      - 2.902 mm2, 15.37 m
    * - repair and port cells
      - 16,000
@@ -92,22 +92,22 @@ What changed
      - same
    * - coverage, mutants
      - 90%; 85% and 70%
-     - not read
+     - 99.7% / 99.3%; 96.7% / 100%
      - 99.7% / 99.3%; 96.7% / 100%
    * - DRC, LVS, views
      - clean, equal
-     - not read; views/1.3 equal
+     - 0 markers with the extra rules, clean, views/1.3 equal
      - 0 markers, clean, equal
 
 Open in the candidate
 ---------------------
 
-* The whole sign-off of this layout did not end in this session; the clock-skew goal is met by 6 ps (0.244 ns, sign-off's timing) on this layout only. The tree step evens out the branches that it leads round the SRAMs; the rest of the tree is the builder's, and the routed tree repair still reads the SRAM taps' lead as skew and undoes its rounds, so another netlist or placement can miss the goal again.
+* The clock-skew goal is met by 6 ps (0.244 ns) on this layout only. The tree step evens out the branches that it leads round the SRAMs; the rest of the tree is the builder's, and the routed tree repair still reads the SRAM taps' lead as skew and undoes its rounds, so another netlist or placement can miss the goal again.
 * The slow timing model missed its 10 ps bound on run 018's layout (14.7 ps, pessimistic, on two input holds) and passes on run 019's (8.4 ps); the cause of the miss was not found.
 * Hold chains over 1 ns and the flow's correlation with sign-off were not measured on run 019's layout (``make measure``).
 * The round robin of the line reads gives no bound against cores that take lines in the same clocks. A least-recently-served order that does could not be proved equal to its netlist (run 018).
 * The routed netlist is proved equal to synthesis's netlist, and that to the RTL. The proof in one step ends without an answer.
-* Cell area, wire and repair cells, as above and in signoff/pending.
+* Wire and repair cells, as above and in signoff/pending.
 
 Release 1.2
 ===========
