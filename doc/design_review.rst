@@ -350,5 +350,5 @@ The three function changes of run 018 (the retry list, the scheduler's selection
      - Core k holds ``upd_ready`` low with a one-beat forward presented and not taken. An update for k alone is loaded straight into k's empty line register, which closes its entry at once, so a second write to the line takes a new entry and k gets two updates. The interface said the entry stays open while an earlier message to that core is undelivered. No data is wrong.
      - low
      - fixed in the documents
-     - The SLA interface (Merging) states the rule as the RTL keeps it: an entry stays open while, for each of its targets, an earlier message to that core has a beat not yet presented on ``coreN_upd_valid``.
+     - The SLA interface (Merging) states the rule as the RTL keeps it. An entry stays open while, for each of its targets, an earlier update to that core has not yet presented its beat 1, or two earlier messages to that core have not yet been presented, and after that a merge is free.
      - none: merges are optional in the reference model

@@ -371,7 +371,7 @@ When a bank answers RETRY, it lists the name (source and id) of that snoop behin
 Merging
 =======
 
-A WRITE with outcome UPDATE merges into an existing entry of the same line when that entry is an update, has exactly the same target cores, has not been closed, and is the last message queued for every one of its target cores. Otherwise it takes a new entry. Merging writes the new bytes over the entry's bytes and adds them to its byte mask. A word that arrives with a double error is poisoned in the entry. A later write that carries all eight bytes of that word clears the poison. An entry stays open while, for each of its targets, an earlier message to that core has a beat not yet presented on ``coreN_upd_valid``. After that it closes in the clock in which a port first takes its line, which the pins do not show, so a later WRITE may merge into it or take a new entry. A closed entry takes no merge.
+A WRITE with outcome UPDATE merges into an existing entry of the same line when that entry is an update, has exactly the same target cores, has not been closed, and is the last message queued for every one of its target cores. Otherwise it takes a new entry. Merging writes the new bytes over the entry's bytes and adds them to its byte mask. A word that arrives with a double error is poisoned in the entry. A later write that carries all eight bytes of that word clears the poison. An entry stays open while, for each of its targets, an earlier update to that core has not yet presented its beat 1, or two earlier messages to that core have not yet been presented. After that, whether a later WRITE merges into it or takes a new entry is free. A closed entry takes no merge.
 
 Core messages
 =============
