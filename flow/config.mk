@@ -114,6 +114,10 @@ export CTS_CLUSTER_DIAMETER = 100
 # step left (run 017), while the SRAM input paths keep over 1 ns. The lead aims at 0.7 ns.
 export SRAM_CLOCK_LEAD      = 0.7
 export CLOCK_SLEW_TARGET    = 0.100
+# Clock leaves outside this window about the median register arrival at the tree step are resized or
+# delayed (flow/post_cts.tcl). The estimate there reads the gated leaves up to 0.05 ns later than sign-off.
+export LEAF_EARLY           = 0.09
+export LEAF_LATE            = 0.05
 # The tree step's own slew repair mends only what the builder left over this (flow/post_cts.tcl)
 export CLOCK_SLEW_REPAIR_LIMIT = 0.140
 # The clock paths' slew limit of 0.150 ns less a guard of 5 ps; the wire values already carry the slow

@@ -722,6 +722,146 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 eval $sram_retap_rounds
 
+# LEAF BALANCE
+# The corner branches are evened out above, but single leaves still reached their registers up to 0.16 ns
+# before and 0.08 ns after the median at sign-off (run 019), which left 6 ps of the 0.25 ns skew goal. The
+# estimate here follows sign-off within 0.06 ns leaf by leaf. A leaf outside LEAF_EARLY before to LEAF_LATE
+# after the median takes the size of its kind that brings it and the leaves beside it nearest the window,
+# and an early leaf that is still early gets a buffer ahead of it. No change may leave a clock pin of the
+# leaves above the slew target, and the step is undone if the spread of the estimate does not shrink.
+proc remove_leaf_delay {buffer} {
+  set upstream [[$buffer findITerm A] getNet]
+  set middle [[$buffer findITerm X] getNet]
+  foreach iterm [$middle getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $middle
+}
+proc clock_register_pins {clock} {
+  set pins [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock $clock -rise_clock $clock -clock_pins]] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} continue
+    dict set pins [$db_pin getName] 1
+  }
+  return $pins
+}
+proc leaf_input {inst} {
+  lindex [lmap iterm [$inst getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0
+}
+proc leaf_output {inst} {
+  lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0
+}
+proc leaf_register_pins {inst registers} {
+  if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} { return {} }
+  set output [leaf_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} { return {} }
+  set pins {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![dict exists $registers [$iterm getName]]} { return {} }
+    lappend pins [$iterm getName]
+  }
+  return $pins
+}
+proc leaf_miss {mean} {
+  expr {$mean < $::leaf_early ? $::leaf_early - $mean : ($mean > $::leaf_late ? $mean - $::leaf_late : 0.0)}
+}
+proc arrival_spread {registers} {
+  set arrivals [lsort -real [lmap pin [dict keys $registers] {get_property [get_pins $pin] arrival_max_rise}]]
+  list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]
+}
+# The leaves on one net load each other's driver, so a change is judged on all of them.
+proc group_state {group} {
+  estimate_parasitics -placement
+  set miss 0.0
+  set slew 0.0
+  foreach {inst pins} $group {
+    set miss [expr {$miss + [leaf_miss [mean_arrival $pins]]}]
+    set slew [expr {max($slew, [worst_load_slew [[leaf_output $inst] getNet]])}]
+  }
+  list $miss $slew
+}
+proc balance_leaves {} {
+  set registers [clock_register_pins clk]
+  estimate_parasitics -placement
+  lassign [arrival_spread $registers] first median last
+  puts [format "Clock leaves: registers of clk from %+.3f to %+.3f ns about the median" \
+    [expr {$first - $median}] [expr {$last - $median}]]
+  set ::leaf_early [expr {$median - $::env(LEAF_EARLY)}]
+  set ::leaf_late [expr {$median + $::env(LEAF_LATE)}]
+  set groups [dict create]
+  set outside {}
+  foreach inst [$::block getInsts] {
+    set pins [leaf_register_pins $inst $registers]
+    if {$pins eq {}} continue
+    set parent [[leaf_input $inst] getNet]
+    dict lappend groups $parent $inst $pins
+    if {[leaf_miss [mean_arrival $pins]] > 0} { lappend outside $inst $pins }
+  }
+  set changes {}
+  set added {}
+  foreach {inst pins} $outside {
+    set group [dict get $groups [[leaf_input $inst] getNet]]
+    set original [[$inst getMaster] getName]
+    regexp {^(sg13g2_(?:buf|inv)_)[0-9]+$} $original -> kind
+    set before [mean_arrival $pins]
+    lassign [group_state $group] best_miss
+    set best $original
+    foreach size {2 4 8 16} {
+      set master $kind$size
+      if {$master eq $original} continue
+      replace_cell [$inst getName] $master
+      lassign [group_state $group] miss slew
+      if {$slew <= $::env(CLOCK_SLEW_TARGET) && $miss < $best_miss - 0.002} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    replace_cell [$inst getName] $best
+    if {$best ne $original} { lappend changes $inst $original }
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    # An early leaf that no size brings into the window is delayed by a buffer ahead of it
+    if {$mean < $::leaf_early - 0.01} {
+      set input [leaf_input $inst]
+      set units [$::block getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clock_leaf_delay -net_name clock_leaf_delay_net]
+      set db_buffer [$::block findInst [get_full_name $buffer]]
+      [$input getNet] setSigType CLOCK
+      lassign [group_state [list $inst $pins]] miss slew
+      if {$miss < [leaf_miss $mean] && $slew <= $::env(CLOCK_SLEW_TARGET)} {
+        lappend added $db_buffer
+      } else {
+        remove_leaf_delay $db_buffer
+      }
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins]
+    }
+    puts [format "Clock leaf %s: %s to %s, %+.3f to %+.3f ns from the median" [$inst getName] $original \
+      [[$inst getMaster] getName] [expr {$before - $median}] [expr {$mean - $median}]]
+  }
+  estimate_parasitics -placement
+  lassign [arrival_spread $registers] new_first new_median new_last
+  set spread [expr {$last - $first}]
+  set new_spread [expr {$new_last - $new_first}]
+  puts [format "Clock leaves outside the window: %d, resized %d, delayed %d; spread %.3f to %.3f ns" \
+    [expr {[llength $outside] / 2}] [expr {[llength $changes] / 2}] [llength $added] $spread $new_spread]
+  if {$new_spread >= $spread} {
+    foreach buffer $added { remove_leaf_delay $buffer }
+    foreach {inst master} $changes { replace_cell [$inst getName] $master }
+    estimate_parasitics -placement
+    puts "Clock leaves: the spread did not shrink, so every change is undone"
+  }
+}
+balance_leaves
+
 # REGISTER CLOCK INSERTION
 # In shift both clocks come from one tester source and every path between the domains is timed. The
 # reg_clk tree is a few stages, against the many of clk, so hold repair would pad each of these paths by
