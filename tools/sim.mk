@@ -17,9 +17,9 @@ SIM_KIT_MODELS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
 SIM_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null), \
            rtl/sla_pkg.sv $(filter-out rtl/sla_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
-# The edge checks bind into the block's modules, which the sign-off bench may not do and a netlist does not
-# keep, so only these runs on the RTL add them.
-SIM_INTERNAL := tb/sla_reset_edges.sv
+# The edge checks and the read bound of the scheduler bind into the block's modules, which the sign-off bench
+# may not do and a netlist does not keep, so only these runs on the RTL add them.
+SIM_INTERNAL := tb/sla_reset_edges.sv tb/sla_sched_bound.sv
 SIM_SOURCES := $(SIM_KIT_MODELS) $(SIM_RTL) $(SIM_BENCH) $(SIM_INTERNAL)
 
 # A run passes when its last line, apart from the simulator's own closing lines, is BENCH PASS and nothing failed.
