@@ -48,7 +48,7 @@ module sla_sched #(
   logic [3:0][3:0] next_budget;
   logic [3:0][3:0] budget_now;
   logic [3:0] credit;
-  wire [3:0][ME-1:0][INDEX_BITS-1:0] queue;
+  wire [3:0][2**INDEX_BITS-1:0][INDEX_BITS-1:0] queue;
   logic [3:0][INDEX_BITS:0] head_pointer;      // wrap bit on top
   logic [3:0][INDEX_BITS:0] tail_pointer;
   logic [3:0] queued;
@@ -57,8 +57,9 @@ module sla_sched #(
   logic [3:0] pop;
   logic [3:0] eligible;
   logic [3:0] serve;
-  logic [1:0] turn;
-  logic [1:0] turn_next;
+  logic [5:0] order;                   // one bit per pair of ports, set while the lower port goes first
+  logic [5:0] order_next;
+  logic [3:0][3:0] ahead_of;           // the ports that go before each port
   logic [3:0] chosen;
   logic found;
   logic [INDEX_BITS-1:0] pick;
@@ -140,6 +141,12 @@ module sla_sched #(
       assign queue[core][entry] = index;
     end
 
+    // Spare entries of a queue whose size is no power of two read as zero. The pointers never reach them, but
+    // a read that is defined for every pointer value lets equivalence relate the order of the ports.
+    for (genvar entry = ME; entry < 2 ** INDEX_BITS; entry++) begin : g_spare
+      assign queue[core][entry] = '0;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_pointer[core] <= '0;
@@ -165,16 +172,24 @@ module sla_sched #(
     assign eligible[core] = queued[core] && !read_load[core] && port_free_soon[core] && credit[core];
   end
 
-  // Round robin from the port after the one chosen last. Ports whose cores stall stay out, so they take
-  // no turns from the ports that can use them.
+  // The ports stand in the order of their last read. A port that takes part and is passed over stays ahead
+  // of every port served, so it is passed over at most three times before its read. Ports whose cores stall
+  // stay out, so they take no reads from the ports that can use them.
   always_comb begin
-    chosen = '0;
-    for (int step = 3; step >= 0; step--) begin
-      if (eligible[2'(turn + 2'(step))]) begin
-        chosen = '0;
-        chosen[2'(turn + 2'(step))] = 1'b1;
+    int pair;
+    pair = 0;
+    ahead_of = '0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        ahead_of[second][first] = order[pair];
+        ahead_of[first][second] = !order[pair];
+        pair++;
       end
     end
+  end
+
+  for (genvar core = 0; core < 4; core++) begin : g_chosen
+    assign chosen[core] = eligible[core] && !(|(eligible & ahead_of[core]));
   end
 
   assign found = |eligible;
@@ -190,16 +205,24 @@ module sla_sched #(
     assign serve[core] = eligible[core] && head[core] == pick;
   end
 
+  // Served ports go behind the others, in their own order.
   always_comb begin
-    turn_next = turn;
-    for (int core = 0; core < 4; core++) begin
-      if (chosen[core]) turn_next = 2'(core + 1);
+    int pair;
+    pair = 0;
+    order_next = order;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        if (serve[first] != serve[second]) begin
+          order_next[pair] = serve[second];
+        end
+        pair++;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= '0;
+      order <= '1;
       read_load <= '0;
       read_select <= '0;
       read_index <= '0;
@@ -211,7 +234,7 @@ module sla_sched #(
       for (int entry = 0; entry < ME; entry++) begin
         read_select[entry] <= found && pick == INDEX_BITS'(entry);
       end
-      turn <= turn_next;
+      order <= order_next;
     end
   end
 
