@@ -12,7 +12,7 @@ Release 1.3 candidate
 The release 1.3 candidate mends five faults of release 1.2's function and lays the block out anew (SLA releases, section Release 1.3 candidate). It is not released, so release 1.2 stays current. The outline, ports, pins and pin order are release 1.1's, as in release 1.2. What changes for the chip:
 
 * Retries (SLA interface, Busy lines and retries). Each bank keeps a list of up to five retried snoop names and decides the snoops of a bank in the order in which the bus first sent them. The bus may present a new snoop to a bank before it has sampled a RETRY from that bank, and must send none while a retried snoop that it has sampled still waits to be re-sent. In release 1.2 a newer write sent in that window could be decided ahead of an older retried write to the same line, which then kept the older data.
-* Delivery (SLA interface, Slot budgets). A core that holds its port no longer takes the line reads of the others, so a core that holds ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, starts a message within six periods of the slot table plus eight clocks however long the other cores hold their ports. In release 1.2 two cores that stalled their ports could keep a third from receiving anything. Against cores that take lines in the same clocks the round robin of the reads still gives no bound. A table that gives each core one slot in which no other core has budget bounds every core's wait to about one period of the table.
+* Delivery (SLA interface, Slot budgets). Line reads go to the core served least recently among those with budget and room, and a core that holds its port takes no reads from the others. A core that holds ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the slot table plus eight clocks, whatever the other cores do. In release 1.2 two cores that stalled their ports could keep a third from receiving anything.
 * Register port resets (SLA interface, Register handshake and Reset and start-up). ``rst_n`` alone no longer touches ``reg_ack`` or ``reg_rdata``: it withdraws a request not yet acknowledged at the third ``reg_clk`` edge after it asserts (the fourth where it falls close to an edge), which is carried out once after the clear, and an acknowledged access keeps ``reg_ack`` high until the master drops ``reg_req``. ``reg_rst_n`` alone now applies a register write whole or not at all. In release 1.2 ``rst_n`` cleared these outputs between ``reg_clk`` edges, so a master slow to drop ``reg_req`` could have its acknowledged write started again and its next write lost, and ``reg_rst_n`` alone could apply part of a write.
 * ``scan_en``: its arrival at the scan enables and the clock gates' test enables is timed in neither mode (section Scan), as in every release.
 

@@ -402,7 +402,7 @@ Slot budgets
 
 A TDMA table of 16 slots caps the messages sent to each core per slot. Slot ``i`` lasts ``SLOT_LENGTH`` + 1 clocks, slots 0 to ``LAST_SLOT`` are used in turn, and at the start of each slot every core's budget is loaded from its field in ``SLOT[i]``. A message to a core may start only while that core's budget is above zero, and its first beat uses one unit. A budget of 0 sends nothing to that core in that slot. The budget is a cap: queued one-beat messages to a core start at most one every two clocks, and a slot's budget is not always used up. The table must give every core a budget above zero in at least one used slot, or messages to that core, and any snoop retried because of them, wait forever.
 
-Queued lines are read for the cores one per clock. Each read goes to the first core with budget and room for a line, counting round from the core after the one chosen last, and a core that refused a line while holding ``coreN_upd_ready`` low has no room until it takes a beat. A core that keeps ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the table plus eight clocks while the other cores hold their ports, however long they hold them. A period is (``LAST_SLOT`` + 1) x (``SLOT_LENGTH`` + 1) clocks, and one of the six covers a table write that lands mid-slot. Against cores that take lines in the same clocks the round robin gives no such bound: a core with budget in one slot of one clock can lose that clock to another core in every period.
+Queued lines are read for the cores one per clock. Each read goes to the core served least recently among those with budget and room for a line, and a core that refused a line while holding ``coreN_upd_ready`` low has no room until it takes a beat. A core with budget and room that is passed over stays ahead of the core served, so it is passed over in at most three of the clocks in which it has budget and room, whatever the other cores do. A core that keeps ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the table plus eight clocks. A period is (``LAST_SLOT`` + 1) x (``SLOT_LENGTH`` + 1) clocks. One period passes before its first clock with budget, one covers each of the three clocks in which it can be passed over, one covers a line read late in a slot, which starts in the next slot with budget, and one covers a table write that lands mid-slot.
 
 Lock commands
 =============

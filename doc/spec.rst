@@ -60,7 +60,7 @@ Each unit is one module in its own file. The cell counts in this table are the p
      - 1,700 each
    * - scheduler
      - ``sla_sched``
-     - TDMA slot walk, budget counters and delivery order per core, one line read per clock, round robin among the ports with budget and room
+     - TDMA slot walk, budget counters and delivery order per core, one line read per clock for the least recently served port with budget and room
      - 4,000
    * - core ports
      - ``sla_core_port`` x4
