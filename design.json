@@ -65,6 +65,7 @@
       "+test=lock_race",
       "+test=unlock_drain",
       "+test=retry_order",
+      "+test=retry_rate",
       "+test=budgets",
       "+test=ecc",
       "+test=registers",
