@@ -4,8 +4,13 @@ SIM_TOP := sla_tb
 SIM_PERIOD := 7.8125
 SIM_BUILD_JOBS ?= 4
 SIM_RANDOM_STARTS ?= 11 22 33
-SIM_RUNS ?= workload idle_latency lock_race unlock_drain retry_order budgets ecc registers reset_core reset_reg \
-            reset_both review_cases
+SIM_RUNS ?= workload idle_latency lock_race unlock_drain retry_order retry_rate budgets ecc registers reset_core \
+            reset_reg reset_both review_cases
+
+# A second build at the smallest legal merge buffer runs the runs whose figures depend on its size.
+SIM_SMALL_ENTRIES := 10
+SIM_SMALL_RUNS ?= retry_rate
+SIM_SMALL_DEFINE := +define+SLA_MERGE_ENTRIES=$(SIM_SMALL_ENTRIES)
 
 # The kit's SRAM and cell models are simulation inputs only and never part of the bench's file list.
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,10 +34,20 @@ if [ $$status -eq 0 ] && [ "$$(grep -v -E '^(- |poppy: )' $$log | tail -n 1)" = 
 endef
 
 define SIM_SUMMARY_LINE
-printf '%-14s %-4s %7.2f s  %s\n' $$run $$verdict $$(echo "$$ms / 1000" | bc -l) "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"
+printf '%-14s %-4s %7.2f s  %s\n' $$name $$verdict $$(echo "$$ms / 1000" | bc -l) "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"
 endef
 
-.PHONY: sim sim-poppy sim-random sim-all FORCE
+# Runs $(2) with the command $(1), logs into folder $(3), and appends $(4) to each run's name.
+define SIM_LOOP
+for run in $(2); do \
+  name=$${run}$(4); log=$(3)/$$name.log; start=$$(date +%s%N); \
+  $(1) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
+  $(SIM_VERDICT); $(SIM_SUMMARY_LINE); \
+done
+endef
+
+.PHONY: sim sim-small sim-poppy sim-random sim-all FORCE
 
 sim-all: sim sim-poppy sim-random
 
@@ -43,36 +58,45 @@ $(SIM_DIR)/inputs.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # VERILATOR, ONE THREAD PER RUN
-$(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_DIR)/inputs.sha256
-	rm -rf $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 +define+FUNCTIONAL $(SIM_SOURCES) \
-	  --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/verilator -j $(SIM_BUILD_JOBS) -o $(SIM_TOP) \
-	  > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
+# $(1) is the build folder and $(2) the defines of the build.
+define SIM_VERILATE
+	rm -rf $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 +define+FUNCTIONAL $(2) $(SIM_SOURCES) \
+	  --top-module $(SIM_TOP) --Mdir $(1) -j $(SIM_BUILD_JOBS) -o $(SIM_TOP) \
+	  > $(1).log 2>&1 || { tail -30 $(1).log; exit 1; }
+endef
 
-sim: $(SIM_DIR)/verilator/$(SIM_TOP)
+$(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_DIR)/inputs.sha256
+	$(call SIM_VERILATE,$(SIM_DIR)/verilator,)
+
+$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP): $(SIM_DIR)/inputs.sha256
+	$(call SIM_VERILATE,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES),$(SIM_SMALL_DEFINE))
+
+sim: $(SIM_DIR)/verilator/$(SIM_TOP) $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
 	@mkdir -p $(SIM_DIR)/logs
 	@fail=0; total=0; \
-	for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/logs/$$run.log; start=$$(date +%s%N); \
-	  $(SIM_DIR)/verilator/$(SIM_TOP) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
-	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
-	  $(SIM_VERDICT); $(SIM_SUMMARY_LINE); \
-	done; \
+	$(call SIM_LOOP,$(SIM_DIR)/verilator/$(SIM_TOP),$(SIM_RUNS),$(SIM_DIR)/logs,); \
+	$(call SIM_LOOP,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP),$(SIM_SMALL_RUNS),$(SIM_DIR)/logs,_$(SIM_SMALL_ENTRIES)); \
 	printf 'verilator total %.2f s\n' $$(echo "$$total / 1000" | bc -l); exit $$fail
 
+# The small build alone, which the sign-off's bench does not run.
+sim-small: $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
+	@mkdir -p $(SIM_DIR)/logs
+	@fail=0; total=0; \
+	$(call SIM_LOOP,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP),$(SIM_SMALL_RUNS),$(SIM_DIR)/logs,_$(SIM_SMALL_ENTRIES)); \
+	exit $$fail
+
 # POPPY, FOUR STATES, ONE THREAD PER RUN
-SIM_POPPY := poppy sim --threads 1 --build-threads $(SIM_BUILD_JOBS) --cache $(SIM_DIR)/poppy/cache +define+FUNCTIONAL \
-             $(SIM_SOURCES) --top $(SIM_TOP)
+# The small build keeps a cache of its own.
+SIM_POPPY_CALL = poppy sim --threads 1 --build-threads $(SIM_BUILD_JOBS) --cache $(SIM_DIR)/poppy/$(1) +define+FUNCTIONAL $(2) \
+                 $(SIM_SOURCES) --top $(SIM_TOP)
+SIM_POPPY := $(call SIM_POPPY_CALL,cache,)
 
 sim-poppy: $(SIM_DIR)/inputs.sha256
 	@mkdir -p $(SIM_DIR)/poppy/logs
 	@fail=0; total=0; \
-	for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/poppy/logs/$$run.log; start=$$(date +%s%N); \
-	  $(SIM_POPPY) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
-	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
-	  $(SIM_VERDICT); $(SIM_SUMMARY_LINE); \
-	done; \
+	$(call SIM_LOOP,$(SIM_POPPY),$(SIM_RUNS),$(SIM_DIR)/poppy/logs,); \
+	$(call SIM_LOOP,$(call SIM_POPPY_CALL,cache_$(SIM_SMALL_ENTRIES),$(SIM_SMALL_DEFINE)),$(SIM_SMALL_RUNS),$(SIM_DIR)/poppy/logs,_$(SIM_SMALL_ENTRIES)); \
 	printf 'poppy total %.2f s\n' $$(echo "$$total / 1000" | bc -l); exit $$fail
 
 # Both resets from a random start state of the block, one run per seed.
@@ -80,7 +104,7 @@ sim-random: $(SIM_DIR)/inputs.sha256
 	@mkdir -p $(SIM_DIR)/poppy/logs
 	@fail=0; \
 	for seed in $(SIM_RANDOM_STARTS); do \
-	  run=random_start_$$seed; log=$(SIM_DIR)/poppy/logs/$$run.log; start=$$(date +%s%N); \
+	  name=random_start_$$seed; log=$(SIM_DIR)/poppy/logs/$$name.log; start=$$(date +%s%N); \
 	  $(SIM_POPPY) --two-state=random:$$seed --two-state-module sla +test=reset_both +period_ns=$(SIM_PERIOD) \
 	    > $$log 2>&1; status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
