@@ -73,7 +73,7 @@ Decisions made for the model
 * "Exactly the same target cores" compares the targets still to be reached. They equal the first targets while the entry is open.
 * A snoop never needs two entries: a hit has no victim and a miss has no forward. The model asserts it.
 * With two ways, NO_VICTIM cannot occur, because LAST_WAY keeps one way unlocked.
-* The bus sends no new snoop to the bank while a retried snoop that it has seen waits to be re-sent (``RESEND_FIRST``).
+* The bus sends no new snoop to the bank while a retried snoop that it has seen waits to be re-sent (``RESEND_FIRST``). The SLA interface also makes the bus wait, after a RETRY, for the responses of the snoops sent before it. Here a snoop is decided when it is sent, so that wait adds nothing.
 * With two entries and merges needing a free entry, a merge always goes into the only other entry, which is then the last one queued for its targets. The last-queued merge rule is therefore reached only with ``MERGE_NEEDS_ENTRY: false``, which lets an update merge with no entry free, and the seeded fault of that rule is run that way.
 
 What it leaves out
@@ -106,7 +106,7 @@ Decisions made for the model
 
 * Cores ask only for what the committed tag allows them: a read of a line they are not present in, a write of a line they are present in, a lock of a line they hold and do not own, an unlock of a line they own. Requests are made before even edges.
 * Acceptance and issue are one step, so the off-phase wait is modelled and the ingress queue is not.
-* The bus sees a RETRY decided at edge d from the issue slot at d + 3, so it may issue a new snoop at d + 1 (``RETRY_LATENCY``). Once it has seen a RETRY it re-sends before it sends new snoops, as in the message model. The RTL's bus can also send at d + 3, which only the message model's free ordering covers.
+* The bus sees a RETRY decided at edge d from the issue slot at d + 3, so it may issue a new snoop at d + 1 (``RETRY_LATENCY``). Once it has seen a RETRY it re-sends before it sends new snoops, as in the message model. It sends a new snoop as soon as every RETRY that it has seen is re-sent, without the SLA interface's wait for the responses of earlier snoops, so it is looser than a rule-keeping bus and covers one. The RTL's bus can also send at d + 3, which only the message model's free ordering covers.
 * Releases at the a3 edge are folded into the answer. A release at the a4 edge is not seen by that decision.
 
 What it leaves out

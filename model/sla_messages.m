@@ -6,9 +6,10 @@ const
   RETRY_DEPTH: 3;                       -- one per core plus the writer
   GHOST_DEPTH: 3;
 
-  -- As written, the interface lets the bus send a new snoop while retried ones wait,
-  -- and that breaks the order of snoops to a bank. True holds new snoops back until
-  -- every retried snoop of the bank that the bus has seen has been re-sent.
+  -- True holds new snoops back until every retried snoop of the bank that the bus has
+  -- seen has been re-sent, as the interface asks. Its other wait, for the responses of
+  -- snoops sent before a RETRY, always holds here, since a snoop is decided when sent.
+  -- False lets the bus send new snoops while retried ones wait, which breaks the order.
   RESEND_FIRST: true;
 
   -- True lets the bus see a RETRY only in a later step, or when the bank answers the
