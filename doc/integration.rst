@@ -11,7 +11,7 @@ Release 1.3 candidate
 
 The release 1.3 candidate mends five faults of release 1.2's function and lays the block out anew (SLA releases, section Release 1.3 candidate). It is not released, so release 1.2 stays current. The outline, ports, pins and pin order are release 1.1's, as in release 1.2. What changes for the chip:
 
-* Retries (SLA interface, Busy lines and retries). Each bank keeps a list of up to five retried snoop names and decides the snoops of a bank in the order in which the bus first sent them. The bus may present a new snoop to a bank before it has sampled a RETRY from that bank, and must send none while a retried snoop that it has sampled still waits to be re-sent. In release 1.2 a newer write sent in that window could be decided ahead of an older retried write to the same line, which then kept the older data.
+* Retries (SLA interface, Busy lines and retries). Each bank keeps a list of up to five retried snoop names and decides the snoops of a bank in the order in which the bus first sent them. The bus may present a new snoop to a bank before it has sampled a RETRY from that bank. After that RETRY it must send none until every snoop sent to the bank before it has been answered and each retried one re-sent, which release 1.2 did not ask. A bus that sends earlier gets responses out of the list's order and, at 10 entries, less than one update line per four clocks. In release 1.2 a newer write sent in that window could be decided ahead of an older retried write to the same line, which then kept the older data.
 * Delivery (SLA interface, Slot budgets). A core that holds its port no longer takes the line reads of the others, so a core that holds ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, starts a message within six periods of the slot table plus eight clocks however long the other cores hold their ports. In release 1.2 two cores that stalled their ports could keep a third from receiving anything. Against cores that take lines in the same clocks the round robin of the reads still gives no bound. A table that gives each core one slot in which no other core has budget bounds every core's wait to about one period of the table.
 * Register port resets (SLA interface, Register handshake and Reset and start-up). ``rst_n`` alone no longer touches ``reg_ack`` or ``reg_rdata``: it withdraws a request not yet acknowledged at the third ``reg_clk`` edge after it asserts (the fourth where it falls close to an edge), which is carried out once after the clear, and an acknowledged access keeps ``reg_ack`` high until the master drops ``reg_req``. ``reg_rst_n`` alone now applies a register write whole or not at all. In release 1.2 ``rst_n`` cleared these outputs between ``reg_clk`` edges, so a master slow to drop ``reg_req`` could have its acknowledged write started again and its next write lost, and ``reg_rst_n`` alone could apply part of a write.
 * ``scan_en``: its arrival at the scan enables and the clock gates' test enables is timed in neither mode (section Scan), as in every release.
@@ -466,7 +466,7 @@ Obligations of the bus and the cores
 * A snoop is named by its source agent and request id, and the bus must never have two snoops with the same name outstanding.
 * A sender keeps valid and the payload stable until the transfer, and never waits for ready before raising valid.
 * The bus must take every response. ``bus_rsp_valid`` has no ready.
-* The bus must re-send every snoop answered RETRY, and it must re-send the retried snoops of each bank in the order of their responses. The bank retries every snoop but the oldest retried one until that one comes back, so a bus that re-sends in another order only collects more retries.
+* The bus must re-send every snoop answered RETRY, and it must re-send the retried snoops of each bank in the order of their responses. After a RETRY from a bank it sends that bank no new snoop until all snoops sent to it before the RETRY have been answered and the retried ones re-sent. The bank retries every snoop but the oldest retried one until that one comes back, so a bus that re-sends in another order, or sends new snoops sooner, only collects more retries and loses update rate.
 * A core that receives NO_VICTIM for a read must not keep the line.
 * The cores must take their messages eventually (``coreN_upd_ready``), because retried snoops and unlock completions wait for delivery.
 * A core must always take ``coreN_lk_done``, which has no ready.

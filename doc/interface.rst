@@ -366,7 +366,7 @@ A snoop is also answered RETRY when it needs a merge-buffer entry and all 40 (``
 
 A RETRY may therefore come while an entry is still free for the snoop's own write. It does so only when the message of the response at t - 1 merged, or when the last beat of an entry was taken at t - 3 or t - 2. With every target core holding ``coreN_upd_ready`` low, 40 updates to different lines are accepted before the first RETRY, whether they follow each other on the link or not.
 
-When a bank answers RETRY, it lists the name (source and id) of that snoop behind the names that it lists already, unless the name is listed. While names are listed, the bank answers RETRY to every snoop but the one with the oldest listed name, and that name leaves the list when its snoop reaches the decision again and is not retried. The bus must re-send every retried snoop of a bank in the order of their responses, and it must send no new snoop to that bank while a retried one that it has sampled still waits to be re-sent. A snoop that the bus presents before it samples a RETRY is allowed. All snoops to a bank are then decided in the order in which the bus first sent them, and a stream of newer writes cannot starve a retried request on a busy line. A bus that keeps these rules never has more than five retried snoops of one bank waiting, which is what each bank can list. Lock commands are not affected by the list.
+When a bank answers RETRY, it lists the name (source and id) of that snoop behind the names that it lists already, unless the name is listed. While names are listed, the bank answers RETRY to every snoop but the one with the oldest listed name, and that name leaves the list when its snoop reaches the decision again and is not retried. The bus must re-send every retried snoop of a bank in the order of their responses. Once it has sampled a RETRY from a bank, it must send no new snoop to that bank until it has sampled the responses of all snoops that it sent to the bank before that RETRY and has re-sent every one of them that was retried. A snoop that the bus presents before it samples the RETRY is allowed. The responses of a bank then come in the order of its list, so each re-sent snoop reaches the decision behind the older listed ones and none is retried only for being out of turn. All snoops to a bank are decided in the order in which the bus first sent them, and a stream of newer writes cannot starve a retried request on a busy line. That order holds whatever the bus does, but a bus that sends a new snoop while an earlier one of the bank may still be retried gets responses out of list order, and each snoop that it then re-sends out of turn costs another response latency, so the buffer refills late and update delivery falls below one line per four clocks. A bus that keeps these rules never has more than five retried snoops of one bank waiting, which is what each bank can list. Lock commands are not affected by the list.
 
 Merging
 =======

@@ -277,7 +277,7 @@ Order is fixed at issue in the bank. A lock or unlock races with snoops only up 
 * Forwards and updates reach each core in decision order. A WRITE merges into an existing entry only if that entry is an update of the same line with exactly the same targets, is not closed, and is the last message queued for every one of its targets. Otherwise it takes a new entry. Merging anywhere else would let a later write overtake earlier messages to one core.
 * An entry closes when a port first takes its line, and a closed entry takes no merge, nor does an entry in the clock in which it is read. A read that every port refused leaves the entry open. A merge granted in the clock before a read lands its bytes at the edge at which the read starts, so the read carries them.
 * A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
-* When a bank answers RETRY it adds the snoop's name (source and id) to the back of its retry list, unless the name is listed already. While names are listed, the bank retries every snoop but the one of the oldest name, and that name leaves the list when its snoop comes back and is not retried. A snoop retried again keeps its place. All snoops to a bank are therefore decided in the order in which the bus first sent them, including those that the bus sent before it could see a RETRY, and newer snoops cannot starve a retried one. Lock commands are not affected by the list.
+* When a bank answers RETRY it adds the snoop's name (source and id) to the back of its retry list, unless the name is listed already. While names are listed, the bank retries every snoop but the one of the oldest name, and that name leaves the list when its snoop comes back and is not retried. A snoop retried again keeps its place. All snoops to a bank are therefore decided in the order in which the bus first sent them, including those that the bus sent before it could see a RETRY, and newer snoops cannot starve a retried one. A bus that keeps the retry rules of the SLA interface waits, after a RETRY, for the responses of all snoops that it sent to the bank before it, so its re-sends come back in list order and no snoop is retried only for being out of turn. Lock commands are not affected by the list.
 * Each bank lists five names. A bus that keeps the retry rules of the SLA interface sends a new snoop to a bank only when no RETRY that it has sampled waits to be re-sent. At that clock every listed snoop is still in the block or its RETRY is on the way. The ingress holds at most four snoops of the bank between acceptance and decision, and at most one RETRY of the bank has left the ingress without being sampled, because a snoop leaves the ingress one edge after its decision, the bus samples the RETRY one edge later, and the bank decides every other clock. When that RETRY exists the ingress holds at most three, since the edge at which it left took in at most one snoop. With the new snoop, at most five are waiting. A push into a full list is an assertion failure in simulation.
 * A decision that needs an entry goes ahead only under the free-entry rule described under Sizes and margins. Otherwise the snoop is retried.
 * A read miss from a core that replaces a valid way reports MISS_REPLACE with the victim's line address, and queues a SNOOP_INVALIDATE for every core in the victim's presence. Without it those cores would keep a line that the tags no longer track.
