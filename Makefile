@@ -63,7 +63,8 @@ flow: synth pnr-final
 	$(MAKE) equivalence EQ_NETLIST=build/flow/sla.v EQ_NAME=final EQ_SCAN_STITCHED=1 EQ_GOLDEN=build/synth/sla.v
 
 # CONTINUOUS INTEGRATION
-# Function checks of the RTL and testbench, the RTL's reset crossings, synthesis and its equivalence, the flow at
+# Function checks of the RTL and testbench, the testbench runs with the checks bound into the RTL and at the
+# smallest merge buffer, the RTL's reset crossings, synthesis and its equivalence, the flow at
 # full size to GDS, flow check, early sign-off, floorplan check, cell audit and the equivalence of the routed netlist.
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -73,6 +74,7 @@ signoff-early: build/flow/placed.def
 
 ci: cells
 	$(MAKE) signoff-function
+	$(MAKE) sim
 	$(MAKE) reset-crossings reset-crossings-fault
 	$(MAKE) synth
 	$(MAKE) equivalence
