@@ -862,6 +862,143 @@ proc balance_leaves {} {
 }
 balance_leaves
 
+# CLOCK TRUNK
+# The tree builder drives the root of clk to the middle of the core through single-load stages, and the
+# steps above can add to them: a buffer at the clock pin just ahead of the root buffer, and a corner buffer
+# on the trunk itself, which all registers then pay (run 020, first layout: a mean clock arrival of 2.47 ns
+# at sign-off against 2.15 ns in run 019). Trunk cells are sized up, such a buffer at the pin goes, and the
+# stage ahead of a corner takes the corner's place. Each change is kept only where it makes the mean
+# register arrival of clk earlier and leaves the trunk's slew within CLOCK_SLEW_REPAIR_LIMIT.
+proc trunk_cells {} {
+  set cells {}
+  set net [[$::block findBTerm clk] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$cell getMaster] getName]]} break
+    lappend cells $cell
+    set net [clock_output_net $cell]
+    if {$net eq "NULL" || $net eq ""} break
+  }
+  return $cells
+}
+proc trunk_state {} {
+  estimate_parasitics -placement
+  set slew 0.0
+  foreach cell [trunk_cells] { set slew [expr {max($slew, [worst_load_slew [clock_output_net $cell]])}] }
+  list [mean_arrival [dict keys $::trunk_registers]] $slew
+}
+# Takes a trunk cell out: its load goes onto its input net.
+proc bypass_trunk_cell {cell} {
+  set input [clock_input_net $cell]
+  set output [clock_output_net $cell]
+  set load_pin [lindex [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0]
+  $load_pin disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $load_pin connect $input
+}
+proc upsize_trunk {} {
+  set upsized 0
+  # Trunk cells below the largest size go up while that makes the registers earlier
+  foreach cell [trunk_cells] {
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$cell getMaster] getName] -> kind size]} continue
+    lassign [trunk_state] best
+    set best_master [[$cell getMaster] getName]
+    foreach larger {4 8 16} {
+      if {$larger <= $size} continue
+      $cell swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$larger]
+      lassign [trunk_state] after slew
+      if {$after < $best - 0.002 && $slew <= $::env(CLOCK_SLEW_REPAIR_LIMIT)} {
+        set best $after
+        set best_master sg13g2_${kind}_$larger
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best_master]
+    if {$best_master ne "sg13g2_${kind}_$size"} { incr upsized }
+  }
+  return $upsized
+}
+proc shorten_trunk {} {
+  set ::trunk_registers [clock_register_pins clk]
+  lassign [trunk_state] start slew
+  set removed 0
+  set moved 0
+  set upsized 0
+  incr upsized [upsize_trunk]
+  # A buffer pair with no wire between: the first goes
+  set cells [trunk_cells]
+  for {set i 0} {$i + 1 < [llength $cells]} {incr i} {
+    set cell [lindex $cells $i]
+    set next [lindex $cells [expr {$i + 1}]]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || ![string match sg13g2_buf_* [[$next getMaster] getName]]} continue
+    lassign [$cell getLocation] x1 y1
+    lassign [$next getLocation] x2 y2
+    if {abs($x1 - $x2) + abs($y1 - $y2) > 30 * [$::block getDbUnitsPerMicron]} continue
+    lassign [trunk_state] before
+    set name [$cell getName]
+    set input_net [clock_input_net $cell]
+    set master [[$cell getMaster] getName]
+    bypass_trunk_cell $cell
+    lassign [trunk_state] after slew
+    if {$after < $before && $slew <= $::env(CLOCK_SLEW_REPAIR_LIMIT)} {
+      incr removed
+      puts [format "Clock trunk: %s taken out, mean arrival %.3f to %.3f ns" $name $before $after]
+    } else {
+      insert_buffer -buffer_cell $master -net [$input_net getName] -buffer_name clock_trunk_buffer
+      set output [[lindex [lmap iterm [$input_net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0] getInst]
+      $output setLocation $x1 $y1
+      $output setPlacementStatus PLACED
+      [clock_output_net $output] setSigType CLOCK
+      [clock_output_net $output] setNonDefaultRule [$input_net getNonDefaultRule]
+      puts [format "Clock trunk: %s kept, mean arrival %.3f without it, slew %.3f ns" $name $after $slew]
+    }
+    break
+  }
+  # A corner buffer on the trunk takes the place of the single-load stage ahead of it
+  set cells [trunk_cells]
+  for {set i 1} {$i < [llength $cells]} {incr i} {
+    set corner [lindex $cells $i]
+    if {![string match clock_corner_buffer* [$corner getName]]} continue
+    set driver [lindex $cells [expr {$i - 1}]]
+    set upstream [clock_input_net $driver]
+    set source [$upstream getFirstOutput]
+    if {$source eq "NULL"} continue
+    lassign [[$source getInst] getLocation] sx sy
+    lassign [$corner getLocation] cx cy
+    if {[wire_blocked $sx $sy $cx $cy]} continue
+    lassign [trunk_state] before
+    lassign [$driver getLocation] dx dy
+    set name [$corner getName]
+    bypass_trunk_cell $corner
+    $driver setLocation $cx $cy
+    $driver setPlacementStatus PLACED
+    lassign [trunk_state] after slew
+    if {$after < $before && $slew <= $::env(CLOCK_SLEW_REPAIR_LIMIT)} {
+      incr moved
+      puts [format "Clock trunk: %s moved to the corner of %s, mean arrival %.3f to %.3f ns" [$driver getName] $name $before $after]
+    } else {
+      $driver setLocation $dx $dy
+      set output [clock_output_net $driver]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$output getName] -buffer_name clock_corner_buffer
+      set buffer [[lindex [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0] getInst]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      [clock_output_net $buffer] setSigType CLOCK
+      dict set ::paired_corners [$buffer getName] 1
+      [clock_output_net $buffer] setNonDefaultRule [$output getNonDefaultRule]
+      puts [format "Clock trunk: corner %s kept, mean arrival %.3f without it, slew %.3f ns" $name $after $slew]
+    }
+    break
+  }
+  incr upsized [upsize_trunk]
+  lassign [trunk_state] end
+  puts [format "Clock trunk: %d cells taken out, %d moved to a corner, %d taken a size up; mean register arrival %.3f to %.3f ns" \
+    $removed $moved $upsized $start $end]
+}
+shorten_trunk
+
 # REGISTER CLOCK INSERTION
 # In shift both clocks come from one tester source and every path between the domains is timed. The
 # reg_clk tree is a few stages, against the many of clk, so hold repair would pad each of these paths by
