@@ -135,7 +135,6 @@ export SRAM_HOLD_EXTRA      = 0.05
 export SETUP_SLACK_MARGIN   = 0.39
 export ROUTED_SETUP_MARGIN  = 0.42
 export ROUTED_HOLD_MARGIN   = 0.05
-export ROUTED_CLOCK_SKEW    = 0.2
 # Design repair keeps 10% from the capacitance and slew limits. Run 009 took 20%, after a port cell moved to
 # its pin left 695 fF on an sg13g2_buf_8 and 2.5 ns of slew that the kit's estimate values had passed;
 # port cells now stand at their pins, the estimates carry sign-off's wire values, and the routed repair
