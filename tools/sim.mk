@@ -7,10 +7,13 @@ SIM_RANDOM_STARTS ?= 11 22 33
 SIM_RUNS ?= workload idle_latency lock_race unlock_drain retry_order retry_rate budgets ecc registers reset_core \
             reset_reg reset_both review_cases
 
-# A second build at the smallest legal merge buffer runs the runs whose figures depend on its size.
+# A second build at the smallest legal merge buffer runs the runs whose figures depend on its size. Sign-off
+# allows its bench no parameter override, so that build takes a copy of the bench's top, written below,
+# that hands the reference model's size to the block.
 SIM_SMALL_ENTRIES := 10
 SIM_SMALL_RUNS ?= retry_rate
 SIM_SMALL_DEFINE := +define+SLA_MERGE_ENTRIES=$(SIM_SMALL_ENTRIES)
+SIM_SMALL_TOP := $(SIM_DIR)/small/sla_tb.sv
 
 # The kit's SRAM and cell models are simulation inputs only and never part of the bench's file list.
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -26,6 +29,7 @@ SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 # may not do and a netlist does not keep, so only these runs on the RTL add them.
 SIM_INTERNAL := tb/sla_reset_edges.sv tb/sla_sched_bound.sv
 SIM_SOURCES := $(SIM_KIT_MODELS) $(SIM_RTL) $(SIM_BENCH) $(SIM_INTERNAL)
+SIM_SMALL_SOURCES := $(subst tb/sla_tb.sv,$(SIM_SMALL_TOP),$(SIM_SOURCES))
 
 # A run passes when its last line, apart from the simulator's own closing lines, is BENCH PASS and nothing failed.
 define SIM_VERDICT
@@ -58,19 +62,25 @@ $(SIM_DIR)/inputs.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # VERILATOR, ONE THREAD PER RUN
-# $(1) is the build folder and $(2) the defines of the build.
+# $(1) is the build folder, $(2) the defines of the build and $(3) its sources.
 define SIM_VERILATE
 	rm -rf $(1)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 +define+FUNCTIONAL $(2) $(SIM_SOURCES) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 +define+FUNCTIONAL $(2) $(3) \
 	  --top-module $(SIM_TOP) --Mdir $(1) -j $(SIM_BUILD_JOBS) -o $(SIM_TOP) \
 	  > $(1).log 2>&1 || { tail -30 $(1).log; exit 1; }
 endef
 
 $(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_DIR)/inputs.sha256
-	$(call SIM_VERILATE,$(SIM_DIR)/verilator,)
+	$(call SIM_VERILATE,$(SIM_DIR)/verilator,,$(SIM_SOURCES))
 
-$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP): $(SIM_DIR)/inputs.sha256
-	$(call SIM_VERILATE,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES),$(SIM_SMALL_DEFINE))
+# The bench's top with the block at the reference model's size; the instance line must be found.
+$(SIM_SMALL_TOP): $(SIM_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	grep -q '^  sla dut ($$' tb/sla_tb.sv
+	sed 's/^  sla dut ($$/  sla #(.MERGE_ENTRIES(MERGE_ENTRIES)) dut (/' tb/sla_tb.sv > $@
+
+$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP): $(SIM_DIR)/inputs.sha256 $(SIM_SMALL_TOP)
+	$(call SIM_VERILATE,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES),$(SIM_SMALL_DEFINE),$(SIM_SMALL_SOURCES))
 
 sim: $(SIM_DIR)/verilator/$(SIM_TOP) $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
 	@mkdir -p $(SIM_DIR)/logs
@@ -89,14 +99,14 @@ sim-small: $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
 # POPPY, FOUR STATES, ONE THREAD PER RUN
 # The small build keeps a cache of its own.
 SIM_POPPY_CALL = poppy sim --threads 1 --build-threads $(SIM_BUILD_JOBS) --cache $(SIM_DIR)/poppy/$(1) +define+FUNCTIONAL $(2) \
-                 $(SIM_SOURCES) --top $(SIM_TOP)
-SIM_POPPY := $(call SIM_POPPY_CALL,cache,)
+                 $(3) --top $(SIM_TOP)
+SIM_POPPY := $(call SIM_POPPY_CALL,cache,,$(SIM_SOURCES))
 
-sim-poppy: $(SIM_DIR)/inputs.sha256
+sim-poppy: $(SIM_DIR)/inputs.sha256 $(SIM_SMALL_TOP)
 	@mkdir -p $(SIM_DIR)/poppy/logs
 	@fail=0; total=0; \
 	$(call SIM_LOOP,$(SIM_POPPY),$(SIM_RUNS),$(SIM_DIR)/poppy/logs,); \
-	$(call SIM_LOOP,$(call SIM_POPPY_CALL,cache_$(SIM_SMALL_ENTRIES),$(SIM_SMALL_DEFINE)),$(SIM_SMALL_RUNS),$(SIM_DIR)/poppy/logs,_$(SIM_SMALL_ENTRIES)); \
+	$(call SIM_LOOP,$(call SIM_POPPY_CALL,cache_$(SIM_SMALL_ENTRIES),$(SIM_SMALL_DEFINE),$(SIM_SMALL_SOURCES)),$(SIM_SMALL_RUNS),$(SIM_DIR)/poppy/logs,_$(SIM_SMALL_ENTRIES)); \
 	printf 'poppy total %.2f s\n' $$(echo "$$total / 1000" | bc -l); exit $$fail
 
 # Both resets from a random start state of the block, one run per seed.
