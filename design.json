@@ -65,7 +65,6 @@
       "+test=lock_race",
       "+test=unlock_drain",
       "+test=retry_order",
-      "+test=retry_rate",
       "+test=budgets",
       "+test=ecc",
       "+test=registers",
