@@ -728,7 +728,9 @@ eval $sram_retap_rounds
 # estimate here follows sign-off within 0.06 ns leaf by leaf. A leaf outside LEAF_EARLY before to LEAF_LATE
 # after the median takes the size of its kind that brings it and the leaves beside it nearest the window,
 # and an early leaf that is still early gets a buffer ahead of it. No change may leave a clock pin of the
-# leaves above the slew target, and the step is undone if the spread of the estimate does not shrink.
+# leaves above the slew target, and the step is undone if the spread of the estimate does not shrink. The
+# net that feeds a leaf is not checked: in run 020 a leaf taken from size 2 to 16 left that net at 150.8 ps
+# at the slow corner, over the 150 ps limit.
 proc remove_leaf_delay {buffer} {
   set upstream [[$buffer findITerm A] getNet]
   set middle [[$buffer findITerm X] getNet]
@@ -865,7 +867,7 @@ balance_leaves
 # CLOCK TRUNK
 # The tree builder drives the root of clk to the middle of the core through single-load stages, and the
 # steps above can add to them: a buffer at the clock pin just ahead of the root buffer, and a corner buffer
-# on the trunk itself, which all registers then pay (run 020, first layout: a mean clock arrival of 2.47 ns
+# on the trunk itself, which all registers then pay (run 020, first layout: a mean clock arrival of 2.48 ns
 # at sign-off against 2.15 ns in run 019). Trunk cells are sized up, such a buffer at the pin goes, and the
 # stage ahead of a corner takes the corner's place. Each change is kept only where it makes the mean
 # register arrival of clk earlier and leaves the trunk's slew within CLOCK_SLEW_REPAIR_LIMIT.
