@@ -317,3 +317,23 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.84 mm2
      - `019 <019_clock_skew_and_n2.rst>`_
+   * - release 1.3 run 020: leaf step on run 019's netlist (build/flow/leaf); layouts 1 and 2 of the mended netlist (leaf step; trunk step with the routed tree repair)
+     - r5; r6
+     - GDS; sign-off's slack check of each: spread 0.192 ns (leaf); 1: insertion 2.481 ns over the 2.2 ns goal; 2: spread 0.297 ns over 0.25 ns
+     - +0.632 (leaf); +0.490 (1); +0.473 (2)
+     - 0
+     - +0.052; +0.050; +0.047
+     - 0 after repair
+     - 0 (router)
+     - not measured
+     - `020 <020_starved_core_and_retry_rate.rst>`_
+   * - release 1.3 candidate (r6: least-recently-served line reads, queues' spare entries read as zero), layout 3 in build/flow/main
+     - r6
+     - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks fail on clock-tree slew (150.8 ps, one net)
+     - +0.457
+     - 0
+     - +0.051
+     - 0
+     - 0 with extra rules, LVS pass
+     - 2.88 mm2
+     - `020 <020_starved_core_and_retry_rate.rst>`_
