@@ -9,7 +9,7 @@ The figures below are of the final layout, the one with the clock slew repair an
 Release 1.3 candidate
 =====================
 
-The release 1.3 candidate mends five faults of release 1.2's function and two of its own first layout's RTL, and lays the block out anew (SLA releases, section Release 1.3 candidate). It is not released, so release 1.2 stays current. The outline, ports, pins and pin order are release 1.1's, as in release 1.2. What changes for the chip:
+The release 1.3 candidate mends six faults of release 1.2's function and one that its own retry list brought in, and lays the block out anew (SLA releases, section Release 1.3 candidate). It is not released, so release 1.2 stays current. The outline, ports, pins and pin order are release 1.1's, as in release 1.2. What changes for the chip:
 
 * Retries (SLA interface, Busy lines and retries). Each bank keeps a list of up to five retried snoop names and decides the snoops of a bank in the order in which the bus first sent them. The bus may present a new snoop to a bank before it has sampled a RETRY from that bank. After that RETRY it must send none until every snoop sent to the bank before it has been answered and each retried one re-sent, which release 1.2 did not ask. A bus that sends earlier gets responses out of the list's order and, at 10 entries, less than one update line per four clocks. In release 1.2 a newer write sent in that window could be decided ahead of an older retried write to the same line, which then kept the older data.
 * Delivery (SLA interface, Slot budgets). Line reads go to the core served least recently among those with budget and room, and a core that holds its port takes no reads from the others. A core that holds ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the slot table plus eight clocks, whatever the other cores do. In release 1.2 two cores that stalled their ports could keep a third from receiving anything.

@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 to 020) mends five faults of release 1.2's function and two that its own changes brought in, and lays the block out again. Its whole sign-off ends SIGNOFF PASS; its own clock-tree slew check fails on one net by 0.8 ps, it misses the round's cell-area, wire and repair-cell targets and it has had no ``--release`` run, so it is not released.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 to 020) mends six faults of release 1.2's function and one that its own retry list brought in, and lays the block out again. Its whole sign-off ends SIGNOFF PASS; its own clock-tree slew check fails on one net by 0.8 ps, it misses the round's cell-area, wire and repair-cell targets and it has had no ``--release`` run, so it is not released.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The figures below name the run that made them. The run records in the runs folde
 Release 1.3 candidate
 =====================
 
-The candidate for release 1.3 is the layout of run 020, layout 3 (`run 020 <../runs/020_starved_core_and_retry_rate.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends five faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019) and two faults that those changes brought in (run 020) and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs, evens out the branches it leads round them, and trims the trunk and the leaves. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
+The candidate for release 1.3 is the layout of run 020, layout 3 (`run 020 <../runs/020_starved_core_and_retry_rate.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends six faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019, one in run 020) and one that the retry list of run 018 brought in (run 020) and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs, evens out the branches it leads round them, and trims the trunk and the leaves. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
 
 **The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 020's layout with ``--record`` (build/signoff/record20) ended ``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, DRC with the kit's extra rules and LVS among the checks. The own checks fail on the clock-tree slew: one net behind a merge entry's clock gate reaches 150.8 ps at slow against 150 ps. The cell area (2.876 against 2.85 mm2), the wire (13.94 against 13.5 m) and the repair cells miss their targets, and no ``--release`` run was made. The views of run 020's layout are in views/1.3.
 

@@ -2,7 +2,7 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
-Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 020](runs/020_starved_core_and_retry_rate.rst), on runs [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with five faults mended (retry order, a core starved behind stalled ports, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), two faults that the candidate's own changes brought in mended (a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, the latter by a stricter bus rule), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS. The own checks fail on one clock net at 150.8 ps against the 150 ps slew limit. It is not released: it also misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
+Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 020](runs/020_starved_core_and_retry_rate.rst), on runs [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), one fault that the candidate's retry list brought in mended by a stricter bus rule (the update rate at 10 merge-buffer entries while writes are retried), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS. The own checks fail on one clock net at 150.8 ps against the 150 ps slew limit. It is not released: it also misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
 
 ![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
