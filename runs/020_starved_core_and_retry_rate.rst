@@ -2,7 +2,7 @@
 020: a starved core, the retry rate at 10 entries, the clock tree
 =================================================================
 
-Two faults of the release 1.3 candidate's function came in one issue: a core with budget in one slot got nothing while the other cores took lines in that slot, and at ``MERGE_ENTRIES`` 10 the update rate fell below one line per four clocks while writes were retried. This run mends both, corrects two sentences of the documents, and lays the block out again. The outline, pins, pin order, approved cells and goals stay as they were. All runs are of 2026-12-27, in build/flow/NAME of the main checkout at the flow's 5 threads; the candidate is build/flow/main.
+Two faults of the release 1.3 candidate's function came in one issue: a core with budget in one slot got nothing while the other cores took lines in that slot, which release 1.2's round robin of the line reads did too, and at ``MERGE_ENTRIES`` 10 the update rate fell below one line per four clocks while writes were retried, which release 1.2 did not do. This run mends both, corrects two sentences of the documents, and lays the block out again. The outline, pins, pin order, approved cells and goals stay as they were. All runs are of 2026-12-27, in build/flow/NAME of the main checkout at the flow's 5 threads; the candidate is build/flow/main.
 
 A core starved in a crowded slot
 ================================
