@@ -118,7 +118,7 @@ The figures are from sign-off's slack check (``signoff run signoff/sla.toml --on
 Candidate
 =========
 
-The candidate is layout 3, this checkout's flow in build/flow/main at 5 threads. The routed netlist is proved equal to synthesis's netlist, and synthesis's netlist to the RTL (EQUIVALENT). @CI@ The first whole sign-off stopped at once on sign-off's design check (13 bench runs against at most 12, and a parameter override in the bench's top); the retry-rate run went out of sign-off's bench list and the 10-entry build now takes a generated copy of the top. The whole sign-off with ``--record`` (build/signoff/record20, 2026-12-27 11:05 to 13:25 UTC, DRC with the kit's extra rules 8,056 s) ended:
+The candidate is layout 3, this checkout's flow in build/flow/main at 5 threads. The routed netlist is proved equal to synthesis's netlist, and synthesis's netlist to the RTL (EQUIVALENT). CI (``.ci/run``) on a clean clone of commit 113ee61 with an empty HOME passed in 35 min, beside the own checks, and rebuilt the candidate's DEF and netlist byte-equal; the commits after it change only documents and the run record. The first whole sign-off stopped at once on sign-off's design check (13 bench runs against at most 12, and a parameter override in the bench's top); the retry-rate run went out of sign-off's bench list and the 10-entry build now takes a generated copy of the top. The whole sign-off with ``--record`` (build/signoff/record20, 2026-12-27 11:05 to 13:25 UTC, DRC with the kit's extra rules 8,056 s) ended:
 
 ::
 
