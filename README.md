@@ -38,7 +38,7 @@ Release 1.2: run 016's `--release` sign-off, own checks and run 015's `make meas
 
 ## Closed and open
 
-Closed: releases 1.0 to 1.2 signed off and rebuilt by `make release-NAME`; the measurement of release 1.2's repair cells (run 017); in the candidate, four faults of release 1.2's function, each with a test that failed before its mend, the `scan_en` constraint note, the clock-pin slew, and eleven places of the interface and integration notes that left a reader guessing (run 018); the review's case N2, a write repeated after `rst_n` alone, with a test that failed before the mend; the clock-skew goal (0.400 to 0.244 ns) and the slow timing model within its bound again (run 019); a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, each with a test that failed before the mend, and two sentences of the interface and integration notes that the design did not keep (run 020).
+Closed: releases 1.0 to 1.2 signed off and rebuilt by `make release-NAME`; the measurement of release 1.2's repair cells (run 017); in the candidate, four faults of release 1.2's function, each with a test that failed before its mend, the `scan_en` constraint note, the clock-pin slew of that layout, and eleven places of the interface and integration notes that left a reader guessing (run 018); the review's case N2, a write repeated after `rst_n` alone, with a test that failed before the mend; the clock-skew goal (0.400 to 0.244 ns) and the slow timing model within its bound again (run 019); a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, each with a test that failed before the mend, and two sentences of the interface and integration notes that the design did not keep (run 020).
 
 Open, in full in [doc/releases.rst](doc/releases.rst):
 
