@@ -728,9 +728,10 @@ eval $sram_retap_rounds
 # estimate here follows sign-off within 0.06 ns leaf by leaf. A leaf outside LEAF_EARLY before to LEAF_LATE
 # after the median takes the size of its kind that brings it and the leaves beside it nearest the window,
 # and an early leaf that is still early gets a buffer ahead of it. No change may leave a clock pin of the
-# leaves above the slew target, and the step is undone if the spread of the estimate does not shrink. The
-# net that feeds a leaf is not checked: in run 020 a leaf taken from size 2 to 16 left that net at 150.8 ps
-# at the slow corner, over the 150 ps limit.
+# leaves above the slew target, and the step is undone if the spread of the estimate does not shrink. A
+# larger leaf also loads the net that feeds it, which a clock gate's size-2 output stage may drive: that net
+# may not end above the slew target, or above its slew before the change where it already was (a leaf taken
+# from size 2 to 16 behind a merge entry's gate had left that net at 150.8 ps at the slow corner).
 proc remove_leaf_delay {buffer} {
   set upstream [[$buffer findITerm A] getNet]
   set middle [[$buffer findITerm X] getNet]
@@ -776,16 +777,23 @@ proc arrival_spread {registers} {
   set arrivals [lsort -real [lmap pin [dict keys $registers] {get_property [get_pins $pin] arrival_max_rise}]]
   list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]
 }
-# The leaves on one net load each other's driver, so a change is judged on all of them.
+# The leaves on one net load each other's driver, so a change is judged on all of them: the summed miss, the
+# worst slew at the leaves' loads and the worst slew on the nets that feed them.
 proc group_state {group} {
   estimate_parasitics -placement
   set miss 0.0
   set slew 0.0
+  set feed 0.0
   foreach {inst pins} $group {
     set miss [expr {$miss + [leaf_miss [mean_arrival $pins]]}]
     set slew [expr {max($slew, [worst_load_slew [[leaf_output $inst] getNet]])}]
+    set feed [expr {max($feed, [worst_load_slew [[leaf_input $inst] getNet]])}]
   }
-  list $miss $slew
+  list $miss $slew $feed
+}
+# A feeding net may end at the slew target, or no worse than it was where it was above the target already
+proc feed_slew_allowed {feed feed_before} {
+  expr {$feed <= $::env(CLOCK_SLEW_TARGET) || $feed <= $feed_before + 0.001}
 }
 proc balance_leaves {} {
   set registers [clock_register_pins clk]
@@ -811,14 +819,14 @@ proc balance_leaves {} {
     set original [[$inst getMaster] getName]
     regexp {^(sg13g2_(?:buf|inv)_)[0-9]+$} $original -> kind
     set before [mean_arrival $pins]
-    lassign [group_state $group] best_miss
+    lassign [group_state $group] best_miss - feed_before
     set best $original
     foreach size {2 4 8 16} {
       set master $kind$size
       if {$master eq $original} continue
       replace_cell [$inst getName] $master
-      lassign [group_state $group] miss slew
-      if {$slew <= $::env(CLOCK_SLEW_TARGET) && $miss < $best_miss - 0.002} {
+      lassign [group_state $group] miss slew feed
+      if {$slew <= $::env(CLOCK_SLEW_TARGET) && [feed_slew_allowed $feed $feed_before] && $miss < $best_miss - 0.002} {
         set best $master
         set best_miss $miss
       }
@@ -830,6 +838,8 @@ proc balance_leaves {} {
     # An early leaf that no size brings into the window is delayed by a buffer ahead of it
     if {$mean < $::leaf_early - 0.01} {
       set input [leaf_input $inst]
+      set upstream [$input getNet]
+      set upstream_before [worst_load_slew $upstream]
       set units [$::block getDbUnitsPerMicron]
       lassign [$inst getLocation] x y
       set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
@@ -837,8 +847,10 @@ proc balance_leaves {} {
         -buffer_name clock_leaf_delay -net_name clock_leaf_delay_net]
       set db_buffer [$::block findInst [get_full_name $buffer]]
       [$input getNet] setSigType CLOCK
-      lassign [group_state [list $inst $pins]] miss slew
-      if {$miss < [leaf_miss $mean] && $slew <= $::env(CLOCK_SLEW_TARGET)} {
+      lassign [group_state [list $inst $pins]] miss slew feed
+      set upstream_after [worst_load_slew $upstream]
+      if {$miss < [leaf_miss $mean] && $slew <= $::env(CLOCK_SLEW_TARGET) && $feed <= $::env(CLOCK_SLEW_TARGET)
+          && [feed_slew_allowed $upstream_after $upstream_before]} {
         lappend added $db_buffer
       } else {
         remove_leaf_delay $db_buffer
