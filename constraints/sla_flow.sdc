@@ -32,6 +32,13 @@ set_max_fanout 8 [current_design]
 # The tree is built to the 150 ps clock-pin slew of the specification at the slow corner, the worst one.
 set_max_transition 0.150 -clock_path [all_clocks]
 
+# DATA PATHS
+# Data pins are held within 1.0 ns of slew at the slow corner. With the library's own limit alone the
+# routed block had 2,093 data pins between 1.0 and 2.13 ns, and on such wires the layout tool that writes
+# the timing models reads up to 8 ps less wire delay than the sign-off timer, which took the slow model
+# 11.8 ps past the views check's bound on one input hold (run 021).
+set_max_transition 1.0 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
