@@ -722,6 +722,7 @@ From run 017 the flow acts on the measurement of release 1.2's repair cells (run
 * ``scan_en`` tree by place (section Scan), in place of the placement repair's.
 * Repeater pairs: setup repair drives long nets through pairs of inverters, the first driving only the second. After the tree-stage repair each such pair becomes one buffer of the second inverter's drive, in its place and under its name (``flow/repeater_pairs.tcl``): 599 pairs and 3,467 um2 in run 017's attempt f. Pairs whose first inverter drives several loads stay.
 * Synthesis keeps its aim at the period (section Synthesis aim).
+* Data slew: the flow's constraints hold every data pin within 1.0 ns of slew at the slow corner, under the library's 2.5 ns. Without it run 021's layout had 2,093 data pins between 1.0 and 2.13 ns, and on such wires the layout tool that writes the timing models reads up to 8 ps less wire delay than the sign-off timer, which put the slow model outside its 10 ps bound. The limit cost about 800 buffers in the placement repair (run 022).
 
 Parasitics
 ----------
