@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 021; the candidates of runs 020, 019, 018 and 017 and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 022; the candidates of runs 021, 020, 019, 018 and 017 and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.88 mm2
      - `020 <020_starved_core_and_retry_rate.rst>`_
-   * - release 1.3 candidate (r6), leaf step checking the net that feeds a leaf, in build/flow/main
+   * - release 1.3 candidate (r6), leaf step checking the net that feeds a leaf
      - r6
      - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks fail on the slow timing model (11.8 ps, one input hold)
      - +0.447
@@ -347,3 +347,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.87 mm2
      - `021 <021_leaf_feed_slew.rst>`_
+   * - release 1.3 candidate (r6), data pins within 1.0 ns of slew, in build/flow/main
+     - r6
+     - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks exit 0
+     - +0.531
+     - 0
+     - +0.090
+     - not read
+     - 0 with extra rules, LVS pass
+     - 2.92 mm2
+     - `022 <022_data_slew_limit.rst>`_
