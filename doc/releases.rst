@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 to 021) mends six faults of release 1.2's function and one that its own retry list brought in, and lays the block out again. Its whole sign-off ends SIGNOFF PASS; its own check of the slow timing model fails on one input hold by 1.8 ps, it misses the round's cell-area, wire and repair-cell targets and it has had no ``--release`` run, so it is not released.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 to 022) mends six faults of release 1.2's function and one that its own retry list brought in, and lays the block out again. Its whole sign-off ends SIGNOFF PASS and its own checks pass; it misses the round's cell-area, wire and repair-cell targets and it has had no ``--release`` run, so it is not released.
 
 .. list-table::
    :header-rows: 1
@@ -13,8 +13,8 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - sign-off
    * - 1.3 candidate (not released)
      - this checkout
-     - run 021, with the function fixes
-     - SIGNOFF PASS at ``--record`` (run 021); slow timing model check failed by 1.8 ps on one input hold; cell-area, wire and repair-cell targets missed
+     - run 022, with the function fixes
+     - SIGNOFF PASS at ``--record`` (run 022); own checks pass; cell-area, wire and repair-cell targets missed
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
@@ -33,13 +33,13 @@ The figures below name the run that made them. The run records in the runs folde
 Release 1.3 candidate
 =====================
 
-The candidate for release 1.3 is the layout of run 021 (`run 021 <../runs/021_leaf_feed_slew.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends six faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019, one in run 020) and one that the retry list of run 018 brought in (run 020) and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs, evens out the branches it leads round them, and trims the trunk and the leaves. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
+The candidate for release 1.3 is the layout of run 022 (`run 022 <../runs/022_data_slew_limit.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends six faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019, one in run 020) and one that the retry list of run 018 brought in (run 020) and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs, evens out the branches it leads round them, and trims the trunk and the leaves. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
 
-**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 021's layout with ``--record`` (build/signoff/record21) ended ``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, DRC with the kit's extra rules and LVS among the checks. The own checks fail on the slow timing model: it reads ``bus_req_cmd[33]`` hold 11.8 ps pessimistic against the 10 ps bound. The cell area (2.874 against 2.85 mm2), the wire (13.92 against 13.5 m) and the repair cells miss their targets, and no ``--release`` run was made. The views of run 021's layout are in views/1.3.
+**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 022's layout with ``--record`` (build/signoff/record22) ended ``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, DRC with the kit's extra rules and LVS among the checks, and the own checks pass. The cell area (2.921 against 2.85 mm2), the wire (13.92 against 13.5 m) and the repair cells miss their targets, and no ``--release`` run was made. The views of run 022's layout are in views/1.3.
 
 .. figure:: layout_1_3.png
 
-   Placement of the release 1.3 candidate by unit (run 021)
+   Placement of the release 1.3 candidate by unit (run 022)
 
 What changed
 ------------
@@ -49,7 +49,7 @@ What changed
 * Bus rule: after a RETRY from a bank the bus sends that bank no new snoop until every snoop sent before the RETRY has been answered and each retried one re-sent, which keeps one update line per four clocks at 10 merge-buffer entries (run 020; SLA interface, Busy lines and retries).
 * Register handshake: each domain's reset reaches the other's handshake flops through a two-flop synchronizer and withdraws the request level at that domain's clock edge, so ``reg_rst_n`` alone applies a write whole or not at all and ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges. ``rst_n`` alone leaves ``reg_ack`` to fall with ``reg_req`` and keeps ``reg_rdata``, so a write acknowledged before it is not started again and the next one is not lost (review case N2, run 019; SLA interface, Register handshake and Reset and start-up).
 * Constraints: the flow's comment on ``scan_en`` claimed that shift times its setup. Neither mode does, and the integration notes say so.
-* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps, and evens out the branches that it leads round them, which brings the spread of clock arrival within 0.25 ns (run 019). It then sizes the clock trunk and drops a stage at the pin and at a corner on the trunk, which brings the mean arrival within 2.2 ns, and resizes the leaves furthest from the median, each within the slew target on its own loads and on the net that feeds it (runs 020 and 021). The routed tree repair is no longer run. Scan stitching no longer ends the register-port chain on a synchronizer's first stage. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
+* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps, and evens out the branches that it leads round them, which brings the spread of clock arrival within 0.25 ns (run 019). It then sizes the clock trunk and drops a stage at the pin and at a corner on the trunk, which brings the mean arrival within 2.2 ns, and resizes the leaves furthest from the median, each within the slew target on its own loads and on the net that feeds it (runs 020 and 021). Data pins are held within 1.0 ns of slew at slow, so that the timing models follow the sign-off timer (run 022). The routed tree repair is no longer run. Scan stitching no longer ends the register-port chain on a synchronizer's first stage. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
 * Documents: eleven places of the SLA interface and the integration notes where a reader had to guess now give the rule, and two that the design did not keep are corrected (the merge rule of an open entry, the budget per slot for one update line per four clocks; run 020).
 
 .. list-table::
@@ -57,35 +57,35 @@ What changed
 
    * - figure
      - target of the round
-     - candidate (run 021)
+     - candidate (run 022)
      - release 1.2
    * - setup, hold, every mode and corner
      - +0.39 ns, 0
-     - +0.447, +0.059 ns
+     - +0.531, +0.090 ns
      - +0.442, +0.117 ns
    * - clock insertion, skew, port skew
      - 2.2, 0.25, 0.5 ns
-     - 2.168, 0.234, 0.100 ns
+     - 1.997, 0.223, 0.090 ns
      - 2.123, 0.152, 0.086 ns
    * - tree cells, slew at every tree pin and corner
      - fewer than 9,185, 150 ps
-     - 6,375, 145.2 ps
+     - 6,216, 149.5 ps
      - 6,698, 142.8 ps
    * - power at the workload, IR drop
      - 238 mW, 3%
-     - 222.8 mW, 0.13%
+     - 225.5 mW, 0.13%
      - 227.0 mW, 0.18%
    * - cell area, routed wire
      - 2.85 mm2, 13.5 m
-     - **2.874 mm2**, **13.92 m**
+     - **2.921 mm2**, **13.92 m**
      - 2.902 mm2, 15.37 m
    * - repair and port cells
      - 16,000
-     - **23,244**
+     - **25,583**
      - 28,161
    * - timing models against the flat block
      - 10 ps
-     - **11.8** / 6.5 / 4.2 ps
+     - 8.2 / 5.3 / 3.8 ps
      - 7.7 / 3.1 / 2.7 ps
    * - snoops, update lines per clock; idle latency; burst
      - 1.0, 1.0; 8 clocks; 40
@@ -103,11 +103,12 @@ What changed
 Open in the candidate
 ---------------------
 
-* The slow timing model reads ``bus_req_cmd[33]`` hold 11.8 ps pessimistic against the 10 ps bound (run 021). The layout tool, which writes the models, reads 8.2 ps less delay than the sign-off timer on the 0.62 pF wire from the repair's gate ``remap118978`` to ``u_ingress.accepted_op[10]``, whose slew reaches 1.6 ns at slow; 2,093 data pins see over 1 ns at slow. The slow model of run 018's layout read 14.7 ps on two input holds, not traced.
-* The skew goal is met by 16 ps (0.234 ns) and the insertion goal by 32 ps (2.168 ns), on this layout only.
-* Cell area (2.874 against 2.85 mm2), wire and repair cells, as above and in signoff/pending.
-* Hold chains over 1 ns: 23, from the register port into ``u_regs``; 3 are needed at sign-off (``reg_clk`` to ``clk`` in shift) and 20 meet hold without their cells in every mode, under the flow's 0.05 ns hold margin (``make measure``, run 021).
-* The flow's correlation with sign-off is not measured: ``make measure-correlation`` stopped at its first test, where the open timer read the worst setup slack 0.3 ps from sign-off's (run 021).
+* The 1.0 ns data-slew limit brought the slow timing model within its bound (11.8 ps on run 021's layout, 8.2 ps now) and cost 0.047 mm2 of cell area and 2,339 repair and port cells (run 022).
+* The clock-tree slew at slow is 0.5 ps within its limit (149.5 ps), on the trunk.
+* The skew goal is met by 27 ps (0.223 ns) and the insertion goal by 203 ps (1.997 ns), on this layout only.
+* Cell area (2.921 against 2.85 mm2), wire and repair cells, as above and in signoff/pending.
+* Hold chains over 1 ns: 29, all from the register port into ``u_regs``; 1 is needed at sign-off (``reg_clk`` to ``clk`` in shift) and 28 meet hold without their cells in every mode, by 0.02 ns in shift, under the flow's 0.05 ns hold margin (``make measure``, run 022).
+* The flow's correlation with sign-off is not measured on the layouts of runs 018 to 022: on run 021's, ``make measure-correlation`` stopped at its first test, where the open timer read the worst setup slack 0.3 ps from sign-off's.
 * The bound on the line reads is argued in the SLA interface and checked in every run of the bench, not proved.
 * The routed netlist is proved equal to synthesis's netlist, and that to the RTL. The proof in one step ended without an answer in run 018 and was not tried again.
 
