@@ -21,7 +21,7 @@ Only the tree step and what follows it were run again (``make flow``: the inputs
 Candidate
 =========
 
-The candidate is this layout, this checkout's flow in build/flow/main at 5 threads. The whole sign-off with ``--record`` (build/signoff/record21, 2026-12-27 14:58 to 17:02 UTC, DRC with the kit's extra rules 6,050 s) ended:
+This layout was the candidate until run 022; the flow of commit 40a9d75 makes it at 5 threads (kept in build/flow/main_021 of the main checkout). The whole sign-off with ``--record`` (build/signoff/record21, 2026-12-27 14:58 to 17:02 UTC, DRC with the kit's extra rules 6,050 s) ended:
 
 ::
 
@@ -96,7 +96,7 @@ Measurement
 Not run, or not done
 ====================
 
-* The slow timing model misses its 10 ps bound by 1.8 ps on one input hold (above), so the candidate does not pass the own checks and does not close the issue. Mending it needs a layout in which such wires are not driven this slowly, or a model writer whose wire delays follow the sign-off timer's, and then a whole sign-off again.
+* The slow timing model misses its 10 ps bound by 1.8 ps on one input hold (above), so the candidate does not pass the own checks and does not close the issue. Mending it needs a layout in which such wires are not driven this slowly, or a model writer whose wire delays follow the sign-off timer's, and then a whole sign-off again. Run 022 gives the flow a data-slew limit for it.
 * No ``--release`` run and no ``make release-1.3``: the candidate misses the round's cell-area, wire and repair-cell targets (signoff/pending), and the check above.
 * The flow's correlation with sign-off is not measured (above).
 * The other open points of run 020 stay as they were: the six-period bound of the line reads is argued and simulated, not proved; the one-step equivalence to the RTL was not tried again; the retry-rate run does not check core 3's one 5-clock gap at 10 entries; mutant 17 survives.
