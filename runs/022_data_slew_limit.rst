@@ -52,6 +52,8 @@ The candidate is this layout, this checkout's flow in build/flow/main at 5 threa
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record
 
+CI (``.ci/run``) on a clean clone of commit 48cece8 with an empty HOME passed in 22 min and rebuilt the candidate's DEF and netlist byte-equal; the commits after it change only documents and run records.
+
 The own checks (``make own-checks-log CLOCK_TREE_JOBS=1``, build/checks/own_checks.log, beside the sign-off's DRC) exit 0: the clock-tree slew at every pin, corner and mode (worst 149.5 ps at slow), the timing models within 8.2, 5.3 and 3.8 ps of the flat block, the LEF pins, the reset-crossing listing, scan shift, four-state runs, audits, flow and floorplan checks pass, and each bad-input run fails as it must. The worst-path report reads setup +0.540 ns in func at slow and hold +0.090 ns at fast.
 
 .. list-table::
