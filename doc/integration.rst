@@ -459,7 +459,7 @@ The reset values form a working slot table: one slot of 16 clocks (``SLOT_LENGTH
 
 Every core must have a budget above zero in at least one slot from 0 to ``LAST_SLOT``. A core without one never receives a message, and any snoop retried because of its pending messages is retried forever. Writing the slots before SLOT_CONFIG avoids using a slot that still holds an old value.
 
-A budget counts messages, and an update holds its port for four clocks, so a port starts at most one update in any four clocks. To keep one update line per four clocks to a core, give it a budget of at least (``SLOT_LENGTH`` + 6) / 4, rounded down, in every used slot, which needs a ``SLOT_LENGTH`` of 57 or less. The two clocks beyond the slot's length are needed because a port reads its next line two clocks before the line starts, and only while its core has budget left in the slot. A larger budget in one slot does not make up for a smaller one in another. For example, with two slots of four clocks, budgets 2 and 2 deliver one update line per four clocks, budgets 1 and 1 fall short of that, and budgets 2 and 0 add up to one message per four clocks but deliver about one update line per eight clocks. The reset values allow 15 messages in 16 clocks, well over the 4 updates that a port can carry in that time.
+A budget counts messages, and an update holds its port for four clocks, so a port starts at most one update in any four clocks. To keep one update line per four clocks to a core, a budget of (``SLOT_LENGTH`` + 6) / 4, rounded down, in every used slot is enough, which needs a ``SLOT_LENGTH`` of 57 or less. The two clocks beyond the slot's length are needed because a port reads its next line two clocks before the line starts, and only while its core has budget left in the slot. On some slot lengths a smaller budget keeps the rate too: in slots of four clocks a budget of 1 does. A larger budget in one slot does not make up for a smaller one in another. For example, with two slots of three clocks, budgets 2 and 2 deliver one update line per four clocks and budgets 1 and 1 fall short of that. With two slots of four clocks, budgets 2 and 0 add up to one message per four clocks but deliver about one update line per eight clocks. The reset values allow 15 messages in 16 clocks, well over the 4 updates that a port can carry in that time.
 
 Obligations of the bus and the cores
 ====================================
