@@ -271,6 +271,7 @@ module sla #(
   logic [1:0][3:0] ans_targets;
   logic [1:0][ME-1:0] ans_match;
   logic [5:0] free_count;
+  logic [5:0] room_count;
   logic new_valid;
   logic [1:0] dec_valid;
   logic [1:0] dec_msg_valid;
@@ -289,6 +290,7 @@ module sla #(
   logic [1:0] tag_ue_event;
   logic [1:0] retry_event;
   logic [1:0] retry_held;
+  logic [1:0][1:0] bank_claims;
   logic [1:0] inject_taken;
   logic inject_arm;
   logic [5:0] inject_bit_a;
@@ -321,7 +323,10 @@ module sla #(
       .ans_targets(ans_targets[bank]),
       .ans_match(ans_match[bank]),
       .free_count(free_count),
+      .room_count(room_count),
       .write_pending(new_valid),
+      .other_claims(bank_claims[1 - bank]),
+      .claims(bank_claims[bank]),
       .entry_release(entry_release),
       .dec_valid(dec_valid[bank]),
       .dec_bus(dec_bus[bank]),
@@ -402,6 +407,8 @@ module sla #(
   logic [3:0] port_empty;
   logic [3:0] port_done;
   logic [3:0][IB-1:0] port_done_index;
+  logic [3:0] port_finishing;
+  logic [3:0][IB-1:0] port_finishing_index;
 
   sla_merge_buf #(
     .MERGE_ENTRIES(ME)
@@ -414,6 +421,7 @@ module sla #(
     .ans_targets(ans_targets),
     .ans_match(ans_match),
     .free_count(free_count),
+    .room_count(room_count),
     .entry_release(entry_release),
     .dec_valid(dec_valid),
     .dec_msg_valid(dec_msg_valid),
@@ -445,7 +453,9 @@ module sla #(
     .read_mask(read_mask),
     .read_poison(read_poison),
     .done(port_done),
-    .done_index(port_done_index)
+    .done_index(port_done_index),
+    .finishing(port_finishing),
+    .finishing_index(port_finishing_index)
   );
 
   sla_sched #(
@@ -522,6 +532,8 @@ module sla #(
       .empty(port_empty[core]),
       .done(port_done[core]),
       .done_index(port_done_index[core]),
+      .finishing(port_finishing[core]),
+      .finishing_index(port_finishing_index[core]),
       .upd_valid(upd_valid_pin[core]),
       .upd_ready(upd_ready_pin[core]),
       .upd_kind(upd_kind_pin[core]),

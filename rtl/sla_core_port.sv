@@ -32,6 +32,8 @@ module sla_core_port #(
   output logic empty,
   output logic done,                   // last beat was taken at the previous edge
   output logic [INDEX_BITS-1:0] done_index,
+  output logic finishing,              // beat on the pins is the last, or a later beat of an update than the first
+  output logic [INDEX_BITS-1:0] finishing_index,
 
   // CORE PINS
   output logic upd_valid,
@@ -205,6 +207,11 @@ module sla_core_port #(
       held <= 1'b1;
     end
   end
+
+  // A message whose beat on the pins is its last or beat 1 or later has its last beat taken within three edges if the
+  // core keeps its ready high.
+  assign finishing = upd_valid && (out_last || upd_beat != 2'd0);
+  assign finishing_index = out_index;
 
   assign free_soon = (!line_valid || line_kind != MSG_UPDATE || line_beat[1]) && !held;
   assign unstarted = line_valid && line_beat == 2'd0;

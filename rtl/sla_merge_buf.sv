@@ -15,6 +15,7 @@ module sla_merge_buf #(
   output logic [1:0][3:0] ans_targets,
   output logic [1:0][MERGE_ENTRIES-1:0] ans_match,
   output logic [5:0] free_count,
+  output logic [5:0] room_count,
   output logic [MERGE_ENTRIES-1:0] entry_release,
 
   // DECISIONS AND STAGED LINES
@@ -54,7 +55,9 @@ module sla_merge_buf #(
 
   // DELIVERED MESSAGES
   input  logic [3:0] done,
-  input  logic [3:0][INDEX_BITS-1:0] done_index
+  input  logic [3:0][INDEX_BITS-1:0] done_index,
+  input  logic [3:0] finishing,
+  input  logic [3:0][INDEX_BITS-1:0] finishing_index
 );
 
   import sla_pkg::*;
@@ -203,11 +206,37 @@ module sla_merge_buf #(
     end
   end
 
+  // ROOM
+  // The free entries counted two clocks ahead: those free at the start of the clock, and those whose every remaining
+  // target core is taking the last beats of their message, which are released within two more clocks if those cores
+  // keep taking beats. The tag pipelines hold a bus snoop back while its entry may not be there at its decision.
+  logic [ME-1:0] ending;
+  logic [5:0] ending_count;
+
+  for (genvar entry = 0; entry < ME; entry++) begin : g_ending
+    logic [3:0] ending_core;
+
+    for (genvar core = 0; core < 4; core++) begin : g_core
+      assign ending_core[core] = finishing[core] && finishing_index[core] == INDEX_BITS'(entry);
+    end
+
+    assign ending[entry] = valid[entry] && keep[entry] != 4'b0 && (keep[entry] & ~ending_core) == 4'b0;
+  end
+
+  always_comb begin
+    ending_count = '0;
+    for (int entry = 0; entry < ME; entry++) begin
+      ending_count = ending_count + 6'(ending[entry]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_count <= 6'(ME);
+      room_count <= 6'(ME);
     end else begin
       free_count <= free_after - 6'(new_alloc);
+      room_count <= free_after - 6'(new_alloc) + ending_count;
     end
   end
 

@@ -25,7 +25,10 @@ module sla_tag_pipe
   input  logic [3:0] ans_targets,
   input  logic [MERGE_ENTRIES-1:0] ans_match,
   input  logic [5:0] free_count,
+  input  logic [5:0] room_count,
   input  logic write_pending,
+  input  logic [1:0] other_claims,
+  output logic [1:0] claims,
   input  logic [MERGE_ENTRIES-1:0] entry_release,
   output logic dec_valid,
   output logic dec_bus,
@@ -125,9 +128,23 @@ module sla_tag_pipe
     assign lock_request[n] = lk_valid[n] && (lk_line[n][0] == 1'(BANK));
   end
 
+  // ENTRY ROOM
+  // A bus snoop issues only while the merge buffer's room (free entries, with those that the cores are about to
+  // release) exceeds the entries that the bus operations ahead of it can take before its decision: the entry write of
+  // this clock, the other bank's operations at a3 and a1, and this bank's at a2. With none of them in flight it issues
+  // at once, and at its decision it is retried if it needs an entry and none is free.
+  logic [2:0] claims_ahead;
+  logic entry_room;
+  logic bus_ready;
+
+  assign claims = {a3_valid && !a3_op.lock, a1_valid && !a1_op.lock};
+  assign claims_ahead = 3'(write_pending) + 3'(other_claims[1]) + 3'(a2_valid && !a2_op.lock) + 3'(other_claims[0]);
+  assign entry_room = (room_count > 6'(claims_ahead)) || (claims_ahead == 3'd0);
+  assign bus_ready = bus_valid && entry_room;
+
   assign lock_any = |lock_request;
-  assign grant_bus = bus_valid && !(lock_any && lock_turn);
-  assign issue = issue_slot && !clearing && (bus_valid || lock_any);
+  assign grant_bus = bus_ready && !(lock_any && lock_turn);
+  assign issue = issue_slot && !clearing && (bus_ready || lock_any);
   assign bus_pop = issue && grant_bus;
 
   always_comb begin
