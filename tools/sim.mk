@@ -96,6 +96,19 @@ sim-small: $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
 	$(call SIM_LOOP,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP),$(SIM_SMALL_RUNS),$(SIM_DIR)/logs,_$(SIM_SMALL_ENTRIES)); \
 	exit $$fail
 
+# KNOWN MISSES
+# Runs whose failure is a miss of the design listed in the README's open items. They stay out of make sim, and
+# so out of CI, and fail until the miss is mended. Each runs in both builds.
+SIM_MISS_RUNS ?= rate_four_cores
+
+.PHONY: sim-misses
+sim-misses: $(SIM_DIR)/verilator/$(SIM_TOP) $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
+	@mkdir -p $(SIM_DIR)/logs
+	@fail=0; total=0; \
+	$(call SIM_LOOP,$(SIM_DIR)/verilator/$(SIM_TOP),$(SIM_MISS_RUNS),$(SIM_DIR)/logs,); \
+	$(call SIM_LOOP,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP),$(SIM_MISS_RUNS),$(SIM_DIR)/logs,_$(SIM_SMALL_ENTRIES)); \
+	exit $$fail
+
 # POPPY, FOUR STATES, ONE THREAD PER RUN
 # The small build keeps a cache of its own.
 SIM_POPPY_CALL = poppy sim --threads 1 --build-threads $(SIM_BUILD_JOBS) --cache $(SIM_DIR)/poppy/$(1) +define+FUNCTIONAL $(2) \
