@@ -107,9 +107,17 @@ puts "Clock sinks across macros: $blocked_sinks, moved $moved_sinks"
 # SRAM CLOCK TAPS
 # The macros' clock pins must lead the flops that capture their read data by SRAM_CLOCK_LEAD. Built by the
 # tree builder as a latency on the pins, that lead held every register back by as much, so the tree is built
-# balanced and each macro's clock pin is then moved up its branch, to the net of the same polarity whose
-# arrival is nearest the capture flops' mean less the lead, through a buffer beside the macro. A net that
-# already drives eight loads is passed over, to keep the fanout limit.
+# balanced and each macro's clock pin is then moved up its branch, to the net whose arrival is nearest the
+# capture flops' mean less the lead, through a buffer beside the macro, or an inverter where that net carries
+# the clock inverted. A net that already drives eight loads is passed over, to keep the fanout limit. Taps of
+# one polarity alone found nothing nearer than 0.33 ns of lead on run 023's first layout, where four
+# inverting stages stood between the nearest buffered nets (1.72 and 0.93 ns against an aim of 1.36 ns).
+proc clock_edge_arrival {pin_name inverted} {
+  get_property [get_pins $pin_name] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+}
+proc tap_output {inst} {
+  expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? [$inst findITerm Y] : [$inst findITerm X]}
+}
 proc sram_capture_mean {inst} {
   set capture {}
   foreach iterm [$inst getITerms] {
@@ -158,16 +166,18 @@ foreach inst $srams {
   set net [$clock_pin getNet]
   set best {}
   set best_error 1e9
+  set best_inverted 0
   set inverted 0
   for {set level 0} {$level < 24} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set arrival [clock_edge_arrival [$driver getName] $inverted]
     set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
     set error [expr {abs($arrival - $target) + ([driver_blocked $driver $clock_pin] ? $::tap_blocked_penalty : 0)}]
-    if {!$inverted && $loads < 8 && $error < $best_error && [tap_within_reach $driver $clock_pin]} {
+    if {$loads < 8 && $error < $best_error && [tap_within_reach $driver $clock_pin]} {
       set best $net
       set best_error $error
+      set best_inverted $inverted
     }
     set cell [[[$driver getInst] getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
@@ -178,7 +188,8 @@ foreach inst $srams {
     set net [$input getNet]
   }
   if {$best eq {} || $best eq [$clock_pin getNet]} continue
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_tap_[incr ::sram_taps]]
+  set tap_cell [expr {$best_inverted ? "sg13g2_inv_8" : "sg13g2_buf_8"}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] sram_clock_tap_[incr ::sram_taps]]
   set tap [odb::dbNet_create $block sram_clock_tap_net_$::sram_taps]
   $tap setSigType CLOCK
   # The buffer stands beside the driver of the tapped net and drives the wire to the macro itself. Set
@@ -190,7 +201,7 @@ foreach inst $srams {
   set old [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $tap
-  [$buffer findITerm X] connect $tap
+  [tap_output $buffer] connect $tap
 
   # A leaf buffer left without loads goes
   while {[llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
@@ -201,8 +212,8 @@ foreach inst $srams {
     odb::dbNet_destroy $old
     set old $upstream
   }
-  puts [format "SRAM clock tap %s: capture flops at %.3f ns, tapped %s at %.3f ns" [$inst getName] $mean \
-    [$best getName] [get_property [get_pins [[$best getFirstOutput] getName]] arrival_max_rise]]
+  puts [format "SRAM clock tap %s: capture flops at %.3f ns, tapped %s at %.3f ns through %s" [$inst getName] $mean \
+    [$best getName] [clock_edge_arrival [[$best getFirstOutput] getName] $best_inverted] $tap_cell]
 }
 
 # CLOCK SLEW REPAIR
@@ -440,6 +451,8 @@ proc pair_corner_buffers {} {
   foreach entry [lsort -integer -index 0 $corners] {
     if {[dict exists $::paired_corners [lindex $entry 1]]} continue
     set corner [$::block findInst [lindex $entry 1]]
+    # A corner buffer that an earlier corner's branch gave up as a stage is gone.
+    if {$corner eq "NULL"} continue
     dict set ::paired_corners [$corner getName] 1
     set loads [clock_loads $corner]
     if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock]} continue
@@ -662,23 +675,27 @@ foreach inst $srams {
   set pin_arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
   set lead [expr {$mean - $pin_arrival}]
   if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= 0.05} continue
-  set tap_input [[$tap_driver getInst] findITerm A]
+  set tap_inst [$tap_driver getInst]
+  set tap_inverting [string match sg13g2_inv_* [[$tap_inst getMaster] getName]]
+  set tap_input [$tap_inst findITerm A]
   set current [$tap_input getNet]
-  set tap_delay [expr {$pin_arrival - [get_property [get_pins [$tap_input getName]] arrival_max_rise]}]
+  set tap_delay [expr {$pin_arrival - [clock_edge_arrival [$tap_input getName] $tap_inverting]}]
   set target [expr {$mean - $::env(SRAM_CLOCK_LEAD) - $tap_delay}]
   set net $current
   set best {}
   set best_error 1e9
-  set inverted 0
+  set best_inverted $tap_inverting
+  set inverted $tap_inverting
   for {set level 0} {$level < 24} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
-    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set arrival [clock_edge_arrival [$driver getName] $inverted]
     set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
     set error [expr {abs($arrival - $target) + ([driver_blocked $driver $clock_pin] ? $::tap_blocked_penalty : 0)}]
-    if {!$inverted && ($net eq $current || ($loads < 8 && [tap_within_reach $driver $clock_pin])) && $error < $best_error} {
+    if {($net eq $current || ($loads < 8 && [tap_within_reach $driver $clock_pin])) && $error < $best_error} {
       set best $net
       set best_error $error
+      set best_inverted $inverted
     }
     set cell [[[$driver getInst] getMaster] getName]
     if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
@@ -689,10 +706,17 @@ foreach inst $srams {
     set net [$input getNet]
   }
   if {$best eq {} || $best eq $current} continue
+  # A tap that changes polarity changes its cell between a buffer and an inverter
+  if {$best_inverted != $tap_inverting} {
+    set tap_name [$tap_inst getName]
+    replace_clock_cell $tap_inst [expr {$best_inverted ? "sg13g2_inv_8" : "sg13g2_buf_8"}]
+    set tap_inst [$block findInst $tap_name]
+    set tap_input [$tap_inst findITerm A]
+  }
   $tap_input disconnect
   $tap_input connect $best
-  tap_beside_driver [$tap_driver getInst] $best
-  [$tap_driver getInst] setPlacementStatus PLACED
+  tap_beside_driver $tap_inst $best
+  $tap_inst setPlacementStatus PLACED
   incr retapped
   set old $current
   while {[llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
