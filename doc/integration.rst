@@ -467,7 +467,8 @@ Obligations of the bus and the cores
 * A snoop is named by its source agent and request id, and the bus must never have two snoops with the same name outstanding.
 * A sender keeps valid and the payload stable until the transfer, and never waits for ready before raising valid.
 * The bus must take every response. ``bus_rsp_valid`` has no ready.
-* The bus must re-send every snoop answered RETRY, and it must re-send the retried snoops of each bank in the order of their responses. After a RETRY from a bank it sends that bank no new snoop until all snoops sent to it before the RETRY have been answered and the retried ones re-sent. The bank retries every snoop but the oldest retried one until that one comes back, so a bus that re-sends in another order, or sends new snoops sooner, only collects more retries and loses update rate.
+* The bus must re-send every snoop answered RETRY. After a RETRY from a bank it sends that bank nothing, re-sends included, until all snoops sent to it before the RETRY have been answered; it then re-sends the bank's retried snoops in the order of their first RETRY, and sends the bank no new snoop until all of them have been re-sent (SLA interface, Busy lines and retries). The bank retries every snoop but the oldest retried one until that one comes back, so a bus that re-sends in another order, or sends sooner, only collects more retries and loses update rate.
+* A bank holds a bus snoop in its queue while the merge buffer has no room for it, so a full buffer lowers ``bus_req_ready`` rather than answering RETRY while the cores take their beats. RETRY for want of an entry then comes only when a core that receives updates stops taking beats after its entries were counted as room, or when a snoop with no bus snoop ahead of it meets a full buffer.
 * A core that receives NO_VICTIM for a read must not keep the line.
 * The cores must take their messages eventually (``coreN_upd_ready``), because retried snoops and unlock completions wait for delivery.
 * A core must always take ``coreN_lk_done``, which has no ready.

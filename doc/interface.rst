@@ -366,7 +366,17 @@ A snoop is also answered RETRY when it needs a merge-buffer entry and all 40 (``
 
 A RETRY may therefore come while an entry is still free for the snoop's own write. It does so only when the message of the response at t - 1 merged, or when the last beat of an entry was taken at t - 3 or t - 2. With every target core holding ``coreN_upd_ready`` low, 40 updates to different lines are accepted before the first RETRY, whether they follow each other on the link or not.
 
-When a bank answers RETRY, it lists the name (source and id) of that snoop behind the names that it lists already, unless the name is listed. While names are listed, the bank answers RETRY to every snoop but the one with the oldest listed name, and that name leaves the list when its snoop reaches the decision again and is not retried. The bus must re-send every retried snoop of a bank in the order of their responses. Once it has sampled a RETRY from a bank, it must send no new snoop to that bank until it has sampled the responses of all snoops that it sent to the bank before that RETRY and has re-sent every one of them that was retried. A snoop that the bus presents before it samples the RETRY is allowed. The responses of a bank then come in the order of its list, so each re-sent snoop reaches the decision behind the older listed ones and none is retried only for being out of turn. All snoops to a bank are decided in the order in which the bus first sent them, and a stream of newer writes cannot starve a retried request on a busy line. That order holds whatever the bus does, but a bus that sends a new snoop while an earlier one of the bank may still be retried gets responses out of list order, and each snoop that it then re-sends out of turn costs another response latency, so the buffer refills late and update delivery falls below one line per four clocks. A bus that keeps these rules never has more than five retried snoops of one bank waiting, which is what each bank can list. Lock commands are not affected by the list.
+When a bank answers RETRY, it lists the name (source and id) of that snoop behind the names that it lists already, unless the name is listed. While names are listed, the bank answers RETRY to every snoop but the one with the oldest listed name, and that name leaves the list when its snoop reaches the decision again and is not retried. All snoops to a bank are therefore decided in the order in which the bus first sent them, whatever the bus does, and a stream of newer writes cannot starve a retried request on a busy line. Lock commands are not affected by the list.
+
+The bus must keep three rules for each bank:
+
+* Once it has sampled a RETRY from the bank, it sends the bank nothing, neither a new snoop nor a re-send, until it has sampled the responses of all snoops that it sent to the bank before that RETRY. A snoop that it presents before it samples the RETRY is allowed.
+* It re-sends the bank's retried snoops in the order of the bank's list, which is the order of their first RETRY.
+* It sends the bank no new snoop until it has re-sent every retried one.
+
+The responses to listed snoops then come in the order of the list: when a listed snoop is answered, every older listed snoop has an attempt that the bus presented before this snoop's attempt and that was answered at or after the edge at which this snoop's attempt was accepted, or is still unanswered. A re-sent snoop is therefore retried again only when its own decision needs it, or when an older listed snoop was retried again ahead of it. A bus that breaks these rules still gets every snoop decided in first-sending order, but its re-sends can come back out of list order, each snoop re-sent out of turn is retried again and costs another response latency, and the same older snoop can keep the younger ones retried round after round. A bus that keeps the rules never has more than five retried snoops of one bank waiting, which is what each bank can list.
+
+A bank holds a bus snoop back at issue, in its queue, while the merge buffer's room does not exceed the bus snoops ahead of it that can still take an entry before its decision. Those are the bus snoops of both banks that have issued and are not yet decided, counted whether they need an entry or not, and the decision of the clock before when it queued a message. The room is the entries free at the start of the clock and those whose remaining target cores are all presenting the last beat of their message, or a beat of an update after its first, one clock before. A held snoop keeps its place, the bank's lock commands still issue, and ``bus_req_ready`` falls when the bank's queue is full. With no bus snoop ahead of it a snoop issues at once, even into a full buffer, and is retried at its decision if it needs an entry and all count as taken. While the cores that receive updates take every beat at once, the room counted is there at the decision, and the buffer throttles the bus through ``bus_req_ready`` instead of RETRY.
 
 Merging
 =======
@@ -524,4 +534,4 @@ Both resets are asserted asynchronously and released synchronously inside the bl
 Latency and throughput
 ======================
 
-Without contention, a snoop accepted at the west pins reaches the east pins within 8 clocks. The latency is counted from the edge at which the snoop is accepted to the edge at which a core takes the first beat of the resulting forward or update (with ``coreN_upd_ready`` high, budget available and no earlier messages queued), for one to four target cores and for either bank phase. The block accepts one snoop per clock when the snoops alternate between the banks, and it delivers one update line per four clocks to each core.
+Without contention, a snoop accepted at the west pins reaches the east pins within 8 clocks. The latency is counted from the edge at which the snoop is accepted to the edge at which a core takes the first beat of the resulting forward or update (with ``coreN_upd_ready`` high, budget available and no earlier messages queued), for one to four target cores and for either bank phase. The block accepts one snoop per clock when the snoops alternate between the banks. It delivers one update line per four clocks to each core while at most three cores receive updates at once, at every legal ``MERGE_ENTRIES`` (the testbench's run retry_rate measures 10 and 40), when those cores take every beat at once and the slot budgets allow it (Integration notes, Register programming). With all four cores receiving updates at once it falls short of that: in the testbench run rate_four_cores, 100 whole-line updates to each core start over 450 clocks at 10 and at 40 entries, where 396 would be one line per four clocks.

@@ -9,7 +9,7 @@ Two Murphi models check the coherence, ordering and retry rules of the SLA befor
 Results
 =======
 
-The figures are from ``make model`` on the project machine on 2026-12-26 (rumur 2025.02.02, 4 threads), with the retry list and a bus that may send while a RETRY is on its way (``RETRY_LATENCY``). The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
+The figures are from ``make model`` on the project machine on 2026-12-27 (rumur 2025.02.02, 4 threads, beside a whole sign-off), with the retry list, a bus that may send while a RETRY is on its way (``RETRY_LATENCY``), and re-sends in the order of the bank's list. The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
 
 .. list-table::
    :header-rows: 1
@@ -22,18 +22,18 @@ The figures are from ``make model`` on the project machine on 2026-12-26 (rumur 
      - result
    * - sla_messages
      - 2 cores, bus writer, 1 set of 2 ways, 2 lines, 2 entries
-     - 6,504,454
-     - 49,561,346
-     - 260 s
+     - 5,240,646
+     - 39,597,448
+     - 195 s
      - no error found
    * - sla_pipeline
      - 2 cores, bus writer, 1 line in a set of 2 ways, 2 entries, other bank
-     - 4,701,002
-     - 49,603,446
-     - 166 s
+     - 2,781,740
+     - 29,074,024
+     - 91 s
      - no error found, every entry taken
 
-With the bus seeing each RETRY before its next snoop, release 1.1's models gave 3,482,633 states in 188 s (message model, 3 lines) and 1,862,518 in 65 s. With ``RETRY_LATENCY`` the message model with 3 lines passed 9.6 M states per thread without finishing in 300 s, so it now holds 2 lines.
+With re-sends in the order of the responses (release 1.2 and runs 017 to 022), the models gave 6,504,454 states in 260 s and 4,701,002 in 166 s (2026-12-26). The seeded faults of the table below were run on earlier versions of the models, and only the one named in run 023's record on the present ones. With the bus seeing each RETRY before its next snoop, release 1.1's models gave 3,482,633 states in 188 s (message model, 3 lines) and 1,862,518 in 65 s. With ``RETRY_LATENCY`` the message model with 3 lines passed 9.6 M states per thread without finishing in 300 s, so it now holds 2 lines.
 
 Release 1.1 changed both models to the free-entry rule as built (SLA specification, section Sizes and margins). Release 1.0's models gave 3,471,889 and 4,161,745 states. The changes:
 
@@ -52,7 +52,7 @@ The model holds one bank with one set of two ways and two line addresses. Two co
 * Each core keeps a MESI state and a data bit for each line. It reads (READ_SHARED, READ_UNIQUE) a line that it holds invalid, and writes, evicts, locks and unlocks a line that it holds. It has one snoop outstanding.
 * The writer writes any line, one write at a time.
 * The bank applies the transition table, the victim choice, the lock command table, the busy-line rule, the free-entry rule, the retry list and merging exactly as the SLA interface states them. A message needs a free entry, an update that will merge included (``MERGE_NEEDS_ENTRY``).
-* The bus keeps one retry queue in response order and re-sends its head. It sees each RETRY in a step of its own, and until then it may send new snoops (``RETRY_LATENCY``), as a bus does within one response latency.
+* The bus keeps its retried snoops in the order of the bank's list and re-sends the first. It sees each RETRY in a step of its own, and until then it may send new snoops (``RETRY_LATENCY``), as a bus does within one response latency. A snoop retried again goes back to its place ahead of the snoops listed after it, and the bus re-sends nothing and sends no new snoop until it has seen that RETRY.
 * An unlock that finds messages for its line completes when the entries that held them at its issue have reached all their targets.
 
 Data is one bit per copy and per entry, current or stale. A write makes every other copy of its line stale, queued updates included, and makes the writer's copy, the new or merged entry and the memory current. This is the two-value form of the usual data abstraction: a copy that missed a write is always seen.
@@ -106,7 +106,8 @@ Decisions made for the model
 
 * Cores ask only for what the committed tag allows them: a read of a line they are not present in, a write of a line they are present in, a lock of a line they hold and do not own, an unlock of a line they own. Requests are made before even edges.
 * Acceptance and issue are one step, so the off-phase wait is modelled and the ingress queue is not.
-* The bus sees a RETRY decided at edge d from the issue slot at d + 3, so it may issue a new snoop at d + 1 (``RETRY_LATENCY``). Once it has seen a RETRY it re-sends before it sends new snoops, as in the message model. It sends a new snoop as soon as every RETRY that it has seen is re-sent, without the SLA interface's wait for the responses of earlier snoops, so it is looser than a rule-keeping bus and covers one. The RTL's bus can also send at d + 3, which only the message model's free ordering covers.
+* The bus sees a RETRY decided at edge d from the issue slot at d + 3, so it may issue a new snoop at d + 1 (``RETRY_LATENCY``). Once it has seen a RETRY it re-sends before it sends new snoops, in the order of the bank's list, as in the message model. It sends a new snoop as soon as every RETRY that it has seen is re-sent, without the SLA interface's wait for the responses of earlier snoops, and a snoop retried again and put back ahead of seen ones makes it treat those as unseen until it sees them again, so it may send a new snoop then. It is looser than a rule-keeping bus and covers one. The RTL's bus can also send at d + 3, which only the message model's free ordering covers.
+* The bank's hold of a bus snoop at issue for merge-buffer room (SLA specification, Entry room at issue) is left out. The bus may leave any issue slot unused, so a held snoop is one of the model's behaviours, and the decision's free-entry rule, which the hold only makes rarer, is modelled.
 * Releases at the a3 edge are folded into the answer. A release at the a4 edge is not seen by that decision.
 
 What it leaves out

@@ -207,7 +207,7 @@ Edges are counted from the edge a0 at which the west handshake completes, for a 
      - The snoop is loaded into the ingress register at the west pins.
    * - a1
      - issue
-     - The bank arbiter picks the snoop or a lock command and the five macros sample the row address. Ingress corrects the write line into the bank's staging.
+     - The bank arbiter picks the snoop, if the merge buffer has room for it (Entry room at issue), or a lock command, and the five macros sample the row address. Ingress corrects the write line into the bank's staging.
    * - a2
      - read
      - The 320-bit row is captured in flops at the macro pins with no logic between. The merge buffer is queried with the line address.
@@ -277,9 +277,10 @@ Order is fixed at issue in the bank. A lock or unlock races with snoops only up 
 * Forwards and updates reach each core in decision order. A WRITE merges into an existing entry only if that entry is an update of the same line with exactly the same targets, is not closed, and is the last message queued for every one of its targets. Otherwise it takes a new entry. Merging anywhere else would let a later write overtake earlier messages to one core.
 * An entry closes when a port first takes its line, and a closed entry takes no merge, nor does an entry in the clock in which it is read. A read that every port refused leaves the entry open. A merge granted in the clock before a read lands its bytes at the edge at which the read starts, so the read carries them.
 * A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
-* When a bank answers RETRY it adds the snoop's name (source and id) to the back of its retry list, unless the name is listed already. While names are listed, the bank retries every snoop but the one of the oldest name, and that name leaves the list when its snoop comes back and is not retried. A snoop retried again keeps its place. All snoops to a bank are therefore decided in the order in which the bus first sent them, including those that the bus sent before it could see a RETRY, and newer snoops cannot starve a retried one. A bus that keeps the retry rules of the SLA interface waits, after a RETRY, for the responses of all snoops that it sent to the bank before it, so its re-sends come back in list order and no snoop is retried only for being out of turn. Lock commands are not affected by the list.
+* When a bank answers RETRY it adds the snoop's name (source and id) to the back of its retry list, unless the name is listed already. While names are listed, the bank retries every snoop but the one of the oldest name, and that name leaves the list when its snoop comes back and is not retried. A snoop retried again keeps its place. All snoops to a bank are therefore decided in the order in which the bus first sent them, including those that the bus sent before it could see a RETRY, and newer snoops cannot starve a retried one. A bus that keeps the retry rules of the SLA interface waits, after a RETRY, for the responses of all snoops that it sent to the bank before it and then re-sends in list order, so the responses to listed snoops come in list order, and a re-sent snoop is retried again only when its own decision needs it or an older listed snoop was retried again ahead of it. Lock commands are not affected by the list.
 * Each bank lists five names. A bus that keeps the retry rules of the SLA interface sends a new snoop to a bank only when no RETRY that it has sampled waits to be re-sent. At that clock every listed snoop is still in the block or its RETRY is on the way. The ingress holds at most four snoops of the bank between acceptance and decision, and at most one RETRY of the bank has left the ingress without being sampled, because a snoop leaves the ingress one edge after its decision, the bus samples the RETRY one edge later, and the bank decides every other clock. When that RETRY exists the ingress holds at most three, since the edge at which it left took in at most one snoop. With the new snoop, at most five are waiting. A push into a full list is an assertion failure in simulation.
 * A decision that needs an entry goes ahead only under the free-entry rule described under Sizes and margins. Otherwise the snoop is retried.
+* A bus snoop issues only while the merge buffer's room exceeds the entries that the bus operations ahead of it can take before its decision (Sizes and margins, Entry room at issue). A held snoop keeps its place in the bank's queue, so the order of decisions is the order of sending, and lock commands are not held.
 * A read miss from a core that replaces a valid way reports MISS_REPLACE with the victim's line address, and queues a SNOOP_INVALIDATE for every core in the victim's presence. Without it those cores would keep a line that the tags no longer track.
 * An unlock clears the lock at issue. Its ``done`` waits until every message for the line queued before it has reached all its targets. The pipe hands the lock port the set of entries to wait for, and the port watches ``entry_release``.
 * A lock is refused when it would leave no way of the set unlocked and not fenced. A read miss from a core that still finds no way to replace (every way locked or fenced) is answered NO_VICTIM and changes nothing.
@@ -870,6 +871,17 @@ A decision is formed in the clock between a3 and a4 and its entry is written at 
 With the count at a3 equal to F, the other bank's write leaves at least F - w entries free for our write at a5, and F - w >= 1, so the buffer never overflows. A retry comes with an entry still free for our write only when the write counted by w merged or an entry was released after a3, so every entry is used.
 
 For the burst, every target core holds its update port not ready, so no entry is released, and each bus write goes to a different locked and shared line, so none merges. When the writes follow each other on the link, the banks alternate and decision k (counted from 0) comes k clocks after the first. Its count at a3 holds the writes of decisions 0 to k - 2, so F = 40 - (k - 1) for k >= 1, and w = 1. It goes ahead while 41 - k >= 2, that is for k = 0 to 39, and decision 40 is retried, because the one entry left is being written by decision 39. With writes spaced out, w = 0 and a write goes ahead while F >= 1. Either way the burst is ``MERGE_ENTRIES`` updates, 40 as built, and the last of them takes entry 39, since allocation takes the lowest free entry. The burst case of the testbench's retry_order run measures 40 (``FIGURE burst_without_retry 40``).
+
+Entry room at issue
+-------------------
+
+The free-entry rule alone let a full buffer be met at the decision, and a retried snoop then had every later snoop of its bank retried behind it by the retry list while entries freed, and under the bus rules no new snoop came until the re-sends were answered. With three cores receiving updates at 10 entries this cost each core about one line in ten. So the bank holds a bus snoop at issue (a1) unless the merge buffer's room exceeds the claims ahead of it:
+
+* claims: the entry write of the issue clock (the other bank's decision of the clock before, when it queued a message), the other bank's operations at a3 and at a1, and this bank's operation at a2, each a bus snoop. These are exactly the decisions that can take an entry between the free count that the snoop's own decision reads at a3 and its entry write, together with that count's own lag, so a room above the claims leaves the snoop an entry at its decision if the room counted is there.
+* room: a register in the merge buffer, loaded each clock with the entries that will be free at the start of the next clock and the entries whose remaining target ports all present, in this clock, the last beat of their message or a beat of an update after its first. Such an entry is released within two more clocks if those cores keep ``coreN_upd_ready`` high, before the snoop's decision reads its count.
+* A snoop with no claim ahead of it issues at once, whatever the room, so a buffer that stays full behind a stalled core still answers RETRY, and a snoop that needs no entry is held only while bus snoops ahead of it are in flight.
+
+A core that drops its ready after a counted beat leaves the room short, and the decision's free-entry rule then retries the snoop, so the buffer never overflows. On the testbench at 10 entries, with three cores receiving and taking every beat, 120 updates to each core start over 478 clocks and no snoop is retried (run retry_rate, 2026-12-27).
 
 Release 1.0 kept a reserve of two instead: a decision went ahead only with k + 2 entries free at a3 (``free_count`` < 3 gave a retry). In the back-to-back burst it went ahead while 41 - k >= 3, so at most 39 messages were held, and with the writes spaced out while F >= 3, so 38 updates went without a retry. Allocation takes the lowest free entry and at least one entry above it stayed free, so entry 39 was never allocated and had no function.
 

@@ -94,6 +94,7 @@ var
   retry_queue: array[0..RETRY_DEPTH-1] of Name;
   retry_count: 0..RETRY_DEPTH;
   retry_seen: 0..RETRY_DEPTH;           -- head of retry_queue that the bus has seen
+  head_unseen: boolean;                 -- the head was retried again and put back, its RETRY not yet seen
 
   -- CORES
   cache_state: array[Core] of array[Line] of Mesi;
@@ -331,10 +332,50 @@ begin
   return exists k: 0..RETRY_DEPTH-1 do k < accepted_count & SameName(accepted[k], n) end;
 end;
 
+-- Place of a name in the bank's retry list, RETRY_DEPTH when it is not listed.
+function ListPlace(n: Name): 0..RETRY_DEPTH;
+var place: 0..RETRY_DEPTH;
+begin
+  place := RETRY_DEPTH;
+  for k: 0..RETRY_DEPTH-1 do
+    if k < waiting_count & SameName(waiting[k], n) then
+      place := k;
+    endif;
+  end;
+  return place;
+end;
+
+-- The bus re-sends in the order of the bank's list, so a retried snoop takes its list place in the
+-- bus's queue: one retried again goes back ahead of the snoops listed after it. Returns that place.
+function QueueRetry(n: Name): 0..RETRY_DEPTH;
+var place: 0..RETRY_DEPTH;
+    j: 0..RETRY_DEPTH;
+begin
+  assert retry_count < RETRY_DEPTH "retry queue overflow";
+  place := retry_count;
+  for k: 0..RETRY_DEPTH-1 do
+    if k < retry_count & place = retry_count then
+      if ListPlace(retry_queue[k]) > ListPlace(n) then
+        place := k;
+      endif;
+    endif;
+  end;
+  for k: 0..RETRY_DEPTH-1 do
+    j := RETRY_DEPTH - 1 - k;
+    if j > place & j <= retry_count then
+      retry_queue[j] := retry_queue[j - 1];
+    endif;
+  end;
+  retry_queue[place] := n;
+  retry_count := retry_count + 1;
+  return place;
+end;
+
 -- BANK DECISION
 
 procedure Decide(n: Name);
 var op: Opcode;
+    place: 0..RETRY_DEPTH;
     l: Line;
     is_core: boolean;
     s: Core;
@@ -491,13 +532,15 @@ begin
       waiting[waiting_count] := n;
       waiting_count := waiting_count + 1;
     endif;
-    assert retry_count < RETRY_DEPTH "retry queue overflow";
-    retry_queue[retry_count] := n;
-    retry_count := retry_count + 1;
-    if RETRY_LATENCY then
-      retry_seen := retry_count - 1;
-    else
+    place := QueueRetry(n);
+    if !RETRY_LATENCY then
       retry_seen := retry_count;
+    elsif place = retry_count - 1 then
+      retry_seen := place;
+    else
+      -- back ahead of snoops whose RETRYs the bus has seen
+      retry_seen := retry_count;
+      head_unseen := true;
     endif;
     if !WasRetried(n) then
       accepted[accepted_count] := n;
@@ -792,6 +835,7 @@ begin
   undefine retry_queue;
   retry_count := 0;
   retry_seen := 0;
+  head_unseen := false;
   undefine accepted;
   accepted_count := 0;
 end;
@@ -800,7 +844,7 @@ end;
 
 function MaySend(): boolean;
 begin
-  return !RESEND_FIRST | retry_seen = 0;
+  return !RESEND_FIRST | (retry_seen = 0 & !head_unseen);
 end;
 
 procedure Send(c: Core; op: Opcode; l: Line);
@@ -904,7 +948,7 @@ begin
   retry_count := retry_count - 1;
   retry_seen := retry_seen - 1;
   Decide(n);
-  return retry_count > 0 & SameName(retry_queue[retry_count - 1], n);
+  return exists k: 0..RETRY_DEPTH-1 do k < retry_count & SameName(retry_queue[k], n) end;
 end;
 
 procedure UnlockDone(c: Core);
@@ -920,14 +964,18 @@ begin
 end;
 
 rule "bus sees a RETRY"
-  retry_seen < retry_count
+  retry_seen < retry_count | head_unseen
 ==>
 begin
-  retry_seen := retry_seen + 1;
+  if head_unseen then
+    head_unseen := false;
+  else
+    retry_seen := retry_seen + 1;
+  endif;
 end;
 
-rule "bus re-sends the oldest retried snoop"
-  retry_seen > 0
+rule "bus re-sends the first retried snoop of the list"
+  retry_seen > 0 & !head_unseen
 ==>
 var again: boolean;
 begin
@@ -983,6 +1031,7 @@ begin
     if !done then
       assert retry_count > 0 "deadlock: nothing can complete";
       retry_seen := retry_count;
+      head_unseen := false;
       if Resend() then
         assert fruitless < RETRY_DEPTH "retries without progress";
         fruitless := fruitless + 1;

@@ -121,7 +121,7 @@ var
   writer: AgentState;
   retry_queue: array[0..RETRY_DEPTH-1] of Name;
   retry_count: 0..RETRY_DEPTH;
-  retry_unseen: boolean;                -- RETRY of the last decision not yet seen
+  retry_seen: 0..RETRY_DEPTH;           -- retried snoops at the head of the queue that the bus has seen
   lock_port: array[Core] of LockPort;
 
   -- REFERENCE
@@ -263,6 +263,45 @@ end;
 function WasRetried(n: Name): boolean;
 begin
   return exists k: 0..RETRY_DEPTH-1 do k < accepted_count & SameName(accepted[k], n) end;
+end;
+
+-- Place of a name in the bank's retry list, RETRY_DEPTH when it is not listed.
+function ListPlace(n: Name): 0..RETRY_DEPTH;
+var place: 0..RETRY_DEPTH;
+begin
+  place := RETRY_DEPTH;
+  for k: 0..RETRY_DEPTH-1 do
+    if k < waiting_count & SameName(waiting[k], n) then
+      place := k;
+    endif;
+  end;
+  return place;
+end;
+
+-- The bus re-sends in the order of the bank's list, so a retried snoop takes its list place in the
+-- bus's queue: one retried again goes back ahead of the snoops listed after it. Returns that place.
+function QueueRetry(n: Name): 0..RETRY_DEPTH;
+var place: 0..RETRY_DEPTH;
+    j: 0..RETRY_DEPTH;
+begin
+  assert retry_count < RETRY_DEPTH "retry queue overflow";
+  place := retry_count;
+  for k: 0..RETRY_DEPTH-1 do
+    if k < retry_count & place = retry_count then
+      if ListPlace(retry_queue[k]) > ListPlace(n) then
+        place := k;
+      endif;
+    endif;
+  end;
+  for k: 0..RETRY_DEPTH-1 do
+    j := RETRY_DEPTH - 1 - k;
+    if j > place & j <= retry_count then
+      retry_queue[j] := retry_queue[j - 1];
+    endif;
+  end;
+  retry_queue[place] := n;
+  retry_count := retry_count + 1;
+  return place;
 end;
 
 -- TRANSITION TABLE, AS IN THE INTERFACE
@@ -518,6 +557,7 @@ end;
 procedure Edge(issue_kind: 0..4; issue_core: Core; read_core: Core; read_mode: 0..2; direct: boolean);
 var even: boolean;
     fresh_retry: boolean;
+    fresh_place: 0..RETRY_DEPTH;
     merge_into: EntryId;
     merging: boolean;
     write_new: boolean;
@@ -540,6 +580,7 @@ var even: boolean;
 begin
   even := clock_phase = 0;
   fresh_retry := false;
+  fresh_place := 0;
   old_free := free_count;
 
   -- The other bank writes at this edge what it decided at the edge before, which the
@@ -655,9 +696,7 @@ begin
         waiting[waiting_count] := n;
         waiting_count := waiting_count + 1;
       endif;
-      assert retry_count < RETRY_DEPTH "retry queue overflow";
-      retry_queue[retry_count] := n;
-      retry_count := retry_count + 1;
+      fresh_place := QueueRetry(n);
       fresh_retry := RETRY_LATENCY;
       if !WasRetried(n) then
         accepted[accepted_count] := n;
@@ -817,7 +856,11 @@ begin
   end;
 
   if !even then
-    retry_unseen := fresh_retry;
+    if fresh_retry then
+      retry_seen := fresh_place;
+    else
+      retry_seen := retry_count;
+    endif;
   endif;
 
   free_count := FreeEntries();
@@ -838,10 +881,7 @@ end;
 -- Retried snoops that the bus has seen, at the head of the queue.
 function RetrySeen(): 0..RETRY_DEPTH;
 begin
-  if retry_unseen then
-    return retry_count - 1;
-  endif;
-  return retry_count;
+  return retry_seen;
 end;
 
 function CanIssue(kind: 0..4; c: Core): boolean;
@@ -910,7 +950,7 @@ begin
   writer.phase := IDLE;
   undefine retry_queue;
   retry_count := 0;
-  retry_unseen := false;
+  retry_seen := 0;
   undefine accepted;
   accepted_count := 0;
 end;
