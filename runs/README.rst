@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 022; the candidates of runs 021, 020, 019, 018 and 017 and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
+Every run that decided something, in order. runs/signoff.csv holds the main figures of the last recorded whole sign-off of each configuration, written by ``signoff run signoff/sla.toml --record`` (rows ``sla``, the release 1.3 candidate of run 023; the candidates of runs 022, 021, 020, 019, 018 and 017 and release 1.2's, of run 015, attempt g, came before) and ``signoff run signoff/sla_eco.toml --record`` (rows ``sla_eco``, release 1.1, run 013; that configuration lives in release 1.1's commit). Slack is the worst over modes and corners where the sign-off command measured it, else the flow's own report at the slow corner. Area is the standard-cell area without fill. Overflow is the global router's total congestion count.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +357,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.92 mm2
      - `022 <022_data_slew_limit.rst>`_
+   * - release 1.3 candidate (r7: bus snoops held at issue for merge-buffer room), inverting SRAM clock taps, in build/flow/main
+     - r7
+     - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks exit 0
+     - +0.483
+     - 0
+     - +0.041
+     - 583
+     - 0 with extra rules, LVS pass
+     - 2.90 mm2
+     - `023 <023_room_at_issue.rst>`_
