@@ -2,7 +2,7 @@
 SLA releases
 ============
 
-The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 to 022) mends six faults of release 1.2's function and one that its own retry list brought in, and lays the block out again. Its whole sign-off ends SIGNOFF PASS and its own checks pass; it misses the round's cell-area, wire and repair-cell targets and it has had no ``--release`` run, so it is not released.
+The SLA has had three releases of one design. Release 1.0 is the first full layout, release 1.1 is a functional ECO on its routed database, and release 1.2 lays release 1.1's function out again. Release 1.2 is the current release and is signed off; release 1.1 is the one before. Release 1.2 misses one of its targets, repair cells, which stands open in signoff/pending with its causes. The candidate for release 1.3 (runs 018 to 023) mends six faults of release 1.2's function and two that its own retry list brought in, and lays the block out again. Its whole sign-off ends SIGNOFF PASS and its own checks pass; it misses the round's cell-area, wire and repair-cell targets, all four cores receiving updates at once get less than one line per four clocks, as in release 1.2, and it has had no ``--release`` run, so it is not released.
 
 .. list-table::
    :header-rows: 1
@@ -13,8 +13,8 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - sign-off
    * - 1.3 candidate (not released)
      - this checkout
-     - run 022, with the function fixes
-     - SIGNOFF PASS at ``--record`` (run 022); own checks pass; cell-area, wire and repair-cell targets missed
+     - run 023, with the function fixes
+     - SIGNOFF PASS at ``--record`` (run 023); own checks pass; cell-area, wire and repair-cell targets missed
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
@@ -33,23 +33,24 @@ The figures below name the run that made them. The run records in the runs folde
 Release 1.3 candidate
 =====================
 
-The candidate for release 1.3 is the layout of run 022 (`run 022 <../runs/022_data_slew_limit.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends six faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019, one in run 020) and one that the retry list of run 018 brought in (run 020) and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs, evens out the branches it leads round them, and trims the trunk and the leaves. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
+The candidate for release 1.3 is the layout of run 023 (`run 023 <../runs/023_room_at_issue.rst>`_), made by this checkout's flow (build/flow/main, 5 threads). It mends six faults of release 1.2's function (four in run 018, one found by the review of those changes in run 019, one in run 020) and two that the retry list of run 018 brought in (the update rate at 10 entries while writes are retried, in runs 020 and 023, and the order of responses to retried snoops, in run 023) and lays the block out again with the flow of run 017 and a tree step that keeps clock wires off the SRAMs, evens out the branches it leads round them, and trims the trunk and the leaves. The outline, ports, pins and pin order are release 1.1's. What changes for the chip is in the integration notes (section Release 1.3 candidate).
 
-**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 022's layout with ``--record`` (build/signoff/record22) ended ``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, DRC with the kit's extra rules and LVS among the checks, and the own checks pass. The cell area (2.921 against 2.85 mm2), the wire (13.92 against 13.5 m) and the repair cells miss their targets, and no ``--release`` run was made. The views of run 022's layout are in views/1.3.
+**The candidate is not released, and release 1.2 stays current.** The whole sign-off of run 023's layout with ``--record`` (build/signoff/record23) ended ``SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record``, DRC with the kit's extra rules and LVS among the checks, and the own checks pass. The cell area (2.895 against 2.85 mm2), the wire (14.20 against 13.5 m) and the repair cells miss their targets, all four cores receiving updates at once get less than one line per four clocks (as in release 1.2), and no ``--release`` run was made. The views of run 023's layout are in views/1.3.
 
 .. figure:: layout_1_3.png
 
-   Placement of the release 1.3 candidate by unit (run 022)
+   Placement of the release 1.3 candidate by unit (run 023)
 
 What changed
 ------------
 
 * Retries: each bank lists up to five retried snoop names and decides a bank's snoops in the order of first sending, so a snoop that the bus presented before it sampled a RETRY no longer passes older retried ones (SLA interface, Busy lines and retries).
 * Delivery: a port that refused a line read is held out of the selection until a beat moves, the read goes to the port served least recently among those with budget and room, so a ready core with a message and budget starts one within six periods of the slot table plus eight clocks whatever the other cores do (run 020), and an entry closes only when a port takes its line (SLA interface, Slot budgets and Merging).
-* Bus rule: after a RETRY from a bank the bus sends that bank no new snoop until every snoop sent before the RETRY has been answered and each retried one re-sent, which keeps one update line per four clocks at 10 merge-buffer entries (run 020; SLA interface, Busy lines and retries).
+* Bus rule: after a RETRY from a bank the bus sends that bank nothing, re-sends included, until every snoop sent before the RETRY has been answered, re-sends the retried snoops in the order of the bank's list, and sends no new snoop until each has been re-sent, so the responses to retried snoops come in the order of the list (runs 020 and 023; SLA interface, Busy lines and retries).
+* Merge-buffer room: a bank holds a bus snoop at issue while the merge buffer has no room for it, counting the entries that the cores are about to release, so a full buffer lowers ``bus_req_ready`` instead of answering RETRY while the cores take their beats, and each of up to three cores receiving at once gets one update line per four clocks at 10 and at 40 entries (run 023; specification, Sizes and margins, Entry room at issue).
 * Register handshake: each domain's reset reaches the other's handshake flops through a two-flop synchronizer and withdraws the request level at that domain's clock edge, so ``reg_rst_n`` alone applies a write whole or not at all and ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges. ``rst_n`` alone leaves ``reg_ack`` to fall with ``reg_req`` and keeps ``reg_rdata``, so a write acknowledged before it is not started again and the next one is not lost (review case N2, run 019; SLA interface, Register handshake and Reset and start-up).
 * Constraints: the flow's comment on ``scan_en`` claimed that shift times its setup. Neither mode does, and the integration notes say so.
-* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps, and evens out the branches that it leads round them, which brings the spread of clock arrival within 0.25 ns (run 019). It then sizes the clock trunk and drops a stage at the pin and at a corner on the trunk, which brings the mean arrival within 2.2 ns, and resizes the leaves furthest from the median, each within the slew target on its own loads and on the net that feeds it (runs 020 and 021). Data pins are held within 1.0 ns of slew at slow, so that the timing models follow the sign-off timer (run 022). The routed tree repair is no longer run. Scan stitching no longer ends the register-port chain on a synchronizer's first stage. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
+* Flow: the tree step keeps clock wires off the SRAMs (specification, section Clock tree), which brings the slew at every tree pin within 150 ps, and evens out the branches that it leads round them, which brings the spread of clock arrival within 0.25 ns (run 019). It then sizes the clock trunk and drops a stage at the pin and at a corner on the trunk, which brings the mean arrival within 2.2 ns, and resizes the leaves furthest from the median, each within the slew target on its own loads and on the net that feeds it (runs 020 and 021). Data pins are held within 1.0 ns of slew at slow, so that the timing models follow the sign-off timer (run 022). An SRAM's clock tap may take a net that carries the clock inverted, through an inverter, so each macro keeps its planned lead where the tree has several inverting stages in a row (run 023). The routed tree repair is no longer run. Scan stitching no longer ends the register-port chain on a synchronizer's first stage. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL.
 * Documents: eleven places of the SLA interface and the integration notes where a reader had to guess now give the rule, and two that the design did not keep are corrected (the merge rule of an open entry, the budget per slot for one update line per four clocks; run 020).
 
 .. list-table::
@@ -57,40 +58,44 @@ What changed
 
    * - figure
      - target of the round
-     - candidate (run 022)
+     - candidate (run 023)
      - release 1.2
    * - setup, hold, every mode and corner
      - +0.39 ns, 0
-     - +0.531, +0.090 ns
+     - +0.483, +0.041 ns
      - +0.442, +0.117 ns
    * - clock insertion, skew, port skew
      - 2.2, 0.25, 0.5 ns
-     - 1.997, 0.223, 0.090 ns
+     - 2.135, 0.245, 0.106 ns
      - 2.123, 0.152, 0.086 ns
    * - tree cells, slew at every tree pin and corner
      - fewer than 9,185, 150 ps
-     - 6,216, 149.5 ps
+     - 6,291, 141.5 ps
      - 6,698, 142.8 ps
    * - power at the workload, IR drop
      - 238 mW, 3%
-     - 225.5 mW, 0.13%
+     - 223.7 mW, 0.14%
      - 227.0 mW, 0.18%
    * - cell area, routed wire
      - 2.85 mm2, 13.5 m
-     - **2.921 mm2**, **13.92 m**
+     - **2.895 mm2**, **14.20 m**
      - 2.902 mm2, 15.37 m
    * - repair and port cells
      - 16,000
-     - **25,583**
+     - **24,065**
      - 28,161
    * - timing models against the flat block
      - 10 ps
-     - 8.2 / 5.3 / 3.8 ps
+     - 4.1 / 3.5 / 2.4 ps
      - 7.7 / 3.1 / 2.7 ps
    * - snoops, update lines per clock; idle latency; burst
      - 1.0, 1.0; 8 clocks; 40
      - 1.000, 1.000; 7; 40
      - same
+   * - one update line per four clocks to each core with the buffer full
+     - every core receiving
+     - up to three cores (478 clocks for 120 lines at 10 entries); **four: 450 clocks for 100 lines**
+     - **four: 450 clocks for 100 lines** (its RTL on run 023's bench)
    * - coverage, mutants
      - 90%; 85% and 70%
      - 99.7% / 99.3%; 96.7% / 100%
@@ -103,12 +108,12 @@ What changed
 Open in the candidate
 ---------------------
 
-* The 1.0 ns data-slew limit brought the slow timing model within its bound (11.8 ps on run 021's layout, 8.2 ps now) and cost 0.047 mm2 of cell area and 2,339 repair and port cells (run 022).
-* The clock-tree slew at slow is 0.5 ps within its limit (149.5 ps), on the trunk.
-* The skew goal is met by 27 ps (0.223 ns) and the insertion goal by 203 ps (1.997 ns), on this layout only.
-* Cell area (2.921 against 2.85 mm2), wire and repair cells, as above and in signoff/pending.
-* Hold chains over 1 ns: 29, all from the register port into ``u_regs``; 1 is needed at sign-off (``reg_clk`` to ``clk`` in shift) and 28 meet hold without their cells in every mode, by 0.02 ns in shift, under the flow's 0.05 ns hold margin (``make measure``, run 022).
-* The flow's correlation with sign-off is not measured on the layouts of runs 018 to 022: on run 021's, ``make measure-correlation`` stopped at its first test, where the open timer read the worst setup slack 0.3 ps from sign-off's.
+* All four cores receiving updates at once get about one update line per 4.5 clocks (450 clocks for 100 lines at 10 and at 40 entries), in release 1.2's RTL as in the candidate's. The bench's run rate_four_cores fails and stays in as a listed miss (``make sim-misses``; run 023). The interface states the rate for up to three cores.
+* The skew goal is met by 5 ps (0.245 ns) and the insertion goal by 65 ps (2.135 ns), on this layout only.
+* Cell area (2.895 against 2.85 mm2), wire (14.20 against 13.5 m) and repair cells (24,065 against 16,000), as above and in signoff/pending.
+* The free-entry rule's count of the other bank's write is applied at every decision and checked by the reference model, but with the room hold at issue no bench case reaches a decision that it retries (run 023).
+* Of the protocol models' seeded faults, only the retry-list fault was run again on the models of run 023; both caught it.
+* The flow's correlation with sign-off is not measured on the layouts of runs 018 to 023: on run 021's, ``make measure-correlation`` stopped at its first test, where the open timer read the worst setup slack 0.3 ps from sign-off's.
 * The bound on the line reads is argued in the SLA interface and checked in every run of the bench, not proved.
 * The routed netlist is proved equal to synthesis's netlist, and that to the RTL. The proof in one step ended without an answer in run 018 and was not tried again.
 

@@ -2,7 +2,7 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
-Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 022](runs/022_data_slew_limit.rst), on runs [021](runs/021_leaf_feed_slew.rst), [020](runs/020_starved_core_and_retry_rate.rst), [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), one fault that the candidate's retry list brought in mended by a stricter bus rule (the update rate at 10 merge-buffer entries while writes are retried), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS, and the own checks pass. It is not released: it also misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
+Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 023](runs/023_room_at_issue.rst), on runs [022](runs/022_data_slew_limit.rst), [021](runs/021_leaf_feed_slew.rst), [020](runs/020_starved_core_and_retry_rate.rst), [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), two faults that the candidate's retry list brought in mended (the update rate at 10 merge-buffer entries while writes are retried, by a hold at issue for merge-buffer room, and the order of responses to retried snoops, by a stricter bus rule), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS, and the own checks pass. It is not released: it also misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
 
 ![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
@@ -10,40 +10,41 @@ Placement of release 1.2 by unit, routing hidden (run 015, attempt g); the legen
 
 ## Targets and results
 
-Release 1.2: run 016's `--release` sign-off, own checks and run 015's `make measure`. Candidate 1.3: run 022's `--record` sign-off (build/signoff/record22), own checks and `make measure`; repair and tree cells from its picture's legend, counted as `make measure` does.
+Release 1.2: run 016's `--release` sign-off, own checks and run 015's `make measure`. Candidate 1.3: run 023's `--record` sign-off (build/signoff/record23), own checks and `make measure`; repair and tree cells from its picture's legend, counted as `make measure` does.
 
 | target | specification | release 1.2 | candidate 1.3 | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow_1p08V_125C | 7.8125 ns, setup margin 0.39 ns | setup +0.442 ns, hold +0.117 ns | +0.531 ns, +0.090 ns | 016 release, 022 |
-| register-port clock, scan shift | 20 ns asynchronous; 25 MHz, 8 chains | met; shift simulation passes | met; passes | 016, 022 |
-| port budgets, port skew | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | met, 0.086 ns | met, 0.090 ns | 016 release, 022 |
-| clock insertion, skew | 2.2 ns, 0.25 ns | 2.123 ns, 0.152 ns | 1.997 ns, 0.223 ns | 016 release, 022 |
-| clock-pin slew | 150 ps at every tree pin | 142.8 ps (slow) | 149.5 ps (slow) | 016, 022 own checks |
-| tree cells | fewer than 9,185 | 6,698 | 6,216 | 015, 022 |
-| repair and port cells | 16,000 | **28,161, missed** | **25,583, missed** | 015, 022 |
-| cell area | 2.85 mm2 (round of 1.3) | 2.902 mm2 | **2.921 mm2, missed** | 016, 022 |
-| routed wire | 13.5 m (round of 1.3) | 15.37 m | **13.92 m, missed** | 015, 022 |
-| hold chains over 1 ns | only where a check asks | **8**, 2 needed | **29**, 1 needed | 015, 022 |
-| power at the workload | 238 mW | 227.0 mW, drop 0.18% | 225.5 mW, drop 0.13% | 016 release, 022 |
-| snoops, updates per clock; latency, burst | 1.0, 1.0; 8 clocks, 40 | 1.000, 1.000; 7, 40 | same | 016, 022 |
-| outline, pins | 7,162,000 to 7,162,700 um2 | 7,162,322 um2, release 1.1's pins | same | 016, 022 |
-| off-list cells, equivalence | 0, proved | 0; proved | 0; proved in two steps | 016, 022 |
-| size, utilization | 220,000 cells; 61% | 84,497 logic cells; 63.7% | 84,181; 63.9% | 016, 022 |
-| coverage, mutants | 90%; 85% and 70% | 99.7% / 99.3%; 96.7% / 100% | 99.7% / 99.3%; 96.7% / 100% | 016, 022 |
-| timing models | within 10 ps | 7.7 / 3.1 / 2.7 ps | 8.2 / 5.3 / 3.8 ps | 016, 022 own checks |
-| views, DRC, LVS | equal, clean | equal, 0 markers, clean | views/1.3 equal, 0 markers, clean | 016 release, 022 |
+| core clock, slow_1p08V_125C | 7.8125 ns, setup margin 0.39 ns | setup +0.442 ns, hold +0.117 ns | +0.483 ns, +0.041 ns | 016 release, 023 |
+| register-port clock, scan shift | 20 ns asynchronous; 25 MHz, 8 chains | met; shift simulation passes | met; passes | 016, 023 |
+| port budgets, port skew | 3.1 / 3.5 / 4.3 / 3.9 / 8 ns | met, 0.086 ns | met, 0.106 ns | 016 release, 023 |
+| clock insertion, skew | 2.2 ns, 0.25 ns | 2.123 ns, 0.152 ns | 2.135 ns, 0.245 ns | 016 release, 023 |
+| clock-pin slew | 150 ps at every tree pin | 142.8 ps (slow) | 141.5 ps (slow) | 016, 023 own checks |
+| tree cells | fewer than 9,185 | 6,698 | 6,291 | 015, 023 |
+| repair and port cells | 16,000 | **28,161, missed** | **24,065, missed** | 015, 023 |
+| cell area | 2.85 mm2 (round of 1.3) | 2.902 mm2 | **2.895 mm2, missed** | 016, 023 |
+| routed wire | 13.5 m (round of 1.3) | 15.37 m | **14.20 m, missed** | 015, 023 |
+| hold chains over 1 ns | only where a check asks | **8**, 2 needed | 28, all needed | 015, 023 |
+| power at the workload | 238 mW | 227.0 mW, drop 0.18% | 223.7 mW, drop 0.14% | 016 release, 023 |
+| snoops, updates per clock; latency, burst | 1.0, 1.0; 8 clocks, 40 | 1.000, 1.000; 7, 40 | same | 016, 023 |
+| one update line per 4 clocks to each core, buffer full | with every core receiving | **four cores: 450 clocks for 100 lines, missed** (its RTL on this bench) | three cores at 10 entries: 478 clocks for 120 lines; **four: 450 for 100, missed** | 023 |
+| outline, pins | 7,162,000 to 7,162,700 um2 | 7,162,322 um2, release 1.1's pins | same | 016, 023 |
+| off-list cells, equivalence | 0, proved | 0; proved | 0; proved in two steps | 016, 023 |
+| size, utilization | 220,000 cells; 61% | 84,497 logic cells; 63.7% | 85,380; 63.5% | 016, 023 |
+| coverage, mutants | 90%; 85% and 70% | 99.7% / 99.3%; 96.7% / 100% | 99.7% / 99.3%; 96.7% / 100% | 016, 023 |
+| timing models | within 10 ps | 7.7 / 3.1 / 2.7 ps | 4.1 / 3.5 / 2.4 ps | 016, 023 own checks |
+| views, DRC, LVS | equal, clean | equal, 0 markers, clean | views/1.3 equal, 0 markers, clean | 016 release, 023 |
 | flow against sign-off | within 30 ps | 17.9 ps | not measured | 015, 021 |
 
-**SIGNOFF PASS** for release 1.2: the release run passed 32 checks (`release: true`), and `make release-1.2` rebuilt the commit and passed again. The candidate's `--record` run (run 022) gave SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record. signoff/pending holds the project's open rows, which sign-off does not judge. Releases: [doc/releases.rst](doc/releases.rst).
+**SIGNOFF PASS** for release 1.2: the release run passed 32 checks (`release: true`), and `make release-1.2` rebuilt the commit and passed again. The candidate's `--record` run (run 023) gave SIGNOFF PASS sla: 31 passed; not applicable: levels, faults, record. signoff/pending holds the project's open rows, which sign-off does not judge. Releases: [doc/releases.rst](doc/releases.rst).
 
 ## Closed and open
 
-Closed: releases 1.0 to 1.2 signed off and rebuilt by `make release-NAME`; the measurement of release 1.2's repair cells (run 017); in the candidate, four faults of release 1.2's function, each with a test that failed before its mend, the `scan_en` constraint note, the clock-pin slew of that layout, and eleven places of the interface and integration notes that left a reader guessing (run 018); the review's case N2, a write repeated after `rst_n` alone, with a test that failed before the mend; the clock-skew goal (0.400 to 0.244 ns) and the slow timing model within its bound again (run 019); a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, each with a test that failed before the mend, and two sentences of the interface and integration notes that the design did not keep (run 020); the clock-tree slew of the net that feeds a resized leaf (run 021); the slow timing model within its bound again, by a 1.0 ns limit on data slew (run 022).
+Closed: releases 1.0 to 1.2 signed off and rebuilt by `make release-NAME`; the measurement of release 1.2's repair cells (run 017); in the candidate, four faults of release 1.2's function, each with a test that failed before its mend, the `scan_en` constraint note, the clock-pin slew of that layout, and eleven places of the interface and integration notes that left a reader guessing (run 018); the review's case N2, a write repeated after `rst_n` alone, with a test that failed before the mend; the clock-skew goal (0.400 to 0.244 ns) and the slow timing model within its bound again (run 019); a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, each with a test that failed before the mend, and two sentences of the interface and integration notes that the design did not keep (run 020); the clock-tree slew of the net that feeds a resized leaf (run 021); the slow timing model within its bound again, by a 1.0 ns limit on data slew (run 022); the update rate with three cores receiving at 10 entries while the buffer is full, and the order of responses to retried snoops, each with a test that failed before the mend (run 023).
 
 Open, in full in [doc/releases.rst](doc/releases.rst):
 
-- Repair and port cells: 28,161 in release 1.2, 25,583 in the candidate, against 16,000. The fanout limit alone asks for about 10,100, and setup repair bridges the wire between units: the synthesis-to-layout gap is wire, not logic (run 017), and no synthesis setting helped.
-- Candidate 1.3: cell area 2.921 against 2.85 mm2 and wire 13.92 against 13.5 m; the 1.0 ns data-slew limit that brought the slow timing model within its bound cost 0.047 mm2 and 2,339 repair and port cells (run 022). The clock-tree slew at slow is 0.5 ps within its limit, on the trunk. The skew goal is met by 27 ps and the insertion goal by 203 ps, on this layout only. 29 hold chains over 1 ns, all from the register port into `u_regs`: 1 is needed at sign-off (`reg_clk` to `clk` in shift) and 28 meet hold without their cells in every mode, by 0.02 ns in shift, under the flow's 0.05 ns hold margin (run 022). The flow's correlation with sign-off is not measured on the layouts of runs 018 to 022: on run 021's layout `make measure-correlation` stopped where the open timer read the worst setup slack 0.3 ps from sign-off's. The bound on the line reads (six periods of the slot table plus eight clocks) is argued and checked in simulation, not proved. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL; the proof in one step was not tried again.
+- Repair and port cells: 28,161 in release 1.2, 24,065 in the candidate, against 16,000. The fanout limit alone asks for about 10,100, and setup repair bridges the wire between units: the synthesis-to-layout gap is wire, not logic (run 017), and no synthesis setting helped.
+- Candidate 1.3: cell area 2.895 against 2.85 mm2 and wire 14.20 against 13.5 m (run 023). All four cores receiving updates at once get about one line per 4.5 clocks, not four, at 10 and at 40 entries, as in release 1.2: the run rate_four_cores (`make sim-misses`) fails and stays in as a listed miss (run 023). The skew goal is met by 5 ps and the insertion goal by 65 ps, on this layout only. The free-entry rule's count of the other bank's write is checked at every decision by the reference model, but no bench case now reaches a decision that it retries. Of the protocol models' seeded faults only the retry-list fault was run again on the changed models. The flow's correlation with sign-off is not measured on the layouts of runs 018 to 023: on run 021's layout `make measure-correlation` stopped where the open timer read the worst setup slack 0.3 ps from sign-off's. The bound on the line reads (six periods of the slot table plus eight clocks) is argued and checked in simulation, not proved. The routed netlist is proved equal to synthesis's netlist, which is proved equal to the RTL; the proof in one step was not tried again.
 - Release 1.2: 8 hold chains over 1 ns, 2 needed in shift; `scan_in[0]` to `scan_in[3]` reach hold delay cells over long wires; in shift the flow reads up to 141 ps less slack than sign-off; the flow extracts the fast corner at 1.12 times the capacitance.
 - All releases: the timing models leave out the `rst_n` path (1.53 ns optimistic at slow in release 1.2), which the chip constrains from the SDC; one mutant survives, a macro's read enable during a write (number 17 from run 018 on, 18 before; run 011). Not checked: metal density and the SRAMs' insides. Sign-off's rtl check rests on random cycles at about 2,700 SRAM data points, which the proofs in tools/ cover. At `--release` sign-off skips the kit's extra DRC rules at this size; the record runs and `make release-1.2` passed them.
 - `make release-1.0` was not run in the rounds of releases 1.2 and 1.3; the ECO stages in eco/ have no patch.
@@ -56,6 +57,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 | --- | --- |
 | `make ci` | the test command that `.ci/run` calls: function checks (lock, design, bench, coverage, mutants), the testbench runs of `make sim`, the reset-crossing listing with its bad input, synthesis and its equivalence to the RTL, the flow to GDS, flow check, early sign-off, floorplan check with its bad input, cell audit, equivalence of the routed netlist to synthesis's |
 | `make sim` | the thirteen testbench runs with the checks bound into the RTL, and the retry-rate run at 10 merge-buffer entries; sign-off's bench runs twelve of them |
+| `make sim-misses` | the run of a listed miss, rate_four_cores (all four cores receiving updates at once), in both builds; it fails |
 | `make synth`, `make flow` | synthesis, and the flow to GDS with the equivalence of the final netlist |
 | `make views` | hand-off views of this checkout's layout in build/views |
 | `make pictures` | the three layout pictures in build/pictures |
@@ -84,4 +86,4 @@ The own checks are the cell audit of the final and hand-off netlists and GDS (`c
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them, the review of release 1.2's layout plan among them.
 - [doc/models.rst](doc/models.rst): the protocol models.
 - [doc/releases.rst](doc/releases.rst): releases 1.2, 1.1 and 1.0 and the release 1.3 candidate, their figures, sign-off notes and open items.
-- [runs/README.rst](runs/README.rst): the runs table and records. Run 022 is the data-slew limit and the candidate's layout, 021 the slew of the net that feeds a resized clock leaf, 020 the starved core, the retry rate at 10 entries and the candidate's layout with the clock trunk and leaf steps, 019 the review's case N2 and the clock skew round the SRAMs, 018 the function fixes and the candidate's first new layout, 017 the repair-cell measurement of release 1.3's round, 016 release 1.2's release, 015 its closure, 014 its first layout, 013 the release 1.1 ECO.
+- [runs/README.rst](runs/README.rst): the runs table and records. Run 023 is the hold at issue for merge-buffer room, the bus rule for re-sends in list order and the candidate's layout, 022 the data-slew limit, 021 the slew of the net that feeds a resized clock leaf, 020 the starved core, the retry rate at 10 entries and the candidate's layout with the clock trunk and leaf steps, 019 the review's case N2 and the clock skew round the SRAMs, 018 the function fixes and the candidate's first new layout, 017 the repair-cell measurement of release 1.3's round, 016 release 1.2's release, 015 its closure, 014 its first layout, 013 the release 1.1 ECO.
