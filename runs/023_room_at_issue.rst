@@ -120,6 +120,8 @@ The own checks (``make own-checks-log CLOCK_TREE_JOBS=1``, build/checks/own_chec
      - 223.7 mW, 0.14%, 63.5%
      - 225.5 mW, 0.13%, 63.9%
 
+CI (``.ci/run``) on a clean clone of commit f7b8bd1 with an empty HOME passed in 36 min, beside the last minutes of the sign-off's DRC and beside make measure, and rebuilt the candidate's DEF and netlist byte-equal; the commits after it change only documents and run records.
+
 The skew goal is met by 5 ps and the insertion goal by 65 ps, on this layout only; the clock-tree slew has 8.5 ps of margin where run 022's had 0.5.
 
 Open
