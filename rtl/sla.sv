@@ -200,6 +200,7 @@ module sla #(
   snoop_t [1:0] bus_op;
   logic [1:0] bus_pop;
   logic [1:0] dec_bus;
+  logic [1:0] dec_slot_free;
   logic [1:0][255:0] stage_data;
   logic [1:0][31:0] stage_mask;
   logic [1:0][3:0] stage_poison;
@@ -220,6 +221,7 @@ module sla #(
     .bus_op(bus_op),
     .bus_pop(bus_pop),
     .dec_bus(dec_bus),
+    .dec_slot_free(dec_slot_free),
     .stage_data(stage_data),
     .stage_mask(stage_mask),
     .stage_poison(stage_poison),
@@ -270,7 +272,8 @@ module sla #(
   logic [1:0][33:0] query_line;
   logic [1:0][3:0] ans_targets;
   logic [1:0][ME-1:0] ans_match;
-  logic [5:0] free_count;
+  logic free_one;
+  logic free_two;
   logic [5:0] room_count;
   logic new_valid;
   logic [1:0] dec_valid;
@@ -322,7 +325,8 @@ module sla #(
       .query_line(query_line[bank]),
       .ans_targets(ans_targets[bank]),
       .ans_match(ans_match[bank]),
-      .free_count(free_count),
+      .free_one(free_one),
+      .free_two(free_two),
       .room_count(room_count),
       .write_pending(new_valid),
       .other_claims(bank_claims[1 - bank]),
@@ -330,6 +334,7 @@ module sla #(
       .entry_release(entry_release),
       .dec_valid(dec_valid[bank]),
       .dec_bus(dec_bus[bank]),
+      .dec_slot_free(dec_slot_free[bank]),
       .dec_msg_valid(dec_msg_valid[bank]),
       .dec_msg_kind(dec_msg_kind[bank]),
       .dec_msg_targets(dec_msg_targets[bank]),
@@ -420,7 +425,8 @@ module sla #(
     .query_line(query_line),
     .ans_targets(ans_targets),
     .ans_match(ans_match),
-    .free_count(free_count),
+    .free_one(free_one),
+    .free_two(free_two),
     .room_count(room_count),
     .entry_release(entry_release),
     .dec_valid(dec_valid),

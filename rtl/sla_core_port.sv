@@ -32,7 +32,7 @@ module sla_core_port #(
   output logic empty,
   output logic done,                   // last beat was taken at the previous edge
   output logic [INDEX_BITS-1:0] done_index,
-  output logic finishing,              // beat on the pins is the last, or a later beat of an update than the first
+  output logic finishing,              // beat on the pins is new, the last, or a later beat of an update than the first
   output logic [INDEX_BITS-1:0] finishing_index,
 
   // CORE PINS
@@ -208,9 +208,19 @@ module sla_core_port #(
     end
   end
 
-  // A message whose beat on the pins is its last or beat 1 or later has its last beat taken within three edges if the
-  // core keeps its ready high.
-  assign finishing = upd_valid && (out_last || upd_beat != 2'd0);
+  // A message on the pins has its last beat taken within four edges if the core keeps its ready high. A first beat
+  // that the core has left on the pins for a clock or more is not counted: that core has stalled.
+  logic out_fresh;                     // the beat on the pins arrived at the last edge
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_fresh <= 1'b0;
+    end else begin
+      out_fresh <= move;
+    end
+  end
+
+  assign finishing = upd_valid && (out_fresh || out_last || upd_beat != 2'd0);
   assign finishing_index = out_index;
 
   assign free_soon = (!line_valid || line_kind != MSG_UPDATE || line_beat[1]) && !held;

@@ -21,6 +21,7 @@ module sla_ingress (
 
   // STAGING OF ISSUED SNOOPS
   input  logic [1:0] dec_bus,
+  input  logic [1:0] dec_slot_free,    // decision of this clock passed its snoop while no name was listed
   output logic [1:0][255:0] stage_data,
   output logic [1:0][31:0] stage_mask,
   output logic [1:0][3:0] stage_poison,
@@ -207,8 +208,12 @@ module sla_ingress (
     assign stage_mask[bank] = write_mask(slot_op[decide_pointer[1:0]].opcode, slot_op[decide_pointer[1:0]].size, slot_offset[decide_pointer[1:0]]);
     assign stage_poison[bank] = slot_poison[decide_pointer[1:0]];
 
-    // Room for the snoop in the ingress register and one more, counting no pop or decision.
-    assign bank_space[bank] = 3'(load) + occupied <= 3'd3;
+    // Room for the snoop in the ingress register and one more. The slot of a decision of this clock that passes
+    // its snoop while the bank lists no name is free for a snoop accepted at the clock's edge, which is written
+    // into a slot one edge later. Around retries the slot is counted until the edge after its decision, so that the
+    // retry list's bound and the order of its responses hold.
+    assign bank_space[bank] = 3'(load) + occupied - 3'(dec_slot_free[bank]) <= 3'd3;
+    assert property (@(posedge clk) disable iff (!rst_n) !dec_slot_free[bank] || dec_bus[bank]);
 
     // CHECKS
     assert property (@(posedge clk) disable iff (!rst_n) !bus_pop[bank] || bus_valid[bank]);

@@ -14,7 +14,8 @@ module sla_merge_buf #(
   input  logic [1:0][33:0] query_line,
   output logic [1:0][3:0] ans_targets,
   output logic [1:0][MERGE_ENTRIES-1:0] ans_match,
-  output logic [5:0] free_count,
+  output logic free_one,                // at least one entry free at the start of the clock or released at its edge
+  output logic free_two,                // at least two such entries
   output logic [5:0] room_count,
   output logic [MERGE_ENTRIES-1:0] entry_release,
 
@@ -206,10 +207,34 @@ module sla_merge_buf #(
     end
   end
 
+  // ENTRIES FOR THE NEXT WRITE
+  // An entry free at the start of the clock or released at its edge can take the entry write of the next clock. A
+  // balanced tree finds whether there are one and two of them.
+  logic [2*TREE_LEAVES-2:0] open_one;
+  logic [2*TREE_LEAVES-2:0] open_two;
+
+  for (genvar leaf = 0; leaf < TREE_LEAVES; leaf++) begin : g_open_leaf
+    if (leaf < ME) begin : g_used
+      assign open_one[TREE_LEAVES-1+leaf] = !valid[leaf] || entry_release[leaf];
+    end else begin : g_empty
+      assign open_one[TREE_LEAVES-1+leaf] = 1'b0;
+    end
+    assign open_two[TREE_LEAVES-1+leaf] = 1'b0;
+  end
+
+  for (genvar node = 0; node < TREE_LEAVES-1; node++) begin : g_open_node
+    assign open_one[node] = open_one[2*node+1] || open_one[2*node+2];
+    assign open_two[node] = open_two[2*node+1] || open_two[2*node+2] || (open_one[2*node+1] && open_one[2*node+2]);
+  end
+
+  assign free_one = open_one[0];
+  assign free_two = open_two[0];
+
   // ROOM
-  // The free entries counted two clocks ahead: those free at the start of the clock, and those whose every remaining
-  // target core is taking the last beats of their message, which are released within two more clocks if those cores
-  // keep taking beats. The tag pipelines hold a bus snoop back while its entry may not be there at its decision.
+  // The entries counted for the decision of a bus snoop that issues in the next clock: those free at the start of this
+  // clock, and those whose every remaining target core is presenting a beat of their message other than a first beat
+  // that it has held for a clock or more, which are released by that decision if those cores keep taking beats. The
+  // tag pipelines hold a bus snoop back while its entry may not be there at its decision.
   logic [ME-1:0] ending;
   logic [5:0] ending_count;
 
@@ -232,10 +257,8 @@ module sla_merge_buf #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_count <= 6'(ME);
       room_count <= 6'(ME);
     end else begin
-      free_count <= free_after - 6'(new_alloc);
       room_count <= free_after - 6'(new_alloc) + ending_count;
     end
   end

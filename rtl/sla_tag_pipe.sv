@@ -24,7 +24,8 @@ module sla_tag_pipe
   output logic [33:0] query_line,
   input  logic [3:0] ans_targets,
   input  logic [MERGE_ENTRIES-1:0] ans_match,
-  input  logic [5:0] free_count,
+  input  logic free_one,
+  input  logic free_two,
   input  logic [5:0] room_count,
   input  logic write_pending,
   input  logic [1:0] other_claims,
@@ -32,6 +33,7 @@ module sla_tag_pipe
   input  logic [MERGE_ENTRIES-1:0] entry_release,
   output logic dec_valid,
   output logic dec_bus,
+  output logic dec_slot_free,
   output logic dec_msg_valid,
   output logic [1:0] dec_msg_kind,
   output logic [3:0] dec_msg_targets,
@@ -488,11 +490,11 @@ module sla_tag_pipe
     next_way.tag = a3_op.line[33:10];
   end
 
-  // A decision needs one entry. free_count holds the entries free at the start of this clock; the
-  // entry write in this clock (write_pending: the other bank's decision of the last clock) can take
-  // one of them before this decision's own write in the next clock. A write that merges is counted too.
+  // A decision needs one entry for its write in the next clock: one that is free at the start of this clock or
+  // released at its edge. The entry write in this clock (write_pending: the other bank's decision of the last clock)
+  // takes one of them first. A write that merges is counted too.
   assign retry = a3_record_block || (!a3_op.bad && busy_retry) ||
-                 ((message || (allocate && victim_replace)) && (free_count < 6'd1 + 6'(write_pending)));
+                 ((message || (allocate && victim_replace)) && !(write_pending ? free_two : free_one));
 
   // NEW ROW
   // Fenced ways are written back exactly as read, so the fence stays until the next reset.
@@ -585,6 +587,7 @@ module sla_tag_pipe
       rsp_valid <= 1'b0;
       dec_valid <= 1'b0;
       dec_bus <= 1'b0;
+      dec_slot_free <= 1'b0;
       dec_msg_valid <= 1'b0;
       dec_victim_valid <= 1'b0;
       lk_resp_valid <= 4'd0;
@@ -595,6 +598,7 @@ module sla_tag_pipe
       rsp_valid <= respond;
       dec_valid <= a3_valid;
       dec_bus <= respond;
+      dec_slot_free <= respond && !retry && !retry_listed[0];
       dec_msg_valid <= a3_valid && message && !retry;
       dec_victim_valid <= a3_valid && allocate && victim_replace && !retry;
       for (int n = 0; n < CORES; n++) begin
