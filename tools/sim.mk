@@ -4,14 +4,14 @@ SIM_TOP := sla_tb
 SIM_PERIOD := 7.8125
 SIM_BUILD_JOBS ?= 4
 SIM_RANDOM_STARTS ?= 11 22 33
-SIM_RUNS ?= workload idle_latency lock_race unlock_drain retry_order retry_rate budgets ecc registers reset_core \
-            reset_reg reset_both review_cases
+SIM_RUNS ?= workload idle_latency lock_race unlock_drain retry_order retry_rate rate_four_cores budgets ecc registers \
+            reset_core reset_reg reset_both review_cases
 
 # A second build at the smallest legal merge buffer runs the runs whose figures depend on its size. Sign-off
 # allows its bench no parameter override, so that build takes a copy of the bench's top, written below,
 # that hands the reference model's size to the block.
 SIM_SMALL_ENTRIES := 10
-SIM_SMALL_RUNS ?= retry_rate
+SIM_SMALL_RUNS ?= retry_rate rate_four_cores
 SIM_SMALL_DEFINE := +define+SLA_MERGE_ENTRIES=$(SIM_SMALL_ENTRIES)
 SIM_SMALL_TOP := $(SIM_DIR)/small/sla_tb.sv
 
@@ -94,19 +94,6 @@ sim-small: $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
 	@mkdir -p $(SIM_DIR)/logs
 	@fail=0; total=0; \
 	$(call SIM_LOOP,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP),$(SIM_SMALL_RUNS),$(SIM_DIR)/logs,_$(SIM_SMALL_ENTRIES)); \
-	exit $$fail
-
-# KNOWN MISSES
-# Runs whose failure is a miss of the design listed in the README's open items. They stay out of make sim, and
-# so out of CI, and fail until the miss is mended. Each runs in both builds.
-SIM_MISS_RUNS ?= rate_four_cores
-
-.PHONY: sim-misses
-sim-misses: $(SIM_DIR)/verilator/$(SIM_TOP) $(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP)
-	@mkdir -p $(SIM_DIR)/logs
-	@fail=0; total=0; \
-	$(call SIM_LOOP,$(SIM_DIR)/verilator/$(SIM_TOP),$(SIM_MISS_RUNS),$(SIM_DIR)/logs,); \
-	$(call SIM_LOOP,$(SIM_DIR)/verilator_$(SIM_SMALL_ENTRIES)/$(SIM_TOP),$(SIM_MISS_RUNS),$(SIM_DIR)/logs,_$(SIM_SMALL_ENTRIES)); \
 	exit $$fail
 
 # POPPY, FOUR STATES, ONE THREAD PER RUN
