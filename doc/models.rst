@@ -9,7 +9,7 @@ Two Murphi models check the coherence, ordering and retry rules of the SLA befor
 Results
 =======
 
-The figures are from ``make model`` on the project machine on 2026-12-27 (rumur 2025.02.02, 4 threads, beside a whole sign-off), with the retry list, a bus that may send while a RETRY is on its way (``RETRY_LATENCY``), and re-sends in the order of the bank's list. The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
+The figures are from ``make model`` on the project machine on 2026-12-28 (run 024; rumur 2025.02.02, 4 threads, beside the layout's views and a partial sign-off), with the retry list, a bus that may send while a RETRY is on its way (``RETRY_LATENCY``), and re-sends in the order of the bank's list. The logs are build/model/sla_messages.log and build/model/sla_pipeline.log.
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +24,16 @@ The figures are from ``make model`` on the project machine on 2026-12-27 (rumur 
      - 2 cores, bus writer, 1 set of 2 ways, 2 lines, 2 entries
      - 5,240,646
      - 39,597,448
-     - 195 s
+     - 198 s
      - no error found
    * - sla_pipeline
      - 2 cores, bus writer, 1 line in a set of 2 ways, 2 entries, other bank
-     - 2,781,740
-     - 29,074,024
-     - 91 s
+     - 2,719,864
+     - 28,555,712
+     - 90 s
      - no error found, every entry taken
 
-With re-sends in the order of the responses (release 1.2 and runs 017 to 022), the models gave 6,504,454 states in 260 s and 4,701,002 in 166 s (2026-12-26). The seeded faults of the table below were run on earlier versions of the models, and only the one named in run 023's record on the present ones. With the bus seeing each RETRY before its next snoop, release 1.1's models gave 3,482,633 states in 188 s (message model, 3 lines) and 1,862,518 in 65 s. With ``RETRY_LATENCY`` the message model with 3 lines passed 9.6 M states per thread without finishing in 300 s, so it now holds 2 lines.
+With re-sends in the order of the responses (release 1.2 and runs 017 to 022), the models gave 6,504,454 states in 260 s and 4,701,002 in 166 s (2026-12-26). Before the free-entry rule counted releases at the decision's edge (run 023), the pipeline model gave 2,781,740 states. The seeded faults of the table below were run on earlier versions of the models, and only those named in the records of runs 023 and 024 on the present ones. With the bus seeing each RETRY before its next snoop, release 1.1's models gave 3,482,633 states in 188 s (message model, 3 lines) and 1,862,518 in 65 s. With ``RETRY_LATENCY`` the message model with 3 lines passed 9.6 M states per thread without finishing in 300 s, so it now holds 2 lines.
 
 Release 1.1 changed both models to the free-entry rule as built (SLA specification, section Sizes and margins). Release 1.0's models gave 3,471,889 and 4,161,745 states. The changes:
 
@@ -89,7 +89,7 @@ What it leaves out
 Pipeline model
 ==============
 
-The model runs bank 0 clock by clock. The bank issues at even edges. The SRAM samples its address at a1 and its output is captured at a2. At a3 the compare stage takes the row from the update register when the previous decision was at the edge before (the set always matches here) and otherwise the captured row, and it registers the merge buffer's answer (busy, pending targets, matching entries). The answer includes the entry write of this edge. At a4 the bank decides from local registers: retry list, busy answer, and the free-entry rule of the SLA specification (1 + w entries free in the count registered at a3, where w is 1 when the other bank writes an entry at this edge). It writes the new row, or the old row on a retry, into the SRAM and the update register and registers the decision. At a5 the merge buffer merges or allocates, and a new entry may go straight into idle core ports whose queues are empty. The scheduler reads one entry per clock for every core whose queue head it is, closes it on the first select, and delays the read by one clock when merged bytes land at that edge. The other bank is a source of one-target allocations. It decides at the even edges under the same rule, counting this bank's write at that edge (a merge included), and writes one clock later.
+The model runs bank 0 clock by clock. The bank issues at even edges. The SRAM samples its address at a1 and its output is captured at a2. At a3 the compare stage takes the row from the update register when the previous decision was at the edge before (the set always matches here) and otherwise the captured row, and it registers the merge buffer's answer (busy, pending targets, matching entries). The answer includes the entry write of this edge. At a4 the bank decides from local registers: retry list, busy answer, and the free-entry rule of the SLA specification (1 + w entries among those free before a4 and those released at a4, where w is 1 when the other bank writes an entry at this edge). It writes the new row, or the old row on a retry, into the SRAM and the update register and registers the decision. At a5 the merge buffer merges or allocates, and a new entry may go straight into idle core ports whose queues are empty. The scheduler reads one entry per clock for every core whose queue head it is, closes it on the first select, and delays the read by one clock when merged bytes land at that edge. The other bank is a source of one-target allocations. It decides at the even edges under the same rule, counting this bank's write at that edge (a merge included), and writes one clock later.
 
 Every decision is compared with the atomic order at its edge:
 
@@ -108,7 +108,7 @@ Decisions made for the model
 * Acceptance and issue are one step, so the off-phase wait is modelled and the ingress queue is not.
 * The bus sees a RETRY decided at edge d from the issue slot at d + 3, so it may issue a new snoop at d + 1 (``RETRY_LATENCY``). Once it has seen a RETRY it re-sends before it sends new snoops, in the order of the bank's list, as in the message model. It sends a new snoop as soon as every RETRY that it has seen is re-sent, without the SLA interface's wait for the responses of earlier snoops, and a snoop retried again and put back ahead of seen ones makes it treat those as unseen until it sees them again, so it may send a new snoop then. It is looser than a rule-keeping bus and covers one. The RTL's bus can also send at d + 3, which only the message model's free ordering covers.
 * The bank's hold of a bus snoop at issue for merge-buffer room (SLA specification, Entry room at issue) is left out. The bus may leave any issue slot unused, so a held snoop is one of the model's behaviours, and the decision's free-entry rule, which the hold only makes rarer, is modelled.
-* Releases at the a3 edge are folded into the answer. A release at the a4 edge is not seen by that decision.
+* Releases at the a3 edge are folded into the answer. A release at the a4 edge is counted by that decision's free-entry rule, as the RTL counts an entry released at the edge that ends its decision clock. The other bank's decisions still count only the entries free before their edge, so the model's other bank allocates a little less often than the RTL's.
 
 What it leaves out
 ------------------
@@ -137,12 +137,12 @@ Findings
      - message model with ``RESEND_FIRST: false``, 44,134 states, 1 s
      - tests/cases/model_resend_order.txt
    * - F2
-     - The free-entry rule can answer RETRY while an entry is free at the own write: a release after a3 is not counted, and the write counted as w may have merged. An atomic rule (RETRY when no entry is free) cannot predict it, so the SLA interface states the rule as the ports see it.
-     - pipeline model with ``STRICT_SPACE: true``, 2,273 states
+     - The free-entry rule can answer RETRY while an entry is free at the own write: the write counted as w may have merged (before run 024 a release at a4 was not counted either). An atomic rule (RETRY when no entry is free) cannot predict it, so the SLA interface states the rule as the ports see it.
+     - pipeline model with ``STRICT_SPACE: true``, 2,273 states; 112,752 states on run 024's model, where only the merge is left
      - testbench bank-window case (run review_cases)
    * - F3
      - The reserve of two of release 1.0 leaves one entry that is never used. One decision takes at most one entry, and only one other-bank decision writes between the sampled count and the own write, so counting that write when it happens is enough. Release 1.1 does so.
-     - pipeline model with the release 1.0 reserve (k + 2 free) and 3 entries: cover "every entry taken" not hit, 724,766 states, 28 s. With w left out: overflow, 5,504 states
+     - pipeline model with the release 1.0 reserve (k + 2 free) and 3 entries: cover "every entry taken" not hit, 724,766 states, 28 s. With w left out: overflow, 5,504 states; on run 024's model, 3,188 states
      - testbench burst case (run retry_order) and bank-window case (run review_cases)
    * - F4
      - The busy answer is taken at a3, so a message read in the clock of the decision still makes its line busy. The interface should say at which clock a line stops being busy for the retry rule.

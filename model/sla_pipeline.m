@@ -8,7 +8,7 @@ const
 
   -- True makes a RETRY that the interface's atomic rules would not give an error:
   -- one from the busy answer taken at a3, one from the free-entry rule, which counts
-  -- no release after a3 and counts a merge as an entry write.
+  -- a merge as an entry write.
   STRICT_BUSY: false;
   STRICT_SPACE: false;
 
@@ -581,7 +581,6 @@ begin
   even := clock_phase = 0;
   fresh_retry := false;
   fresh_place := 0;
-  old_free := free_count;
 
   -- The other bank writes at this edge what it decided at the edge before, which the
   -- count taken at that edge does not hold.
@@ -621,6 +620,10 @@ begin
   if reading then
     Read(read_entry, readers, merging & read_entry = merge_into);
   endif;
+
+  -- The free-entry rule counts the entries free before this edge and those released at
+  -- it, before the entry writes of this edge.
+  old_free := FreeEntries();
   if merging then
     assert entries[merge_into].valid
            & forall c: Core do !decision.message.targets[c] | entries[merge_into].targets[c] end
