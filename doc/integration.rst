@@ -12,7 +12,7 @@ Release 1.3 candidate
 The release 1.3 candidate mends six faults of release 1.2's function and one that its own retry list brought in, and lays the block out anew (SLA releases, section Release 1.3 candidate). It is not released, so release 1.2 stays current. The outline, ports, pins and pin order are release 1.1's, as in release 1.2. What changes for the chip:
 
 * Retries (SLA interface, Busy lines and retries). Each bank keeps a list of up to five retried snoop names and decides the snoops of a bank in the order in which the bus first sent them. The bus may present a new snoop to a bank before it has sampled a RETRY from that bank. After that RETRY it must send the bank nothing, re-sends included, until every snoop sent to the bank before it has been answered, then re-send the retried snoops in the order of their first RETRY, and send no new snoop until each has been re-sent, which release 1.2 did not ask. The responses to retried snoops then come in the order of the list. A bus that sends earlier, or re-sends in the order of the responses, gets responses out of the list's order and loses update rate. In release 1.2 a newer write sent in that window could be decided ahead of an older retried write to the same line, which then kept the older data.
-* Merge-buffer room (SLA interface, Busy lines and retries). A bank holds a bus snoop in its queue while the merge buffer has no room for it, counting the entries that the cores are about to release, so a buffer filled by updates lowers ``bus_req_ready`` instead of answering RETRY while the cores take their beats. One update line per four clocks then reaches each of up to three cores that receive updates at once, at 10 and at 40 entries. With all four cores receiving at once, each gets about one line per 4.5 clocks (run 023), as in release 1.2.
+* Merge-buffer room (SLA interface, Busy lines and retries). A bank holds a bus snoop in its queue while the merge buffer has no room for it, counting the entries that the cores are about to release, so a buffer filled by updates lowers ``bus_req_ready`` instead of answering RETRY while the cores take their beats. One update line per four clocks then reaches each core, at 10 and at 40 entries, whatever the number of cores that receive updates at once: with all four receiving at the bus's full rate of one snoop per clock, each core's 100 updates start over 401 clocks, 396 being one line per four (run 024). Release 1.2 gave 450 clocks there.
 * Delivery (SLA interface, Slot budgets). Line reads go to the core served least recently among those with budget and room, and a core that holds its port takes no reads from the others. A core that holds ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the slot table plus eight clocks, whatever the other cores do. In release 1.2 two cores that stalled their ports could keep a third from receiving anything.
 * Register port resets (SLA interface, Register handshake and Reset and start-up). ``rst_n`` alone no longer touches ``reg_ack`` or ``reg_rdata``: it withdraws a request not yet acknowledged at the third ``reg_clk`` edge after it asserts (the fourth where it falls close to an edge), which is carried out once after the clear, and an acknowledged access keeps ``reg_ack`` high until the master drops ``reg_req``. ``reg_rst_n`` alone now applies a register write whole or not at all. In release 1.2 ``rst_n`` cleared these outputs between ``reg_clk`` edges, so a master slow to drop ``reg_req`` could have its acknowledged write started again and its next write lost, and ``reg_rst_n`` alone could apply part of a write.
 * ``scan_en``: its arrival at the scan enables and the clock gates' test enables is timed in neither mode (section Scan), as in every release.

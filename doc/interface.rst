@@ -361,10 +361,10 @@ A line is busy while the merge buffer holds an undelivered message (forward or u
 
 A snoop is also answered RETRY when it needs a merge-buffer entry and all 40 (``MERGE_ENTRIES``) count as taken at its decision, and it gets its entry otherwise. A snoop needs one entry for a forward or update, an update that will merge included, or one for a victim invalidation, and never both. Seen at the pins, count the clock edges and let t be the edge at which ``bus_rsp_valid`` is sampled high with the snoop's response. Taken are:
 
-* one entry for each message of an earlier snoop whose response was sampled at t - 2 or before, unless the message has been delivered to all its target cores with the last beat taken at t - 4 or before (updates merged into one entry count once),
+* one entry for each message of an earlier snoop whose response was sampled at t - 2 or before, unless the message has been delivered to all its target cores with the last beat taken at t - 3 or before (updates merged into one entry count once),
 * one entry more when the response sampled at t - 1 queued a message, merged or not, because its entry is written in the clock of this decision.
 
-A RETRY may therefore come while an entry is still free for the snoop's own write. It does so only when the message of the response at t - 1 merged, or when the last beat of an entry was taken at t - 3 or t - 2. With every target core holding ``coreN_upd_ready`` low, 40 updates to different lines are accepted before the first RETRY, whether they follow each other on the link or not.
+A RETRY may therefore come while an entry is still free for the snoop's own write only when the message of the response at t - 1 merged. With every target core holding ``coreN_upd_ready`` low, 40 updates to different lines are accepted before the first RETRY, whether they follow each other on the link or not.
 
 When a bank answers RETRY, it lists the name (source and id) of that snoop behind the names that it lists already, unless the name is listed. While names are listed, the bank answers RETRY to every snoop but the one with the oldest listed name, and that name leaves the list when its snoop reaches the decision again and is not retried. All snoops to a bank are therefore decided in the order in which the bus first sent them, whatever the bus does, and a stream of newer writes cannot starve a retried request on a busy line. Lock commands are not affected by the list.
 
@@ -376,7 +376,7 @@ The bus must keep three rules for each bank:
 
 The responses to listed snoops then come in the order of the list: when a listed snoop is answered, every older listed snoop has an attempt that the bus presented before this snoop's attempt and that was answered at or after the edge at which this snoop's attempt was accepted, or is still unanswered. A re-sent snoop is therefore retried again only when its own decision needs it, or when an older listed snoop was retried again ahead of it. A bus that breaks these rules still gets every snoop decided in first-sending order, but its re-sends can come back out of list order, each snoop re-sent out of turn is retried again and costs another response latency, and the same older snoop can keep the younger ones retried round after round. A bus that keeps the rules never has more than five retried snoops of one bank waiting, which is what each bank can list.
 
-A bank holds a bus snoop back at issue, in its queue, while the merge buffer's room does not exceed the bus snoops ahead of it that can still take an entry before its decision. Those are the bus snoops of both banks that have issued and are not yet decided, counted whether they need an entry or not, and the decision of the clock before when it queued a message. The room is the entries free at the start of the clock and those whose remaining target cores are all presenting the last beat of their message, or a beat of an update after its first, one clock before. A held snoop keeps its place, the bank's lock commands still issue, and ``bus_req_ready`` falls when the bank's queue is full. With no bus snoop ahead of it a snoop issues at once, even into a full buffer, and is retried at its decision if it needs an entry and all count as taken. While the cores that receive updates take every beat at once, the room counted is there at the decision, and the buffer throttles the bus through ``bus_req_ready`` instead of RETRY.
+A bank holds a bus snoop back at issue, in its queue, while the merge buffer's room does not exceed the bus snoops ahead of it that can still take an entry before its decision. Those are the bus snoops of both banks that have issued and are not yet decided, counted whether they need an entry or not, and the decision of the clock before when it queued a message. The room is the entries free at the start of the clock and those whose remaining target cores are all presenting, one clock before, a beat of their message other than a first beat that has stood on the pins for a clock or more. A held snoop keeps its place, the bank's lock commands still issue, and ``bus_req_ready`` falls when the bank's queue is full. With no bus snoop ahead of it a snoop issues at once, even into a full buffer, and is retried at its decision if it needs an entry and all count as taken. While the cores that receive updates take every beat at once, the room counted is there at the decision, and the buffer throttles the bus through ``bus_req_ready`` instead of RETRY.
 
 Merging
 =======

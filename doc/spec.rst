@@ -40,7 +40,7 @@ Each unit is one module in its own file. The cell counts in this table are the p
      - cells
    * - ingress
      - ``sla_ingress``
-     - skid register at the west pins, write-line ECC check and correction, bank steering, a two-entry queue per bank, staging of the write line until the bank decides
+     - skid register at the west pins, write-line ECC check and correction, bank steering, a four-slot queue per bank, staging of the write line until the bank decides
      - 5,000
    * - lock ports
      - ``sla_lock_port`` x4
@@ -278,7 +278,7 @@ Order is fixed at issue in the bank. A lock or unlock races with snoops only up 
 * An entry closes when a port first takes its line, and a closed entry takes no merge, nor does an entry in the clock in which it is read. A read that every port refused leaves the entry open. A merge granted in the clock before a read lands its bytes at the edge at which the read starts, so the read carries them.
 * A line with an undelivered message is busy, and its pending targets are the cores that such messages still have to reach. READ_UNIQUE and INVALIDATE to a busy line are retried from any source, and READ_SHARED, WRITE and EVICT are retried when their source is a pending target. Ownership therefore never moves under a queued update, and a core that evicts and re-reads a line never receives an older update after its new copy.
 * When a bank answers RETRY it adds the snoop's name (source and id) to the back of its retry list, unless the name is listed already. While names are listed, the bank retries every snoop but the one of the oldest name, and that name leaves the list when its snoop comes back and is not retried. A snoop retried again keeps its place. All snoops to a bank are therefore decided in the order in which the bus first sent them, including those that the bus sent before it could see a RETRY, and newer snoops cannot starve a retried one. A bus that keeps the retry rules of the SLA interface waits, after a RETRY, for the responses of all snoops that it sent to the bank before it and then re-sends in list order, so the responses to listed snoops come in list order, and a re-sent snoop is retried again only when its own decision needs it or an older listed snoop was retried again ahead of it. Lock commands are not affected by the list.
-* Each bank lists five names. A bus that keeps the retry rules of the SLA interface sends a new snoop to a bank only when no RETRY that it has sampled waits to be re-sent. At that clock every listed snoop is still in the block or its RETRY is on the way. The ingress holds at most four snoops of the bank between acceptance and decision, and at most one RETRY of the bank has left the ingress without being sampled, because a snoop leaves the ingress one edge after its decision, the bus samples the RETRY one edge later, and the bank decides every other clock. When that RETRY exists the ingress holds at most three, since the edge at which it left took in at most one snoop. With the new snoop, at most five are waiting. A push into a full list is an assertion failure in simulation.
+* Each bank lists five names. A bus that keeps the retry rules of the SLA interface sends a new snoop to a bank only when no RETRY that it has sampled waits to be re-sent. At that clock every listed snoop is still in the block or its RETRY is on the way. The ingress holds at most four snoops of the bank between acceptance and decision, and at most one RETRY of the bank has left the ingress without being sampled, because a retried snoop leaves the ingress one edge after its decision, the bus samples the RETRY one edge later, and the bank decides every other clock. When that RETRY exists the ingress holds at most three, since the edge at which it left took in at most one snoop. With the new snoop, at most five are waiting. A push into a full list is an assertion failure in simulation. Only a snoop that passes its decision while the bank lists no name leaves the ingress at its decision edge, which then takes the next snoop in its place (the bank's queue, section Sizes and margins); a RETRY and every decision while a name is listed keep the slot until the edge after, so that the bound above and the list order of the responses hold. Freeing those slots one edge earlier too overflowed the list in the testbench's run retry_list_order at 10 entries: the bank then took the re-sends of all five names before the oldest one's response, and the bus, seeing no re-send waiting, offered a new snoop that became a sixth name (run 024 of the project's records).
 * A decision that needs an entry goes ahead only under the free-entry rule described under Sizes and margins. Otherwise the snoop is retried.
 * A bus snoop issues only while the merge buffer's room exceeds the entries that the bus operations ahead of it can take before its decision (Sizes and margins, Entry room at issue). A held snoop keeps its place in the bank's queue, so the order of decisions is the order of sending, and lock commands are not held.
 * A read miss from a core that replaces a valid way reports MISS_REPLACE with the victim's line address, and queues a SNOOP_INVALIDATE for every core in the victim's presence. Without it those cores would keep a line that the tags no longer track.
@@ -824,8 +824,8 @@ Sizes and margins
      - 256 KB
      - 2 banks x 512 sets x 8 ways x 32-byte lines, one set per macro row
    * - ingress queue
-     - 2 per bank
-     - one snoop waiting for its phase and one accepted while the registered ``bus_req_ready`` is still high
+     - 4 per bank, and the ingress register
+     - slots for the snoops waiting to issue and those issued and not yet decided. ``bus_req_ready``, a few gates from registers, is high when each bank, with the snoop in the ingress register, holds at most three of them; a slot whose decision passes its snoop in the clock while the bank lists no name counts as free. A bank issues one snoop per two clocks and decides it four clocks after issue, so at one snoop per clock across the banks a bank holds about three
    * - staging
      - 2 lines per bank
      - a bank issues every 2 clocks and frees staging at a5, 4 clocks after issue, so at most two issued snoops per bank await their decision
@@ -862,13 +862,13 @@ The plan put 54,400 of its 110,400 cells into the merge buffer at 32 entries. As
 Free entries and the burst
 --------------------------
 
-A decision is formed in the clock between a3 and a4 and its entry is written at a5. The free count registered at a3 holds every entry write made at or before a3. Only one write can land between that count and our own write: the other bank's decision, registered at a3 and written at a4. We call it w (1 when the merge buffer writes in the decision clock, else 0). The rule is:
+A decision is formed in the clock between a3 and a4 and its entry is written at a5. It counts F, the entries that are free in that clock or released at a4: an entry is released at the edge after the one at which its last target core took its last beat, so the release is known from registers at the start of the clock. Those are exactly the entries free in the clock before a5, from which the write takes its entry. Only one write can land between that count and our own write: the other bank's decision, registered at a3 and written at a4. We call it w (1 when the merge buffer writes in the decision clock, else 0). The rule is:
 
-* a decision that needs an entry goes ahead only if the free count at a3 is at least 1 + w, and is otherwise retried,
+* a decision that needs an entry goes ahead only if F is at least 1 + w, and is otherwise retried; the merge buffer finds whether one and whether two entries are free or releasing by a balanced tree over the entries, so the count is not a register,
 * w counts a write that merges as well, because finding the merge is a compare over all entries that would lengthen the retry path,
-* releases after a3 are not counted, so the rule errs toward a retry.
+* releases at a5 or later do not serve the write at a5 and are not counted.
 
-With the count at a3 equal to F, the other bank's write leaves at least F - w entries free for our write at a5, and F - w >= 1, so the buffer never overflows. A retry comes with an entry still free for our write only when the write counted by w merged or an entry was released after a3, so every entry is used.
+The other bank's write leaves at least F - w entries free for our write at a5, and F - w >= 1, so the buffer never overflows. A retry comes with an entry still free for our write only when the write counted by w merged, so every entry is used.
 
 For the burst, every target core holds its update port not ready, so no entry is released, and each bus write goes to a different locked and shared line, so none merges. When the writes follow each other on the link, the banks alternate and decision k (counted from 0) comes k clocks after the first. Its count at a3 holds the writes of decisions 0 to k - 2, so F = 40 - (k - 1) for k >= 1, and w = 1. It goes ahead while 41 - k >= 2, that is for k = 0 to 39, and decision 40 is retried, because the one entry left is being written by decision 39. With writes spaced out, w = 0 and a write goes ahead while F >= 1. Either way the burst is ``MERGE_ENTRIES`` updates, 40 as built, and the last of them takes entry 39, since allocation takes the lowest free entry. The burst case of the testbench's retry_order run measures 40 (``FIGURE burst_without_retry 40``).
 
@@ -877,11 +877,11 @@ Entry room at issue
 
 The free-entry rule alone let a full buffer be met at the decision, and a retried snoop then had every later snoop of its bank retried behind it by the retry list while entries freed, and under the bus rules no new snoop came until the re-sends were answered. With three cores receiving updates at 10 entries this cost each core about one line in ten. So the bank holds a bus snoop at issue (a1) unless the merge buffer's room exceeds the claims ahead of it:
 
-* claims: the entry write of the issue clock (the other bank's decision of the clock before, when it queued a message), the other bank's operations at a3 and at a1, and this bank's operation at a2, each a bus snoop. These are exactly the decisions that can take an entry between the free count that the snoop's own decision reads at a3 and its entry write, together with that count's own lag, so a room above the claims leaves the snoop an entry at its decision if the room counted is there.
-* room: a register in the merge buffer, loaded each clock with the entries that will be free at the start of the next clock and the entries whose remaining target ports all present, in this clock, the last beat of their message or a beat of an update after its first. Such an entry is released within two more clocks if those cores keep ``coreN_upd_ready`` high, before the snoop's decision reads its count.
+* claims: the entry write of the issue clock (the other bank's decision of the clock before, when it queued a message), the other bank's operations at a3 and at a1, and this bank's operation at a2, each a bus snoop. These are exactly the decisions that take an entry before the snoop's own entry write, so a room above the claims leaves the snoop an entry at its decision if the room counted is there.
+* room: a register in the merge buffer, loaded each clock with the entries that will be free at the start of the next clock and the entries whose remaining target ports all present, in this clock, a beat of their message other than a first beat that has stood on the pins for a clock or more. With ``coreN_upd_ready`` high a message takes four beats, so such an entry is released at the latest at the a4 edge of a snoop that issues in the next clock, and its decision counts it. A first beat held for a clock means a stalled core, and is left out.
 * A snoop with no claim ahead of it issues at once, whatever the room, so a buffer that stays full behind a stalled core still answers RETRY, and a snoop that needs no entry is held only while bus snoops ahead of it are in flight.
 
-A core that drops its ready after a counted beat leaves the room short, and the decision's free-entry rule then retries the snoop, so the buffer never overflows. On the testbench at 10 entries, with three cores receiving and taking every beat, 120 updates to each core start over 478 clocks and no snoop is retried (run retry_rate, 2026-12-27).
+A core that drops its ready after a counted beat leaves the room short, and the decision's free-entry rule then retries the snoop, so the buffer never overflows. On the testbench at 10 entries, with three cores receiving and taking every beat, 120 updates to each core start over 478 clocks and no snoop is retried (run retry_rate); with all four receiving at the bus's full rate, 100 updates to each core start over 401 clocks, at 10 entries as at 40, and none is retried (run rate_four_cores; run 024 of the project's records).
 
 Release 1.0 kept a reserve of two instead: a decision went ahead only with k + 2 entries free at a3 (``free_count`` < 3 gave a retry). In the back-to-back burst it went ahead while 41 - k >= 3, so at most 39 messages were held, and with the writes spaced out while F >= 3, so 38 updates went without a retry. Allocation takes the lowest free entry and at least one entry above it stayed free, so entry 39 was never allocated and had no function.
 
