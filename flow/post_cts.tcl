@@ -346,7 +346,8 @@ proc corner_waypoint {x1 y1 x2 y2 halo core} {
 # then has its tree cells below size 8 taken a size up. The estimates draw the wire round a macro as two
 # straight legs: a branch estimated 0.046 ns late reached its registers 0.19 ns after the median at
 # sign-off (run 019, attempt 3). A corner that leads to a macro's clock pin stays a buffer, since the SRAM
-# tap check sets that branch's delay.
+# tap check sets that branch's delay. A split buffer that the slew repair below puts before a tree cell delays
+# its branch in the same way and is measured and paired as a corner is.
 set ::paired_corners {}
 set ::corner_late 0.05
 proc clock_input_net {inst} {
@@ -439,7 +440,8 @@ proc register_median {clock} {
 proc pair_corner_buffers {} {
   set corners {}
   foreach inst [$::block getInsts] {
-    if {![string match clock_corner_buffer* [$inst getName]] || [dict exists $::paired_corners [$inst getName]]} continue
+    if {!([string match clock_corner_buffer* [$inst getName]] || [string match clock_split_buffer* [$inst getName]]) ||
+        [dict exists $::paired_corners [$inst getName]]} continue
     lappend corners [list [clock_depth $inst] [$inst getName]]
   }
   if {![llength $corners]} return
@@ -448,6 +450,7 @@ proc pair_corner_buffers {} {
   set paired 0
   set removed 0
   set upsized 0
+  set collapsed 0
   foreach entry [lsort -integer -index 0 $corners] {
     if {[dict exists $::paired_corners [lindex $entry 1]]} continue
     set corner [$::block findInst [lindex $entry 1]]
@@ -557,10 +560,64 @@ proc pair_corner_buffers {} {
       }
       estimate_parasitics -placement
     }
+    # Still late by more than the margin, where the next stage could not give up a stage because it is an inverter
+    # that drives inverters (the corner of run 024's first layout kept its 1,483 registers 0.148 ns late, and
+    # sign-off read 0.358 ns of skew): a corner buffer becomes an inverter and that next inverter goes, its loads
+    # taken over by the corner, which keeps the polarity with two stages fewer. Of sizes 16, 8 and 4 the corner
+    # takes the one that brings the branch nearest the median while its loads stay within the slew target, and
+    # the branch stays as it was if none comes nearer than it stands. Hanging the corner a stage up the tree
+    # instead (the first try of run 024) loaded the net above it, whose slew repair then put split buffers
+    # before 1,099 registers.
+    set corner [$::block findInst $name]
+    set after [expr {[mean_arrival $pins] - $median}]
+    set loads [clock_loads $corner]
+    if {$after > $::corner_late && [string match sg13g2_buf_* [[$corner getMaster] getName]] && [llength $loads] == 1 &&
+        [string match sg13g2_inv_* [[[lindex $loads 0] getMaster] getName]] && [clock_input_net $corner] ne "NULL"} {
+      set next [lindex $loads 0]
+      set next_name [$next getName]
+      set own_master [[$corner getMaster] getName]
+      set middle [clock_output_net $corner]
+      set next_output [clock_output_net $next]
+      set moved [lmap iterm [$next_output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $middle
+      }
+      set next_input [lindex [lmap iterm [$next getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] 0]
+      $next_input disconnect
+      replace_clock_cell $corner sg13g2_inv_16
+      set corner [$::block findInst $name]
+      set best_size {}
+      set best_offset [expr {abs($after)}]
+      foreach size {16 8 4} {
+        $corner swapMaster [[ord::get_db] findMaster sg13g2_inv_$size]
+        estimate_parasitics -placement
+        set offset [expr {abs([mean_arrival $pins] - $median)}]
+        if {$offset < $best_offset && [worst_load_slew $middle] <= $::clock_slew_target} {
+          set best_size $size
+          set best_offset $offset
+        }
+      }
+      if {$best_size ne {}} {
+        $corner swapMaster [[ord::get_db] findMaster sg13g2_inv_$best_size]
+        odb::dbInst_destroy $next
+        odb::dbNet_destroy $next_output
+        dict set ::paired_corners $next_name 1
+        incr collapsed
+      } else {
+        replace_clock_cell $corner $own_master
+        $next_input connect $middle
+        foreach iterm $moved {
+          $iterm disconnect
+          $iterm connect $next_output
+        }
+      }
+      estimate_parasitics -placement
+    }
     puts [format "Clock corner %s: its %d registers %+.3f ns from the median, %+.3f ns after" $name [llength $pins] \
       $late [expr {[mean_arrival $pins] - $median}]]
   }
-  puts "Clock corners made inverters with their next stage: $paired; single-load buffers removed: $removed; tree cells taken a size up: $upsized"
+  puts "Clock corners made inverters with their next stage: $paired; single-load buffers removed: $removed; tree cells taken a size up: $upsized; next inverters taken out: $collapsed"
 }
 set route_round_macros {
 set waypoints 0
@@ -593,6 +650,9 @@ pair_corner_buffers
 set clock_slew_repair {
 eval $route_round_macros
 for {set round 1} {$round <= 8} {incr round} {
+  # A split buffer of the round before delays its branch as a corner buffer does, and is paired in the same way
+  # (one of run 024's second layout put 111 leaves 0.157 ns after the median).
+  pair_corner_buffers
   estimate_parasitics -placement
   set changed 0
   set unfixed 0
