@@ -682,7 +682,7 @@ The release 1.2 tree is built as follows.
 * Levels: 1,512 clock gates, 11,157 ungated flops and 10 macros make 12,679 sinks above the gates, five levels at a fanout of 8 (8^5 = 32,768). The farthest register lies 4.9 mm (Manhattan) from the clock pin in the north-east corner, and a balanced tree's insertion follows that distance.
 * SRAM clock lead: the tree is built balanced, and each macro's clock pin is then moved up its branch to the net of the same polarity whose arrival is nearest the mean arrival of the flops that capture its read data less 0.7 ns (0.5 ns in release 1.2), through a buffer beside the driver of that net, which then drives the wire to the macro (``flow/post_cts.tcl``). Every lead is checked again after each slew repair and after timing repair, and a tap whose macro leads by more than 0.05 ns off the aim is moved along its branch; the check finds the tap through any buffer that the slew repair put on its wire. A moved tap stands beside its new driver, so its wire to the macro grows, and from run 017 on the check is repeated on the new delays until no tap moves, three rounds at most. Built by the tree builder as a latency on the macro pins, the lead held every register back by as much: the mean arrival at the registers was 3.15 ns against 2.38 ns with the taps in the same placement (run 014). The lead is reported per macro.
 * Slew repair: the tree step mends only the nets that the builder left over 0.140 ns at the flow's slow-corner wire values, and leaves the rest at the builder's own aim of 0.100 ns. A split buffer goes halfway to the load's pin. The clock paths are held to 0.145 ns in the flow, the 0.150 ns limit less 5 ps, since the wire values carry the slow corner's capacitance.
-* Wires round the SRAMs: the flow's estimates draw a clock wire straight over a macro, which blocks Metal1 to Metal5 there, so the router takes it round. On run 017's candidate a leaf drawn 0.3 mm across bank 1's macro row was routed 1.1 mm and read 188 ps at two clock gates. After the tree, a clock wire counts as blocked when both of its L-shaped routes cross a macro. A register, clock gate or SRAM on a blocked leaf wire moves to the nearest leaf of its clock on its own side, a blocked tree wire gets a buffer at a free corner of the macro, a split buffer whose halves would be blocked goes to such a corner (halfway to it where its load already stands there), and an SRAM tap counts a blocked wire as 0.15 ns off its aim and is taken only within 1.8 mm of the macro's clock pin (``flow/post_cts.tcl``, runs 018 and 019). Each corner buffer delays its branch, and the spread of register arrivals rose to 0.39 ns on run 018's candidate. So each corner's branch is measured against the median register arrival at the estimates: one over 0.05 ns late has its corner made an inverter and the next stage give up a stage for the polarity, at the sizes that bring it nearest the median, and one still late loses up to two single-load buffers and has its tree cells below size 8 sized up (run 019; 0.244 ns of spread on its candidate).
+* Wires round the SRAMs: the flow's estimates draw a clock wire straight over a macro, which blocks Metal1 to Metal5 there, so the router takes it round. On run 017's candidate a leaf drawn 0.3 mm across bank 1's macro row was routed 1.1 mm and read 188 ps at two clock gates. After the tree, a clock wire counts as blocked when both of its L-shaped routes cross a macro. A register, clock gate or SRAM on a blocked leaf wire moves to the nearest leaf of its clock on its own side, a blocked tree wire gets a buffer at a free corner of the macro, a split buffer whose halves would be blocked goes to such a corner (halfway to it where its load already stands there), and an SRAM tap counts a blocked wire as 0.15 ns off its aim and is taken only within 1.8 mm of the macro's clock pin (``flow/post_cts.tcl``, runs 018 and 019). Each corner buffer delays its branch, and the spread of register arrivals rose to 0.39 ns on run 018's candidate. So each corner's branch is measured against the median register arrival at the estimates: one over 0.05 ns late has its corner made an inverter and the next stage give up a stage for the polarity, at the sizes that bring it nearest the median, and one still late loses up to two single-load buffers and has its tree cells below size 8 sized up (run 019; 0.244 ns of spread on its candidate). A corner still late whose next stage is an inverter becomes an inverter and takes over that inverter's loads, at the size of 16, 8 or 4 nearest the median with its loads within the slew target, and each round of the slew repair first pairs the split buffers of the round before in the same way (run 024: a corner branch of 1,483 registers and a split branch of 883 had left 0.358 ns of skew at sign-off).
 * Trunk: the builder drives ``clk`` from the pin to the middle of the core through single-load stages, which every register pays. After the corner step, the trunk's cells are sized up, a buffer at the pin that stands just ahead of the root buffer is taken out, and the stage ahead of a corner buffer on the trunk moves to the corner in its place. Each change is kept only where it makes the mean register arrival earlier and keeps the trunk within the slew repair's 0.140 ns. On run 020's netlist a corner on the trunk had put one more stage ahead of every register, and sign-off read a mean arrival of 2.481 ns; with this step, and without the routed tree repair, it read 2.168 ns.
 * Leaves: a leaf whose registers arrive more than 0.09 ns before or 0.05 ns after the median of the estimate (``LEAF_EARLY``, ``LEAF_LATE``) takes the size of its kind that brings it and the leaves on the same driver nearest that window, and an early leaf that stays early gets a buffer ahead of it, within the slew target of 0.100 ns at the leaves' own clock pins. A larger leaf also loads the net that feeds it, which behind a clock gate is driven by the gate's size-2 output stage, so a change must also leave that net within the slew target, or no worse than before where it was already over it. The step is undone if the spread of the estimate does not shrink. On run 019's layout the estimate at this step followed sign-off within 0.016 ns (one sigma) leaf by leaf, and the step took sign-off's spread on that netlist from 0.244 to 0.192 ns.
 * Routed layout: the tree is not repaired after routing. The tool's routed tree repair counts the SRAM clock pins' planned lead as skew, and the one round that it kept (run 020) spread the register arrivals to 0.297 ns.
