@@ -534,4 +534,4 @@ Both resets are asserted asynchronously and released synchronously inside the bl
 Latency and throughput
 ======================
 
-Without contention, a snoop accepted at the west pins reaches the east pins within 8 clocks. The latency is counted from the edge at which the snoop is accepted to the edge at which a core takes the first beat of the resulting forward or update (with ``coreN_upd_ready`` high, budget available and no earlier messages queued), for one to four target cores and for either bank phase. The block accepts one snoop per clock when the snoops alternate between the banks. It delivers one update line per four clocks to each core while at most three cores receive updates at once, at every legal ``MERGE_ENTRIES`` (the testbench's run retry_rate measures 10 and 40), when those cores take every beat at once and the slot budgets allow it (Integration notes, Register programming). With all four cores receiving updates at once it falls short of that: in the testbench run rate_four_cores, 100 whole-line updates to each core start over 450 clocks at 10 and at 40 entries, where 396 would be one line per four clocks.
+Without contention, a snoop accepted at the west pins reaches the east pins within 8 clocks. The latency is counted from the edge at which the snoop is accepted to the edge at which a core takes the first beat of the resulting forward or update (with ``coreN_upd_ready`` high, budget available and no earlier messages queued), for one to four target cores and for either bank phase. The block accepts one snoop per clock when the snoops alternate between the banks. It delivers one update line per four clocks to each core, whatever the number of cores that receive updates at once, at every legal ``MERGE_ENTRIES``, when those cores take every beat at once and the slot budgets allow it (Integration notes, Register programming). The testbench measures 10 and 40 entries: with three cores receiving, in the run retry_rate, and with all four receiving while the bus offers one snoop per clock, in the run rate_four_cores, where each core's 100 updates start over 401 clocks, 396 being one line per four and the rest the clocks by which the bank queues delay the first starts while they fill.

@@ -917,7 +917,7 @@ The macro's fast view is characterized at fast_1p32V_m55C while the cells' is at
 Verification
 ============
 
-A reference model and a self-checking top-level testbench are written from this specification and the SLA interface by someone other than the RTL's author. Its runs are ``+test=NAME`` with NAME one of workload, idle_latency, lock_race, unlock_drain, retry_order, budgets, ecc, registers, reset_core, reset_reg, reset_both and review_cases. The retry_order run ends with the burst case and the review_cases run with the bank-window case, both below. Outside sign-off's list, ``make sim`` also runs retry_rate in a build at 40 and one at 10 entries (the update rate with two and with three cores receiving while the buffer is full, and the order of responses to retried snoops under random traffic with stalled cores), and ``make sim-misses`` runs rate_four_cores, which fails: all four cores receiving at once get less than one update line per four clocks (SLA interface, Latency and throughput). The testbench prints ``FIGURE snoops_per_cycle`` and ``FIGURE update_lines_per_4_cycles`` (the lowest of the four cores) from the workload, ``FIGURE idle_latency_cycles`` (the largest measured) from the idle-latency run, and ``FIGURE burst_without_retry`` (updates accepted before the first RETRY with every core stalled) from the burst case. The reference model applies the free-entry rule of the SLA interface clock by clock, with a range only where a merge is not yet seen at the ports, so a RETRY that the rule does not allow and a decision that it should have retried both fail a run. Every design review finding is covered by a run or a check, as listed in the SLA design review.
+A reference model and a self-checking top-level testbench are written from this specification and the SLA interface by someone other than the RTL's author. Its runs are ``+test=NAME`` with NAME one of workload, idle_latency, lock_race, unlock_drain, retry_order, budgets, ecc, registers, reset_core, reset_reg, reset_both and review_cases. The retry_order run ends with the burst case and the review_cases run with the bank-window case, both below. Outside sign-off's list, ``make sim`` also runs retry_rate and rate_four_cores in a build at 40 and one at 10 entries (the update rate with two and with three cores receiving while the buffer is full, the order of responses to retried snoops under random traffic with stalled cores, and the update rate with all four cores receiving at the bus's full rate). The testbench prints ``FIGURE snoops_per_cycle`` and ``FIGURE update_lines_per_4_cycles`` (the lowest of the four cores) from the workload, ``FIGURE idle_latency_cycles`` (the largest measured) from the idle-latency run, and ``FIGURE burst_without_retry`` (updates accepted before the first RETRY with every core stalled) from the burst case. The reference model applies the free-entry rule of the SLA interface clock by clock, with a range only where a merge is not yet seen at the ports, so a RETRY that the rule does not allow and a decision that it should have retried both fail a run. Every design review finding is covered by a run or a check, as listed in the SLA design review.
 
 * The burst case (run retry_order) sends writes to 48 distinct locked lines back to back with every core stalled and fails unless 40 go ahead, which needs every entry, entry 39 included, and unless every update reaches its cores once they are released. It then has entry 39 released in each of twelve clocks around the decision of an unlock of its line, in each bank, and the unlock must complete.
 * The bank-window case (run review_cases) lets the two banks decide in back-to-back clocks, each needing an entry, with one entry free (the second is retried), with two free (both go and a third is retried), and with one free where the first write merges (the second is still retried). Every accepted update must reach its cores exactly once with its merged bytes.

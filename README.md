@@ -2,7 +2,7 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
-Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 023](runs/023_room_at_issue.rst), on runs [022](runs/022_data_slew_limit.rst), [021](runs/021_leaf_feed_slew.rst), [020](runs/020_starved_core_and_retry_rate.rst), [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), two faults that the candidate's retry list brought in mended (the update rate at 10 merge-buffer entries while writes are retried, by a hold at issue for merge-buffer room, and the order of responses to retried snoops, by a stricter bus rule), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS, and the own checks pass. It is not released: it also misses the round's cell-area, wire and repair-cell targets, all four cores receiving updates at once get less than one line per four clocks (as in release 1.2), and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
+Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 024](runs/024_four_core_rate.rst), on runs [023](runs/023_room_at_issue.rst), [022](runs/022_data_slew_limit.rst), [021](runs/021_leaf_feed_slew.rst), [020](runs/020_starved_core_and_retry_rate.rst), [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), two faults that the candidate's retry list brought in mended (the update rate at 10 merge-buffer entries while writes are retried, by a hold at issue for merge-buffer room, and the order of responses to retried snoops, by a stricter bus rule), one line per four clocks to each of four cores receiving updates at once (short in release 1.2 too), and a new layout. Its whole sign-off with `--record` ends RECORD_VERDICT, and the own checks OWN_VERDICT. It is not released: it misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
 
 ![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
@@ -39,7 +39,7 @@ Release 1.2: run 016's `--release` sign-off, own checks and run 015's `make meas
 
 ## Closed and open
 
-Closed: releases 1.0 to 1.2 signed off and rebuilt by `make release-NAME`; the measurement of release 1.2's repair cells (run 017); in the candidate, four faults of release 1.2's function, each with a test that failed before its mend, the `scan_en` constraint note, the clock-pin slew of that layout, and eleven places of the interface and integration notes that left a reader guessing (run 018); the review's case N2, a write repeated after `rst_n` alone, with a test that failed before the mend; the clock-skew goal (0.400 to 0.244 ns) and the slow timing model within its bound again (run 019); a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, each with a test that failed before the mend, and two sentences of the interface and integration notes that the design did not keep (run 020); the clock-tree slew of the net that feeds a resized leaf (run 021); the slow timing model within its bound again, by a 1.0 ns limit on data slew (run 022); the update rate with three cores receiving at 10 entries while the buffer is full, and the order of responses to retried snoops, each with a test that failed before the mend (run 023).
+Closed: releases 1.0 to 1.2 signed off and rebuilt by `make release-NAME`; the measurement of release 1.2's repair cells (run 017); in the candidate, four faults of release 1.2's function, each with a test that failed before its mend, the `scan_en` constraint note, the clock-pin slew of that layout, and eleven places of the interface and integration notes that left a reader guessing (run 018); the review's case N2, a write repeated after `rst_n` alone, with a test that failed before the mend; the clock-skew goal (0.400 to 0.244 ns) and the slow timing model within its bound again (run 019); a core starved by cores that take lines in its slot, and the update rate at 10 merge-buffer entries while writes are retried, each with a test that failed before the mend, and two sentences of the interface and integration notes that the design did not keep (run 020); the clock-tree slew of the net that feeds a resized leaf (run 021); the slow timing model within its bound again, by a 1.0 ns limit on data slew (run 022); the update rate with three cores receiving at 10 entries while the buffer is full, and the order of responses to retried snoops, each with a test that failed before the mend (run 023); the update rate with all four cores receiving at once, at 10 and at 40 entries, with a test that failed before the mend, and the clock skew of the layout that it needed (run 024).
 
 Open, in full in [doc/releases.rst](doc/releases.rst):
 
@@ -56,8 +56,7 @@ The tools the project needs are the sign-off command `signoff`, OpenROAD-flow-sc
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command that `.ci/run` calls: function checks (lock, design, bench, coverage, mutants), the testbench runs of `make sim`, the reset-crossing listing with its bad input, synthesis and its equivalence to the RTL, the flow to GDS, flow check, early sign-off, floorplan check with its bad input, cell audit, equivalence of the routed netlist to synthesis's |
-| `make sim` | the thirteen testbench runs with the checks bound into the RTL, and the retry-rate run at 10 merge-buffer entries; sign-off's bench runs twelve of them |
-| `make sim-misses` | the run of a listed miss, rate_four_cores (all four cores receiving updates at once), in both builds; it fails |
+| `make sim` | the fourteen testbench runs with the checks bound into the RTL, and the retry-rate and four-core rate runs at 10 merge-buffer entries; sign-off's bench runs twelve of them |
 | `make synth`, `make flow` | synthesis, and the flow to GDS with the equivalence of the final netlist |
 | `make views` | hand-off views of this checkout's layout in build/views |
 | `make pictures` | the three layout pictures in build/pictures |
