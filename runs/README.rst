@@ -367,3 +367,13 @@ Every run that decided something, in order. runs/signoff.csv holds the main figu
      - 0 with extra rules, LVS pass
      - 2.90 mm2
      - `023 <023_room_at_issue.rst>`_
+   * - release 1.3 candidate (r8: four cores at one line per four clocks), corner and split branches paired, in build/flow/main
+     - r8
+     - GDS, whole sign-off with --record, SIGNOFF PASS, 31 passed; own checks exit 0
+     - +0.643
+     - 0
+     - +0.065
+     - 1,748
+     - 0 with extra rules, LVS pass
+     - 2.89 mm2
+     - `024 <024_four_core_rate.rst>`_
