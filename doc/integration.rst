@@ -16,7 +16,7 @@ The release 1.3 candidate mends six faults of release 1.2's function and one tha
 * Delivery (SLA interface, Slot budgets). Line reads go to the core served least recently among those with budget and room, and a core that holds its port takes no reads from the others. A core that holds ``coreN_upd_ready`` high, with a message waiting and budget in a used slot, therefore starts a message within six periods of the slot table plus eight clocks, whatever the other cores do. In release 1.2 two cores that stalled their ports could keep a third from receiving anything.
 * Register port resets (SLA interface, Register handshake and Reset and start-up). ``rst_n`` alone no longer touches ``reg_ack`` or ``reg_rdata``: it withdraws a request not yet acknowledged at the third ``reg_clk`` edge after it asserts (the fourth where it falls close to an edge), which is carried out once after the clear, and an acknowledged access keeps ``reg_ack`` high until the master drops ``reg_req``. ``reg_rst_n`` alone now applies a register write whole or not at all. In release 1.2 ``rst_n`` cleared these outputs between ``reg_clk`` edges, so a master slow to drop ``reg_req`` could have its acknowledged write started again and its next write lost, and ``reg_rst_n`` alone could apply part of a write.
 * ``scan_en``: its arrival at the scan enables and the clock gates' test enables is timed in neither mode (section Scan), as in every release.
-* Timing models (views/1.3): every compared slack of each model agrees with the flat block within the views check's 10 ps (4.1 and 3.5 ps at slow and typical on ``bus_req_ready`` setup, 2.4 ps at fast on ``bus_req_cmd[49]`` hold; run 023).
+* Timing models (views/1.3): every compared slack of each model agrees with the flat block within the views check's 10 ps (5.5 and 4.0 ps at slow and typical on ``bus_req_ready`` setup, 2.7 ps at fast on ``bus_req_cmd[16]`` hold; run 024).
 
 Release 1.2
 ===========

@@ -13,8 +13,8 @@ The SLA has had three releases of one design. Release 1.0 is the first full layo
      - sign-off
    * - 1.3 candidate (not released)
      - this checkout
-     - run 023, with the function fixes
-     - SIGNOFF PASS at ``--record`` (run 023); own checks pass; cell-area, wire and repair-cell targets missed
+     - run 024, with the function fixes
+     - SIGNOFF PASS at ``--record`` (run 024); own checks pass; cell-area, wire and repair-cell targets missed; the proof of synthesis against the RTL not decided
    * - 1.2 (current)
      - a55e3ad
      - run 015, attempt g
