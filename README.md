@@ -2,7 +2,7 @@
 
 The SLA sits between the coherent bus and the four cores of a quad-core avionics processor. It keeps the tags of the shared 256 KB L2 in two banks of ten 512x64 SRAMs, answers one bus snoop per clock, forwards a snoop only to the cores that hold the line, and turns a bus write to a line that is locked and shared into a byte-merged line update, so locked lines stay resident in every sharer. The block is hardened in IHP SG13G2 at 128 MHz as one flat level, from an approved subset of the kit's cells.
 
-Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 024](runs/024_four_core_rate.rst), on runs [023](runs/023_room_at_issue.rst), [022](runs/022_data_slew_limit.rst), [021](runs/021_leaf_feed_slew.rst), [020](runs/020_starved_core_and_retry_rate.rst), [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), two faults that the candidate's retry list brought in mended (the update rate at 10 merge-buffer entries while writes are retried, by a hold at issue for merge-buffer room, and the order of responses to retried snoops, by a stricter bus rule), one line per four clocks to each of four cores receiving updates at once (short in release 1.2 too), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS, and the own checks pass. It is not released: it misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. Release 1.1 (commit 0622b46) came before 1.2.
+Release 1.2 (commit a55e3ad) is the current release and is signed off: its `--release` run and its clean-checkout `make signoff` (`make release-1.2`) both end SIGNOFF PASS ([run 016](runs/016_release_1_2.rst)). This checkout builds the candidate for release 1.3 ([run 024](runs/024_four_core_rate.rst), on runs [023](runs/023_room_at_issue.rst), [022](runs/022_data_slew_limit.rst), [021](runs/021_leaf_feed_slew.rst), [020](runs/020_starved_core_and_retry_rate.rst), [019](runs/019_clock_skew_and_n2.rst) and [018](runs/018_function_fixes.rst)): release 1.2's function with six faults mended (retry order, a core starved behind stalled ports or by cores that take lines in its slot, two reset crossings of the register handshake, and a write repeated after `rst_n` alone), two faults that the candidate's retry list brought in mended (the update rate at 10 merge-buffer entries while writes are retried, by a hold at issue for merge-buffer room, and the order of responses to retried snoops, by a stricter bus rule), one line per four clocks to each of four cores receiving updates at once (short in release 1.2 too), and a new layout. Its whole sign-off with `--record` ends SIGNOFF PASS, and the own checks pass. It is not released: it misses the round's cell-area, wire and repair-cell targets, and no `--release` run was made. The proof of its synthesized netlist against the RTL ends without an answer on three bits of one register and is out of CI (open items below). Release 1.1 (commit 0622b46) came before 1.2.
 
 ![Placement of release 1.2 by unit](doc/layout_1_2.png)
 
